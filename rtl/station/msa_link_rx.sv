@@ -179,15 +179,27 @@ module msa_link_rx
     end
   end
 
+  // CHECKS
+`ifndef SYNTHESIS
+  // From power-up the registers are unrelated until the first reset, so the checks start there
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // A held write is done at the next edge, so its pair register must not load there
   always @(posedge clk) begin
-    if (write_pending[0] && !write_done[0]) begin
+    if (rst_n && reset_seen && write_pending[0] && !write_done[0]) begin
       assert (!beat1_expected) else $error("bank 0-1 write register moved under a held write");
     end
-    if (write_pending[1] && !write_done[1]) begin
+    if (rst_n && reset_seen && write_pending[1] && !write_done[1]) begin
       assert (!beat2_expected) else $error("bank 2-3 write register moved under a held write");
     end
   end
+`endif
 
   // RUN AND CONTINUITY
   assign enable_rise = enable & !enable_last;

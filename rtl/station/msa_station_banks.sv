@@ -67,12 +67,24 @@ module msa_station_banks
     bank_data <= read_data;
   end
 
+  // CHECKS
+`ifndef SYNTHESIS
+  // From power-up the registers are unrelated until the first reset, so the checks start there
+  bit reset_seen = 1'b0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_seen <= 1'b1;
+    end
+  end
+
   // Strobes are at least three cycles apart, so a write held by a read is done
   // in the following cycle.
   always @(posedge clk) begin
-    if (write_held) begin
+    if (rst_n && reset_seen && write_held) begin
       assert (!read_strobe) else $error("held bank write met a second read");
     end
   end
+`endif
 
 endmodule

@@ -89,12 +89,22 @@ module msa_sum_capture (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // From power-up the registers are unrelated until the first reset, so the checks start there
+  bit reset_seen = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (sum_valid === {4{strobe_delay[7]}})
         else $error("station summary out of step with the aligned-read strobe");
     end
   end
+`endif
 
 endmodule

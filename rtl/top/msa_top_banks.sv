@@ -92,14 +92,24 @@ module msa_top_banks (
   end
 
   // CHECKS
+`ifndef SYNTHESIS
+  // From power-up the registers are unrelated until the first reset, so the checks start there
+  bit reset_seen = 1'b0;
+
   always @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-    end else begin
+      reset_seen <= 1'b1;
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
       assert (!((write_en === 1'b1) && (read_en === 1'b1)))
         else $error("top bank write and read in one cycle");
       assert (!((write_held === 1'b1) && (read_request === 1'b1)))
         else $error("held top bank write meets a second read");
     end
   end
+`endif
 
 endmodule
