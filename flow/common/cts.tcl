@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/report_clock.tcl
+source flow/common/bank_column.tcl
 set stage $::env(STAGE_DIR)
 load_stage $stage/4_place.odb
 read_constraints $::env(SDC_FUNC)
@@ -76,6 +77,7 @@ foreach gate $gates {
   set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
   $gate setLocation [expr {$x - [$gate_master getWidth] / 2}] [expr {$y - [$gate_master getHeight] / 2}]
 }
+
 detailed_placement
 
 # CLOCK TREE
@@ -88,6 +90,15 @@ clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFF
   -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# ELECTRICAL REPAIR
+# The gate copies load their enable and test_mode nets from far apart. test_mode is a constant
+# under case analysis, which repair passes over, so it is released here. Repair before the tree
+# would buffer the gated clock nets, and the tree builder then leaves them as they are.
+unset_case_analysis [get_ports {test_mode scan_en}]
+estimate_parasitics -placement
+repair_electrical
+clear_bank_column
 detailed_placement
 estimate_parasitics -placement
 
@@ -168,6 +179,7 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 
 # LEGALIZATION
+clear_bank_column
 detailed_placement
 optimize_mirroring
 check_placement -verbose

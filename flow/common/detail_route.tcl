@@ -6,12 +6,13 @@ read_constraints $::env(SDC_FUNC)
 
 # DETAILED ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock [lindex $::env(CLOCK_LAYERS) 0]-[lindex $::env(CLOCK_LAYERS) end]
 set arguments [list -output_drc $stage/reports/6_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
 detailed_route {*}$arguments
 
 # ANTENNAS
-# Each repair round inserts diodes where the routed wires break the ratio and routes again
+# Long routes into the bank channels can still break the ratio. Each round inserts diodes there
+# and routes again.
 for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
   repair_antennas $::env(ANTENNA_CELL)
   detailed_route {*}$arguments

@@ -1,6 +1,7 @@
 source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/report_clock.tcl
+source flow/common/bank_column.tcl
 set stage $::env(STAGE_DIR)
 load_stage $stage/5_cts.odb
 set ::clock_tree_built 1
@@ -9,7 +10,7 @@ set_dont_use $::env(DONT_USE_CELLS)
 
 # ROUTING LAYERS
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
-  -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  -clock [lindex $::env(CLOCK_LAYERS) 0]-[lindex $::env(CLOCK_LAYERS) end]
 foreach {layer adjustment} $::env(LAYER_ADJUSTMENT) {
   set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -23,15 +24,67 @@ global_route -allow_congestion -verbose -congestion_report_file $stage/reports/6
 estimate_parasitics -global_routing
 
 # TIMING REPAIR
-repair_design
+repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
-repair_design
+repair_electrical
+clear_bank_column
 detailed_placement
 global_route -verbose -congestion_report_file $stage/reports/6_1_congestion.rpt
 
+# REPAIR ON THE FINAL ROUTES
+# The setup repair here undid hold at the fast corner (-0.11 ns on link inputs), so hold and the
+# electrical limits are repaired once more after it
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+repair_electrical
+
+# HOLD LEFT BY REPAIR
+# Hold repair stops short where the violating pin's driver also feeds paths near their setup limit
+# (RSZ-0064, -0.14 ns on configuration inputs). Such a data pin gets a cell of its own, one a round:
+# the first of HOLD_PATCH_CELLS whose setup figure its own setup slack exceeds at the slow corner.
+set patches 0
+for {set round 0} {$round < $::env(HOLD_PATCH_ROUNDS)} {incr round} {
+  estimate_parasitics -global_routing
+  set violating [lmap path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 1000 \
+    -endpoint_path_count 1 -slack_max 0] {get_property $path_end endpoint}]
+  set chosen {}
+  foreach pin $violating {
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set setup [get_property [lindex [find_timing_paths -scenes slow -path_delay max -to $pin] 0] slack]
+    foreach {cell needed} $::env(HOLD_PATCH_CELLS) {
+      if {$setup > $needed} {
+        lappend chosen $pin $cell
+        break
+      }
+    }
+  }
+  if {![llength $chosen]} {
+    break
+  }
+  foreach {pin cell} $chosen {
+    insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name hold_patch_$patches \
+      -net_name hold_patch_${patches}_net
+    incr patches
+  }
+}
+puts "hold patches: $patches"
+
+# ROUTE FOR DETAILED ROUTING
+# The design is placed legally and routed once more as a whole after these repairs
+clear_bank_column
+detailed_placement
+global_route -verbose -congestion_report_file $stage/reports/6_1_congestion_final.rpt
+
 # ANTENNAS
-repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS)
+# Diodes go in with a margin on the ratio, so that few are left for the repair after detailed
+# routing, each round of which routes the whole design again. Jumpers are left out: after the
+# repair had inserted 28 of them, the antenna checker found no global routes (ANT-0008).
+repair_antennas $::env(ANTENNA_CELL) -iterations $::env(ANTENNA_ITERATIONS) -ratio_margin $::env(ANTENNA_MARGIN) \
+  -diode_only
 check_placement -verbose
 check_antennas -report_file $stage/reports/6_1_antennas.txt
 

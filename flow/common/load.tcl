@@ -24,6 +24,14 @@ proc read_constraints {sdc} {
   }
 }
 
+# Routed nets come out longer than their estimates, so repair keeps a margin on slew and load. A
+# weak hold delay cell within its 300 fF limit on the estimate drove 442 fF once routed (2.5 ns). Long wires
+# are not split by length, since such a buffer in one bank channel came to feed the next channel
+# straight over the bank between them and overflowed Metal4 there.
+proc repair_electrical {} {
+  repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+}
+
 proc check_constraints {} {
   tee -variable messages -quiet { check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks }
   puts $messages

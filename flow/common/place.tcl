@@ -20,7 +20,7 @@ foreach port {test_mode scan_en} {
 # the constraints are read again after.
 unset_case_analysis [get_ports {test_mode scan_en}]
 estimate_parasitics -placement
-repair_design
+repair_electrical
 read_constraints $::env(SDC_FUNC)
 
 # LEGALIZATION

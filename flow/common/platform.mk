@@ -19,3 +19,6 @@ export MIN_BUF_CELL_AND_PORTS = sg13g2_buf_1 A X
 export PLACE_SITE = CoreSite
 export FLOP_PATTERN = sg13g2_*df*
 export BUFFER_PATTERN = sg13g2_buf_*
+
+# The kit's SRAM layout holds cells that are empty by design
+export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)

@@ -17,6 +17,7 @@ export CORE_AREA = 10.08 11.34 1389.6 922.32
 export BANK_CHANNEL = 60
 export BANK_HALO = 10
 export BANK_PIN_CLEARANCE = 3.78
+export BANK_REGISTER_BUSES = A_DOUT A_DIN
 
 # PINS
 # Each entry is edge:from:to:patterns, in um along the edge of the R0 view
@@ -38,6 +39,8 @@ export SCAN_NOT_LAST = *stage1$$_*  # synchroniser first stages
 # POWER GRID
 # The core's Metal5 stripes run mid-row between the rails and stay 1.4 um wide. pdngen drops the
 # rail-to-TopMetal1 via stacks near a wider stripe and then stops on the rows left unconnected.
+# The stripe offset leaves 0.33 um between each stripe and the Metal5 landing of the rail via stack
+# below it. At 8.75 um that gap was 0.18 um, under the kit's 0.21 um (M5.b).
 export GRID_STRAP_WIDTH = 2.2
 export GRID_STRAP_PITCH = 75.6
 export GRID_STRAP_OFFSET = 13.6
@@ -56,6 +59,7 @@ export PORT_BUFFER_CELL = sg13g2_buf_4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+export CLOCK_LAYERS = Metal2 Metal5
 
 # CLOCK TREE
 export CLOCK_PORT = core_clk
@@ -73,15 +77,20 @@ export BANK_CLOCK_LEAD = 0.2
 # TIMING REPAIR
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.08
+# Hold patches: each cell with the setup slack it needs, about twice its delay at the slow corner
+export HOLD_PATCH_CELLS = sg13g2_dlygate4sd3_1 1.0 sg13g2_buf_1 0.25
+export HOLD_PATCH_ROUNDS = 4
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 
 # ROUTING
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 3
+export ANTENNA_MARGIN = 30
 
 # FILL AND FINAL
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-export GDS_ALLOW_EMPTY = RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)
 
 # CHECKS
 export MAX_UTILIZATION = 60

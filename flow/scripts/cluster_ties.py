@@ -73,10 +73,11 @@ def free_name(prefix):
     return f"{prefix}_{index}"
 
 
-# A tie takes its net's name with a suffix. Verilog readers refuse a cell and a net of one name,
-# and parasitics then miss the net.
-def place_tie(master, port, x, y, net):
-    tie = odb.dbInst.create(block, master, f"{net.getName()}_tie")
+# A tie never takes its net's name: Verilog readers refuse a cell and a net of one name, and
+# parasitics then miss the net. Nor does it take a port's name, whose brackets the parasitics
+# writer and the power analysis spell differently.
+def place_tie(master, port, x, y, net, name):
+    tie = odb.dbInst.create(block, master, name)
     x = min(max(x - master.getWidth() // 2, core.xMin()), core.xMax() - master.getWidth())
     y = min(max(y - master.getHeight() // 2, core.yMin()), core.yMax() - master.getHeight())
     tie.setLocation(x, y)
@@ -119,7 +120,7 @@ for setting, prefix in (("TIEHI_CELL_AND_PORT", "tie_high"), ("TIELO_CELL_AND_PO
     for x, y, term in port_points:
         net = odb.dbNet_create(block, term.getName())
         term.connect(net)
-        place_tie(master, port, x, y, net)
+        place_tie(master, port, x, y, net, free_name(f"{prefix}_port"))
 
     # CLUSTERS
     groups = split(points, fanout) if points else []
@@ -128,7 +129,7 @@ for setting, prefix in (("TIEHI_CELL_AND_PORT", "tie_high"), ("TIELO_CELL_AND_PO
         x = sum(point[0] for point in group) // len(group)
         y = sum(point[1] for point in group) // len(group)
         net = odb.dbNet_create(block, free_name(prefix))
-        place_tie(master, port, x, y, net)
+        place_tie(master, port, x, y, net, f"{net.getName()}_tie")
         for load_x, load_y, iterm in group:
             iterm.connect(net)
             farthest = max(farthest, abs(load_x - x) + abs(load_y - y))

@@ -51,10 +51,31 @@ def serpentine(inst):
 
 
 flops.sort(key=serpentine)
+chains = [flops[index * len(flops) // chain_count:(index + 1) * len(flops) // chain_count]
+          for index in range(chain_count)]
+
+# FIRST FLOPS
+# A band can lie a millimetre from the scan pins, and the port's path then took hold padding and
+# that wire within one period (-0.42 ns). Each chain starts instead at the free flop nearest its
+# scan_in pin, taken from whichever chain held it.
+first = set()
+for index, chain in enumerate(chains):
+    pin = block.findBTerm(f"scan_in[{index}]").getBBox()
+
+    def distance(inst):
+        x, y = inst.getLocation()
+        return abs(x - pin.xCenter()) + abs(y - pin.yCenter())
+
+    nearest = min((inst for inst in flops if inst.getName() not in first), key=distance)
+    first.add(nearest.getName())
+    for other in chains:
+        if nearest in other:
+            other.remove(nearest)
+    chain.insert(0, nearest)
+
 scan_enable = port_net("scan_en")
 
-for index in range(chain_count):
-    chain = flops[index * len(flops) // chain_count:(index + 1) * len(flops) // chain_count]
+for index, chain in enumerate(chains):
 
     # A synchroniser's first stage never ends a chain
     for position in range(len(chain) - 1, 0, -1):
