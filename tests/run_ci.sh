@@ -45,7 +45,7 @@ step station_flow make ci-flow
 step fourstate make check-fourstate
 step station_scan make check-scan-station
 step station_early signoff_step signoff/msa_station.toml --early build/msa_station/4_place.odb -j 8 --out build/ci/so_station_early
-step top_synth make top-views top-synth
+step top_synth make top-views top-synth STATION_STAGE=place
 step top_early signoff_step signoff/navsari_msa.toml --early build/navsari_msa/1_synth.v -j 8 --out build/ci/so_top_early
 
 echo "ci: ${failures[*]:-no failures}"

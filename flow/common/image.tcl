@@ -6,4 +6,5 @@ set options [list -display_option {Layers/Metal1 false} -display_option {Layers/
 if {[info exists ::env(IMAGE_ROUTES)]} {
   lappend options -display_option [list {Instances/Physical/Fill cell} false]
 }
-save_image -resolution 1.0 {*}$options $::env(IMAGE_FILE)
+set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 1.0}]
+save_image -resolution $resolution {*}$options $::env(IMAGE_FILE)

@@ -43,7 +43,7 @@ INIT_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS DIE_AREA CORE_A
 BANK_SETTINGS = BANK_CHANNEL BANK_HALO BANK_PIN_CLEARANCE
 PIN_SETTINGS = PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST PIN_PLAN
 SCAN_SETTINGS = BANK_HALO BANK_PIN_CLEARANCE
-CHANNEL_SETTINGS = BANK_CHANNEL BANK_PIN_CLEARANCE FLOP_PATTERN BUFFER_PATTERN
+CHANNEL_SETTINGS = SRAM BANK_CHANNEL BANK_PIN_CLEARANCE BANK_REGISTER_BUSES FLOP_PATTERN BUFFER_PATTERN
 
 floorplan: $(B)/2_5_channels.odb
 
@@ -93,7 +93,7 @@ $(B)/3_pdn.odb: $(B)/stamps/3_pdn
 TIE_SETTINGS = TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
 GLOBAL_SETTINGS = SDC_FUNC DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENT
 STITCH_SETTINGS = SCAN_FLOP_PATTERN SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_NOT_LAST TIEHI_CELL_AND_PORT
-PLACE_SETTINGS = SDC_FUNC DONT_USE_CELLS PORT_BUFFER_CELL
+PLACE_SETTINGS = SDC_FUNC DONT_USE_CELLS PORT_BUFFER_CELL SLEW_MARGIN CAP_MARGIN
 
 place: $(B)/4_place.odb
 
@@ -124,80 +124,21 @@ $(B)/4_place.odb: $(B)/stamps/4_4_place
 	$(call step,4_4_place,$(OPENROAD) flow/common/place.tcl)
 
 # CLOCK TREE
-CTS_SETTINGS = SDC_FUNC DONT_USE_CELLS CLOCK_PORT CLOCK_GATE_CELL CLOCK_GATE_OUTPUT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
+CTS_SETTINGS = SDC_FUNC DONT_USE_CELLS SLEW_MARGIN CAP_MARGIN CLOCK_PORT CLOCK_GATE_CELL CLOCK_GATE_OUTPUT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER \
   CTS_BUFFER_DISTANCE BANK_CLOCK_LEAD BUFFER_PATTERN SRAM SETUP_MARGIN HOLD_MARGIN
 
 cts: $(B)/5_cts.odb
 
 $(B)/stamps/5_cts: $(B)/4_place.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/cts.tcl flow/common/load.tcl flow/common/report.tcl flow/common/report_clock.tcl \
+	  flow/common/bank_column.tcl \
 	  --settings $(call settings,$(CTS_SETTINGS))
 
 $(B)/5_cts.odb: $(B)/stamps/5_cts
 	$(call step,5_cts,$(OPENROAD) flow/common/cts.tcl)
 	@cat $(B)/reports/5_cts_timing_slow.txt $(B)/reports/5_cts_hold.txt $(B)/reports/5_cts_tree.txt
 
-# ROUTING
-# Global routing repairs timing and antennas again; detailed routing takes the most time of the flow
-GRT_SETTINGS = SDC_FUNC DONT_USE_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN \
-  ANTENNA_CELL ANTENNA_ITERATIONS
-DRT_SETTINGS = SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER ANTENNA_CELL ANTENNA_ITERATIONS
-ROUTE_OPENROAD = openroad -no_splash -exit -threads $(ROUTE_THREADS)
-
-route: $(B)/6_2_route.odb
-
-$(B)/stamps/6_1_grt: $(B)/5_cts.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/global_route.tcl flow/common/load.tcl flow/common/report.tcl \
-	  flow/common/report_clock.tcl --settings $(call settings,$(GRT_SETTINGS))
-
-$(B)/6_1_grt.odb: $(B)/stamps/6_1_grt
-	$(call step,6_1_grt,$(ROUTE_OPENROAD) flow/common/global_route.tcl)
-	@sed -n '/GRT-0096/,/^Total/p' $(B)/logs/6_1_grt.log | tail -n 9
-	@cat $(B)/reports/6_1_timing_slow.txt $(B)/reports/6_1_hold.txt $(B)/reports/6_1_hold_buffers.txt
-
-$(B)/stamps/6_2_route: $(B)/6_1_grt.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/detail_route.tcl flow/common/load.tcl \
-	  --settings $(call settings,$(DRT_SETTINGS))
-
-$(B)/6_2_route.odb: $(B)/stamps/6_2_route
-	$(call step,6_2_route,$(ROUTE_OPENROAD) flow/common/detail_route.tcl)
-	@grep -E 'DRT-0199|DRT-0198' $(B)/logs/6_2_route.log | tail -n 2
-
-# FILL
-fill: $(B)/6_3_fill.odb
-
-$(B)/stamps/6_3_fill: $(B)/6_2_route.odb FORCE
-	@$(STAMP) $@ --files $< flow/common/fill.tcl flow/common/load.tcl --settings $(call settings,FILL_CELLS)
-
-$(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
-	$(call step,6_3_fill,$(OPENROAD) flow/common/fill.tcl)
-
-# FINAL
-# The database, DEF, netlist and extracted timing, then the GDS from the DEF with the kit's cell and
-# bank layouts. The KLayout technology names its LEF files relative to the DEF's folder, so it is
-# written into the build folder; from anywhere else the GDS would lose its vias with only a warning.
-GDS_FILES = $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
-
-final: $(B)/6_final.odb $(B)/6_final.gds
-
-$(B)/stamps/6_final: $(B)/6_3_fill.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/final.tcl flow/common/load.tcl flow/common/report.tcl \
-	  flow/common/report_clock.tcl --settings $(call settings,FILL_CELLS RCX_RULES)
-
-$(B)/6_final.odb $(B)/6_final.def: $(B)/stamps/6_final
-	$(call step,6_final,$(OPENROAD) flow/common/final.tcl)
-	@cat $(B)/reports/6_final_timing_slow.txt $(B)/reports/6_final_hold.txt $(B)/reports/6_final_tree.txt
-
-$(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
-	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
-	  --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --reference-dir $(B) --map-files $(PLATFORM_DIR)/sg13g2.map
-
-gds: $(B)/6_final.gds
-
-$(B)/6_final.gds: $(B)/6_final.def $(B)/klayout.lyt
-	$(call step,6_gds,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
-	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt \
-	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py)
+include flow/common/route.mk
 
 # SIGN-OFF
 # The whole run takes many minutes; its report is build/signoff/$(DESIGN)_full/report.json

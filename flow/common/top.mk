@@ -9,6 +9,7 @@ include flow/common/platform.mk
 include $(DESIGN_CONFIG)
 
 THREADS = 4
+ROUTE_THREADS = 8
 B = build/$(DESIGN)
 export STAGE_DIR = $(B)
 
@@ -18,7 +19,7 @@ STAMP = $(PYTHON) flow/scripts/stamp.py
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 .DELETE_ON_ERROR:
-.PHONY: views synth floorplan pdn place cts congestion image cts-image early clean FORCE
+.PHONY: views synth floorplan pdn place cts congestion route fill final gds signoff image cts-image final-image early clean FORCE
 
 # Runs one step with its log and its time in seconds; the log's tail is shown when it fails
 define step
@@ -41,22 +42,24 @@ $(VIEWS)/$(STATION).sdc: $(STATION_SDC)
 	@mkdir -p $(VIEWS)
 	grep -v '^set_driving_cell' $< > $@
 
-$(B)/stamps/0_views: $(STATION_ODB) $(VIEWS)/$(STATION).sdc FORCE
-	@$(STAMP) $@ --files $(STATION_ODB) $(VIEWS)/$(STATION).sdc flow/common/abstract.tcl flow/common/load.tcl
+$(B)/stamps/0_views: $(STATION_ODB) $(STATION_SPEF) $(VIEWS)/$(STATION).sdc FORCE
+	@$(STAMP) $@ --files $(STATION_ODB) $(STATION_SPEF) $(VIEWS)/$(STATION).sdc flow/common/abstract.tcl flow/common/load.tcl \
+	  flow/scripts/lef_antenna.py
 
 $(VIEWS)/$(STATION).lef: $(B)/stamps/0_views
-	$(call step,0_views_lef,env VIEW=lef STATION_ODB=$(STATION_ODB) VIEWS=$(VIEWS) $(OPENROAD) flow/common/abstract.tcl)
+	$(call step,0_views_lef,env VIEW=lef STATION_ODB=$(STATION_ODB) STATION_SPEF="$(STATION_SPEF)" VIEWS=$(VIEWS) $(OPENROAD) flow/common/abstract.tcl)
+	$(call step,0_views_antenna,$(OPENROAD_PYTHON) flow/scripts/lef_antenna.py $(STATION_ODB) $@)
 
 $(VIEWS)/$(STATION)_slow.lib: $(B)/stamps/0_views
-	$(call step,0_views_slow,env VIEW=slow SLOW_LIBS="$(KIT_SLOW_LIBS)" STATION_ODB=$(STATION_ODB) VIEWS=$(VIEWS) \
+	$(call step,0_views_slow,env VIEW=slow SLOW_LIBS="$(KIT_SLOW_LIBS)" STATION_ODB=$(STATION_ODB) STATION_SPEF="$(STATION_SPEF)" VIEWS=$(VIEWS) \
 	  $(OPENROAD) flow/common/abstract.tcl)
 
 $(VIEWS)/$(STATION)_typ.lib: $(B)/stamps/0_views
-	$(call step,0_views_typ,env VIEW=typ TYP_LIBS="$(KIT_TYP_LIBS)" STATION_ODB=$(STATION_ODB) VIEWS=$(VIEWS) \
+	$(call step,0_views_typ,env VIEW=typ TYP_LIBS="$(KIT_TYP_LIBS)" STATION_ODB=$(STATION_ODB) STATION_SPEF="$(STATION_SPEF)" VIEWS=$(VIEWS) \
 	  $(OPENROAD) flow/common/abstract.tcl)
 
 $(VIEWS)/$(STATION)_fast.lib: $(B)/stamps/0_views
-	$(call step,0_views_fast,env VIEW=fast FAST_LIBS="$(KIT_FAST_LIBS)" STATION_ODB=$(STATION_ODB) VIEWS=$(VIEWS) \
+	$(call step,0_views_fast,env VIEW=fast FAST_LIBS="$(KIT_FAST_LIBS)" STATION_ODB=$(STATION_ODB) STATION_SPEF="$(STATION_SPEF)" VIEWS=$(VIEWS) \
 	  $(OPENROAD) flow/common/abstract.tcl)
 
 # SYNTHESIS
@@ -105,6 +108,14 @@ $(B)/stamps/2_4_scan: $(B)/2_3_pins.odb FORCE
 $(B)/2_floorplan.odb: $(B)/stamps/2_4_scan
 	$(call step,2_4_scan,$(OPENROAD) flow/common/scan.tcl)
 
+CHANNEL_SETTINGS = SRAM BANK_CHANNEL BANK_PIN_CLEARANCE BANK_REGISTER_BUSES FLOP_PATTERN BUFFER_PATTERN
+
+$(B)/stamps/2_5_channels: $(B)/2_floorplan.odb FORCE
+	@$(STAMP) $@ --files $< flow/scripts/bank_channels.py --settings $(call settings,$(CHANNEL_SETTINGS))
+
+$(B)/2_5_channels.odb: $(B)/stamps/2_5_channels
+	$(call step,2_5_channels,$(OPENROAD_PYTHON) flow/scripts/bank_channels.py $(B)/2_floorplan.odb $@)
+
 # POWER GRID
 PDN_SETTINGS = STATION SRAM STRIP_HEIGHT GRID_STRAP_WIDTH GRID_STRAP_SPACING GRID_STRAP_PITCH \
   GRID_BAR_WIDTH GRID_BAR_SPACING GRID_BAR_PITCH GRID_BAR_OFFSET \
@@ -112,7 +123,7 @@ PDN_SETTINGS = STATION SRAM STRIP_HEIGHT GRID_STRAP_WIDTH GRID_STRAP_SPACING GRI
 
 pdn: $(B)/3_pdn.odb
 
-$(B)/stamps/3_pdn: $(B)/2_floorplan.odb FORCE
+$(B)/stamps/3_pdn: $(B)/2_5_channels.odb FORCE
 	@$(STAMP) $@ --files $< flow/common/top_pdn.tcl flow/common/load.tcl --settings $(call settings,$(PDN_SETTINGS))
 
 $(B)/3_pdn.odb: $(B)/stamps/3_pdn
@@ -123,7 +134,7 @@ GLOBAL_SETTINGS = SDC_FUNC DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_RO
 TIE_SETTINGS = TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
 STITCH_SETTINGS = MIN_BUF_CELL_AND_PORTS SCAN_FLOP_PATTERN SCAN_CHAINS SCAN_BAND SCAN_CORE_CLOCK SCAN_FABRIC_CLOCK \
   SCAN_NOT_LAST
-PLACE_SETTINGS = SDC_FUNC DONT_USE_CELLS PORT_BUFFER_CELL
+PLACE_SETTINGS = SDC_FUNC DONT_USE_CELLS PORT_BUFFER_CELL SLEW_MARGIN CAP_MARGIN
 
 place: $(B)/4_place.odb
 
@@ -185,12 +196,21 @@ congestion: $(B)/5_congestion.guide
 
 $(B)/stamps/5_3_congestion: $(B)/5_cts.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/top_congestion.tcl flow/common/top_clock.tcl flow/common/load.tcl \
-	  flow/common/report.tcl --settings $(call settings,$(CONGESTION_SETTINGS))
+	  flow/common/report.tcl flow/common/report_clock.tcl --settings $(call settings,$(CONGESTION_SETTINGS))
 
 $(B)/5_congestion.guide: $(B)/stamps/5_3_congestion
 	$(call step,5_3_congestion,env VIEWS=$(VIEWS) $(OPENROAD) flow/common/top_congestion.tcl)
 	@sed -n '/GRT-0096/,/^Total/p' $(B)/logs/5_3_congestion.log
 	@cat $(B)/reports/5_congestion_trunk.txt $(B)/reports/5_congestion_tree.txt
+
+# ROUTING TO GDS
+# As for the station, with the station's own GDS merged in
+GDS_FILES = build/$(STATION)/6_final.gds
+include flow/common/route.mk
+
+# SIGN-OFF
+signoff: $(B)/6_final.odb $(B)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS) --out build/signoff/$(DESIGN)_full
 
 # CHECKS
 early: $(B)/4_place.odb
@@ -216,6 +236,13 @@ $(B)/$(DESIGN)_cts.png: $(B)/$(DESIGN)_cts.def $(B)/5_congestion.guide flow/scri
 	$(call step,cts_image,klayout -zz -r flow/scripts/top_clock_image.py -rd def_file=$< \
 	  -rd guide_file=$(B)/5_congestion.guide -rd image=$@ -rd width=4000 \
 	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))")
+
+# The routed picture is drawn by the GUI without a display, at 4 um a pixel
+final-image: $(B)/$(DESIGN)_routed.png
+
+$(B)/$(DESIGN)_routed.png: $(B)/6_final.odb flow/common/image.tcl
+	$(call step,routed_image,QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_ROUTES=1 \
+	  IMAGE_RESOLUTION=4.0 $(OPENROAD) flow/common/image.tcl)
 
 clean:
 	rm -rf $(B) $(VIEWS)

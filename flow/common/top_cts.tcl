@@ -9,9 +9,9 @@ set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 
 # CLOCK WIRES
-# The router holds every clock net that drives only buffers to the trunk's layers, so such nets are
-# estimated as Metal5. With the platform's mean clock wire, the trunk read 0.7 ns slower than on its
-# global route, and the balance below was off by that much.
+# Clock nets that drive only buffers, the trunk among them, are estimated as Metal5, the trunk's
+# layer. With the platform's mean clock wire the trunk read 0.7 ns slower than on its global
+# route, and the balance below was off by that much.
 set_wire_rc -clock -layer [lindex $::env(TRUNK_LAYERS) 0]
 
 # LEGALIZATION
@@ -166,9 +166,8 @@ puts [read [open $stage/reports/5_cts_balance.txt]]
 
 # TRUNK RULE
 # The trunk routes at double width and double spacing on the trunk's layers and at the kit's own
-# figures on the others. A tap's net leads into its leaf tree and keeps the default rule, since
-# with the wide rule the router sent one round the bank block. Later repairs leave the trunk and
-# the pads alone.
+# figures on the others. A tap's net leads into its leaf tree and keeps the default rule. Later
+# repairs leave the trunk and the pads alone.
 set tech [ord::get_db_tech]
 set widths {}
 set spacings {}

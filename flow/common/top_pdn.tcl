@@ -1,6 +1,6 @@
 source flow/common/load.tcl
 set stage $::env(STAGE_DIR)
-load_stage $stage/2_floorplan.odb
+load_stage $stage/2_5_channels.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 

@@ -4,8 +4,16 @@ export SDC_FUNC = constraints/navsari_msa.func.sdc
 export SDC_SHIFT = constraints/navsari_msa.shift.sdc
 
 # STATION VIEWS
-# Written from the station's placed database until its routed one exists
-STATION_ODB ?= build/$(STATION)/4_place.odb
+# Written from the routed station with its extracted parasitics. CI builds the station only to
+# placement and sets STATION_STAGE = place, which writes them from estimates.
+STATION_STAGE ?= final
+ifeq ($(STATION_STAGE),final)
+STATION_ODB = build/$(STATION)/6_final.odb
+STATION_SPEF = build/$(STATION)/6_final.spef
+else
+STATION_ODB = build/$(STATION)/4_place.odb
+STATION_SPEF =
+endif
 STATION_SDC = constraints/$(STATION).func.sdc
 VIEWS = build/$(STATION)_views
 KIT_SLOW_LIBS := $(SLOW_LIBS)
@@ -37,11 +45,15 @@ export STATION_ORIENTATIONS = R0 MY R0 MY
 export STRIP_HEIGHT = 460
 
 # BANKS
-# Two rows of two banks at the strip's centre, the lower row mirrored so both rows face the register channel
-export BANK_CHANNEL = 80
-export BANK_GAP = 20
+# Two rows of two banks at the strip's centre, the lower row mirrored so both rows face the register
+# channel. Each bank's data register stands beside its output pins and the channel keeps other logic
+# out. The 256 data and write nets of a column leave the channel at its end and through the gap
+# between the columns, which at 20 um overflowed 351 times in global routing.
+export BANK_CHANNEL = 100
+export BANK_GAP = 120
 export BANK_HALO = 10
 export BANK_PIN_CLEARANCE = 3.78
+export BANK_REGISTER_BUSES = A_DOUT
 
 # PINS
 # Each entry is edge:from:to:patterns, in um along the edge; link ports stand over the station pins they feed
@@ -84,7 +96,7 @@ export MAX_ROUTING_LAYER = TopMetal1
 export LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
 
 # CLOCK TRUNK
-# The trunk runs east from the port on Metal5 in the band above the strip, at double width and
+# The trunk runs east from the port on Metal5 along the top of the strip, at double width and
 # spacing, with TopMetal1 for its vertical runs. A buffer every 500 um keeps each stage's Metal5
 # wire well inside the drive of sg13g2_buf_16.
 export CLOCK_PORT = core_clk
@@ -92,6 +104,8 @@ export FABRIC_CLOCK_PORT = fab_clk
 export TRUNK_BUFFER = sg13g2_buf_16
 export TRUNK_BUFFER_DISTANCE = 500
 export TRUNK_LAYERS = Metal5 TopMetal1
+# The router holds to these only the clock nets that drive no register
+export CLOCK_LAYERS = $(TRUNK_LAYERS)
 
 # LEAF TREES
 # The kit's fanout limit of 8 holds on clock nets too, so clusters take eight sinks at most
@@ -105,6 +119,7 @@ export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUFFER_DISTANCE = 200
 
 # BALANCE
+# One sg13g2_buf_2 pad adds about 0.1 ns at the slow corner, twice the tolerance
 export CLOCK_PAD_CELL = sg13g2_buf_2
 export CLOCK_BALANCE_TOLERANCE = 0.05
 export CLOCK_BALANCE_ROUNDS = 40
@@ -113,3 +128,17 @@ export BANK_CLOCK_LEAD = 0.2
 # TIMING REPAIR
 export SETUP_MARGIN = 0.05
 export HOLD_MARGIN = 0.08
+# Hold patches: each cell with the setup slack it needs, about twice its delay at the slow corner
+export HOLD_PATCH_CELLS = sg13g2_dlygate4sd3_1 1.0 sg13g2_buf_1 0.25
+export HOLD_PATCH_ROUNDS = 4
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
+
+# ROUTING
+export ANTENNA_CELL = sg13g2_antennanp
+export ANTENNA_ITERATIONS = 3
+export ANTENNA_MARGIN = 30
+
+# FILL AND FINAL
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

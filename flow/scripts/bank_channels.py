@@ -25,6 +25,7 @@ channel = round(float(os.environ["BANK_CHANNEL"]) * dbu)
 clearance = round(float(os.environ["BANK_PIN_CLEARANCE"]) * dbu)
 buffers = os.environ["BUFFER_PATTERN"]
 flops = os.environ["FLOP_PATTERN"]
+register_buses = os.environ["BANK_REGISTER_BUSES"].split()
 
 
 def is_buffer(inst):
@@ -59,7 +60,7 @@ def bit(iterm):
 
 
 orientations = {row.getOrigin()[1]: row.getOrient() for row in block.getRows()}
-banks = sorted((inst for inst in block.getInsts() if inst.getMaster().isBlock()),
+banks = sorted((inst for inst in block.getInsts() if inst.getMaster().getName() == os.environ["SRAM"]),
                key=lambda inst: natural_key(inst.getName()))
 claimed = {}
 
@@ -69,13 +70,18 @@ for index, bank in enumerate(banks):
     # BANK REGISTERS
     # The write register drives the bank's data inputs and the data register takes its outputs.
     # Each bit is one flop of this bank alone.
-    rows = {"A_DOUT": 0, "A_DIN": 2}
+    rows = {bus: 2 * index for index, bus in enumerate(register_buses)}
     placed = []
     for bus, first_row in rows.items():
         pins = sorted((iterm for iterm in bank.getITerms() if iterm.getMTerm().getName().startswith(bus + "[")),
                       key=bit)
+        unread = 0
         for iterm in pins:
             found = [driver(iterm.getNet())] if bus == "A_DIN" else data_loads(iterm.getNet())
+            # Synthesis drops the register of an output bit that nothing reads
+            if bus == "A_DOUT" and not found and len(iterm.getNet().getITerms()) == 1:
+                unread += 1
+                continue
             if len(found) != 1 or found[0] is None or not fnmatch.fnmatchcase(found[0].getMaster().getName(), flops):
                 sys.exit(f"{bank.getName()}/{iterm.getMTerm().getName()} has no flop of its own")
             flop = found[0]
@@ -83,15 +89,25 @@ for index, bank in enumerate(banks):
                 sys.exit(f"{flop.getName()} serves both {claimed[flop.getName()]} and {bank.getName()}")
             claimed[flop.getName()] = bank.getName()
             placed.append((first_row + bit(iterm) % 2, iterm.getBBox().xCenter(), flop))
+        if unread:
+            print(f"{bank.getName()}: {unread} {bus} bits are read by nothing")
 
     # REGISTER ROWS
-    # Every flop stands under its own pin, the data register in the two rows nearest the bank and
-    # the write register in the two below, even bits above odd ones. A flop is wider than the pin
-    # pitch but narrower than two, so each row holds every second bit.
-    top = box.yMin() - clearance
+    # Every flop stands beside its own pin, the data register in the two rows nearest the bank and
+    # the write register in the two beyond, even bits nearer than odd ones. A flop is wider than the
+    # pin pitch but narrower than two, so each row holds every second bit. The pins face south in
+    # R0 and north in MX.
+    facing_north = bank.getOrient() == "MX"
+    origins = sorted(orientations)
+    if facing_north:
+        nearest = min((y for y in origins if y >= box.yMax() + clearance), default=None)
+    else:
+        nearest = max((y for y in origins if y + row_height <= box.yMin() - clearance), default=None)
     for row in sorted({row for row, _, _ in placed}):
-        y = top - (row + 1) * row_height
-        if y < core.yMin():
+        if nearest is None:
+            sys.exit(f"{bank.getName()} has no room for its register rows")
+        y = nearest + row * row_height if facing_north else nearest - row * row_height
+        if y not in orientations:
             sys.exit(f"{bank.getName()} has no room for its register rows")
         right = core.xMin()
         for _, pin_x, flop in sorted((entry for entry in placed if entry[0] == row), key=lambda entry: entry[1]):
@@ -109,10 +125,13 @@ for index, bank in enumerate(banks):
     # CHANNEL KEEP-OUT
     # A soft blockage over the channel keeps the global placer's other logic out. The legalizer
     # ignores it, so ties, repair buffers and the clock tree can still join the registers there.
-    bottom = max(core.yMin(), box.yMin() - channel)
-    blockage = odb.dbBlockage_create(block, box.xMin(), bottom, box.xMax(), box.yMin())
+    if facing_north:
+        bottom, top = box.yMax(), min(core.yMax(), box.yMax() + channel)
+    else:
+        bottom, top = max(core.yMin(), box.yMin() - channel), box.yMin()
+    blockage = odb.dbBlockage_create(block, box.xMin(), bottom, box.xMax(), top)
     blockage.setSoft()
-    print(f"{bank.getName()}: {len(placed)} register flops under its pins, channel from "
-          f"{bottom / dbu:.2f} to {box.yMin() / dbu:.2f} um")
+    print(f"{bank.getName()}: {len(placed)} register flops beside its pins, channel from "
+          f"{bottom / dbu:.2f} to {top / dbu:.2f} um")
 
 design.writeDb(target)

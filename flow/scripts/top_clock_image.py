@@ -15,8 +15,8 @@ layout = view.active_cellview().layout()
 top = view.active_cellview().cell
 
 # OUTLINES
-# Each placed cell gives way to its outline on the top cell: macros, standard cells, and the
-# trunk's own buffers apart
+# Each placed cell gives way to its outline on the top cell, macros apart from standard cells.
+# The trunk's buffers are drawn 6 um larger all round, so that they show at this scale.
 outline = layout.layer(pya.LayerInfo(1000, 0, "OUTLINE"))
 cells = layout.layer(pya.LayerInfo(1001, 0, "CELLS"))
 macros = layout.layer(pya.LayerInfo(1002, 0, "MACROS"))
@@ -35,12 +35,14 @@ for inst in top.each_inst():
 top.clear_insts()
 
 # TRUNK GUIDES
-# The global router's guides of every trunk net, in the file's database units
+# The global router's guides of every trunk net, in the file's database units. The taps' nets,
+# which lead into the leaf trees, are drawn apart from the trunk itself.
 guide_layers = {
     "Metal5": layout.layer(pya.LayerInfo(1010, 0, "TRUNK_METAL5")),
     "TopMetal1": layout.layer(pya.LayerInfo(1011, 0, "TRUNK_TOPMETAL1")),
 }
 lower = layout.layer(pya.LayerInfo(1012, 0, "TRUNK_LOWER"))
+taps = layout.layer(pya.LayerInfo(1013, 0, "TAPS"))
 net = None
 with open(guide_file) as guides:
     for line in guides:
@@ -50,7 +52,8 @@ with open(guide_file) as guides:
         elif len(fields) == 5 and net and net.startswith("trunk_"):
             x0, y0, x1, y1 = (int(value) for value in fields[:4])
             box = pya.Box(x0, y0, x1, y1)
-            top.shapes(guide_layers.get(fields[4], lower)).insert(box)
+            layer = taps if net.startswith("trunk_tap_") else guide_layers.get(fields[4], lower)
+            top.shapes(layer).insert(box)
 view.max_hier_levels = 1
 view.add_missing_layers()
 
@@ -62,6 +65,7 @@ styles = {
     "TRUNK_LOWER": (0x40a040, 0),
     "TRUNK_METAL5": (0xd02020, 0),
     "TRUNK_TOPMETAL1": (0x2020d0, 0),
+    "TAPS": (0xf0a000, 0),
     "TRUNK_CELLS": (0x000000, 0),
 }
 for layer in view.each_layer():

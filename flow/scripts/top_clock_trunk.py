@@ -7,10 +7,6 @@ import odb
 from openroad import Design, Tech
 
 
-def natural_key(name):
-    return [int(part) if part.isdigit() else part for part in re.split(r"(\d+)", name)]
-
-
 def signal_terms(master):
     inputs = [term for term in master.getMTerms() if term.getSigType() == "SIGNAL" and term.getIoType() == "INPUT"]
     outputs = [term for term in master.getMTerms() if term.getSigType() == "SIGNAL" and term.getIoType() == "OUTPUT"]
@@ -54,15 +50,14 @@ if len(stations) != 4:
 station_pins = []
 for station in stations:
     pin = station.findITerm(clock_name)
-    if pin is None or pin.getNet() != clock_net:
+    if pin is None or pin.getNet() is None or pin.getNet().getId() != clock_net.getId():
         sys.exit(f"{station.getName()}/{clock_name} is not on {clock_net.getName()}")
     station_pins.append(pin)
 pin_x = [centre(pin.getBBox())[0] for pin in station_pins]
 
 # BUFFER ROWS
-# The buffers of the H stand in the strip's top row, just below the band that the trunk's Metal5
-# wires use. The run from the port has its repeaters one row lower, since it passes under the west
-# arm, and the taps stand in the rows under that.
+# Every trunk buffer stands in the strip's top row, just below the band that the trunk's Metal5
+# wires use, and the taps stand in the rows under it
 station_bottom = min(station.getBBox().yMin() for station in stations)
 levels = sorted({row.getBBox().yMin() for row in rows if row.getBBox().yMax() <= station_bottom})
 print(f"buffer row y {levels[-1] / dbu:.2f} um, band up to {station_bottom / dbu:.2f} um")
@@ -88,7 +83,6 @@ print(f"station clock pins x {' '.join(f'{x / dbu:.2f}' for x in pin_x)} um")
 print(f"pair points x {pair_x[0] / dbu:.2f} and {pair_x[1] / dbu:.2f} um, centre x {centre_x / dbu:.2f} um")
 
 buffers = []
-wires = {}
 
 
 # A buffer whose input pin, or output pin, stands at x. One on a run to the west is mirrored, so
@@ -106,7 +100,8 @@ def add_buffer(name, x, y, source_net, anchor="input", westward=False):
     inst.setLocation(core.xMin() + round((x - offset - core.xMin()) / site_width) * site_width, y)
     inst.setPlacementStatus("LOCKED")
     inst.findITerm(buffer_in).connect(source_net)
-    net = odb.dbNet.create(block, name)
+    # A net named as its driver reads in a SPEF as that cell's pin, and its parasitics are dropped
+    net = odb.dbNet.create(block, f"{name}_wire")
     net.setSigType("CLOCK")
     inst.findITerm(buffer_out).connect(net)
     buffers.append(inst)
@@ -120,14 +115,14 @@ def driver_of(net):
     return None
 
 
-# Buffers evenly spaced from x_from to x_to, the last one driving from x_to in the top row
-def add_run(prefix, last_name, x_from, x_to, source_net, y):
+# Buffers evenly spaced from x_from to x_to in the top row, the last one driving from x_to
+def add_run(prefix, last_name, x_from, x_to, source_net):
     count = max(1, math.ceil(abs(x_to - x_from) / (float(os.environ["TRUNK_BUFFER_DISTANCE"]) * dbu)))
     net = source_net
     for index in range(1, count + 1):
         last = index == count
         net = add_buffer(last_name if last else f"{prefix}_{index}", x_from + (x_to - x_from) * index / count,
-                         levels[-1] if last else y, net, "output" if last else "input", x_to < x_from)
+                         levels[-1], net, "output" if last else "input", x_to < x_from)
     return net
 
 
@@ -143,17 +138,33 @@ root_net = add_buffer("trunk_root", port_x, levels[0], clock_net)
 corner_net = add_buffer("trunk_run_0", port_x, levels[-1], root_net)
 
 # RUN EAST
-centre_net = add_run("trunk_run", "trunk_centre", port_x, centre_x, corner_net, levels[-2])
+centre_net = add_run("trunk_run", "trunk_centre", port_x, centre_x, corner_net)
 
 # ARMS AND BRANCHES
 pair_nets = {
-    "west": add_run("trunk_arm_west", "trunk_pair_west", centre_x, pair_x[0], centre_net, levels[-1]),
-    "east": add_run("trunk_arm_east", "trunk_pair_east", centre_x, pair_x[1], centre_net, levels[-1]),
+    "west": add_run("trunk_arm_west", "trunk_pair_west", centre_x, pair_x[0], centre_net),
+    "east": add_run("trunk_arm_east", "trunk_pair_east", centre_x, pair_x[1], centre_net),
 }
 for index, pin in enumerate(station_pins):
     side = "west" if index < 2 else "east"
     name = f"trunk_station{index}"
-    pin.connect(add_run(name, name, pair_x[index // 2], pin_x[index], pair_nets[side], levels[-1]))
+    pin.connect(add_run(name, name, pair_x[index // 2], pin_x[index], pair_nets[side]))
+
+# RUN CLEARANCE
+# The run from the port shares the top row with the west arm and its branches. A run buffer that
+# lands on one of theirs moves west until it is clear, which only shifts the run's own stages.
+run = [inst for inst in buffers if re.fullmatch(r"trunk_run_[1-9][0-9]*", inst.getName())]
+others = [inst for inst in buffers if not re.fullmatch(r"trunk_run_[1-9][0-9]*", inst.getName())]
+for inst in run:
+    box = inst.getBBox()
+    while any(other.getBBox().yMin() == box.yMin() and other.getBBox().xMin() < box.xMax() + site_width
+              and box.xMin() < other.getBBox().xMax() + site_width for other in others):
+        x, y = inst.getLocation()
+        inst.setPlacementStatus("PLACED")
+        inst.setLocation(x - master.getWidth(), y)
+        inst.setPlacementStatus("LOCKED")
+        box = inst.getBBox()
+    others.append(inst)
 
 # TAPS
 # The top's own sinks hang from the centre and the two pair points, each from the nearest. Clock
@@ -168,7 +179,7 @@ for iterm in sinks:
     kind = {gate_master: "gates", bank_master: "banks"}.get(iterm.getInst().getMaster().getName(), "registers")
     groups.setdefault((point, kind), []).append(iterm)
 for point, (x, node_net) in points.items():
-    for depth, kind in enumerate(("registers", "gates", "banks"), start=2):
+    for depth, kind in enumerate(("registers", "gates", "banks"), start=1):
         loads = groups.get((point, kind))
         if not loads:
             continue

@@ -1,0 +1,63 @@
+# ROUTING
+# Global routing repairs timing and antennas again; detailed routing takes the most time of the flow
+GRT_SETTINGS = SDC_FUNC DONT_USE_CELLS SLEW_MARGIN CAP_MARGIN MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS \
+  LAYER_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_PATCH_CELLS HOLD_PATCH_ROUNDS SRAM \
+  ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
+DRT_SETTINGS = SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS
+ROUTE_OPENROAD = openroad -no_splash -exit -threads $(ROUTE_THREADS)
+
+route: $(B)/6_2_route.odb
+
+$(B)/stamps/6_1_grt: $(B)/5_cts.odb FORCE
+	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/global_route.tcl flow/common/load.tcl flow/common/report.tcl \
+	  flow/common/report_clock.tcl flow/common/bank_column.tcl --settings $(call settings,$(GRT_SETTINGS))
+
+$(B)/6_1_grt.odb: $(B)/stamps/6_1_grt
+	$(call step,6_1_grt,$(ROUTE_OPENROAD) flow/common/global_route.tcl)
+	@sed -n '/GRT-0096/,/^Total/p' $(B)/logs/6_1_grt.log | tail -n 9
+	@cat $(B)/reports/6_1_timing_slow.txt $(B)/reports/6_1_hold.txt $(B)/reports/6_1_hold_buffers.txt
+
+$(B)/stamps/6_2_route: $(B)/6_1_grt.odb FORCE
+	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/detail_route.tcl flow/common/load.tcl \
+	  --settings $(call settings,$(DRT_SETTINGS))
+
+$(B)/6_2_route.odb: $(B)/stamps/6_2_route
+	$(call step,6_2_route,$(ROUTE_OPENROAD) flow/common/detail_route.tcl)
+	@grep -E 'DRT-0199|DRT-0198' $(B)/logs/6_2_route.log | tail -n 2
+
+# FILL
+fill: $(B)/6_3_fill.odb
+
+$(B)/stamps/6_3_fill: $(B)/6_2_route.odb FORCE
+	@$(STAMP) $@ --files $< flow/common/fill.tcl flow/common/load.tcl --settings $(call settings,FILL_CELLS)
+
+$(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
+	$(call step,6_3_fill,$(OPENROAD) flow/common/fill.tcl)
+
+# FINAL
+# The database, DEF, netlist and extracted timing, then the GDS from the DEF with the kit's cell and
+# bank layouts. The KLayout technology names its LEF files relative to the DEF's folder, so it is
+# written into the build folder; from anywhere else the GDS would lose its vias with only a warning.
+GDS_FILES += $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
+
+final: $(B)/6_final.odb $(B)/6_final.gds
+
+$(B)/stamps/6_final: $(B)/6_3_fill.odb FORCE
+	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/final.tcl flow/common/load.tcl flow/common/report.tcl \
+	  flow/common/report_clock.tcl --settings $(call settings,FILL_CELLS RCX_RULES)
+
+$(B)/6_final.odb $(B)/6_final.def: $(B)/stamps/6_final
+	$(call step,6_final,$(OPENROAD) flow/common/final.tcl)
+	@cat $(B)/reports/6_final_timing_slow.txt $(B)/reports/6_final_hold.txt $(B)/reports/6_final_tree.txt
+
+$(B)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --reference-dir $(B) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+gds: $(B)/6_final.gds
+
+$(B)/6_final.gds: $(B)/6_final.def $(B)/klayout.lyt $(GDS_FILES)
+	$(call step,6_gds,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$< \
+	  -rd in_files="$(GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(B)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py)
+
