@@ -93,12 +93,20 @@ module msa_top_banks (
 
   // CHECKS
 `ifndef SYNTHESIS
-  // From power-up the registers are unrelated until the first reset, so the checks start there
-  bit reset_seen = 1'b0;
+  // From power-up the registers are unrelated until the first reset, so the checks start there.
+  // A synchroniser that powers up low gives a reset of one or two edges that the other level
+  // does not see, so only a reset held for three edges counts.
+  int  reset_edges = 0;
+  bit  reset_seen = 1'b0;
 
-  always @(posedge clk or negedge rst_n) begin
+  always @(posedge clk) begin
     if (!rst_n) begin
-      reset_seen <= 1'b1;
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= 2) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_edges <= 0;
     end
   end
 
