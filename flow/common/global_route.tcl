@@ -2,6 +2,7 @@ source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/report_clock.tcl
 source flow/common/bank_column.tcl
+source flow/common/hold_patch.tcl
 set stage $::env(STAGE_DIR)
 load_stage $stage/5_cts.odb
 set ::clock_tree_built 1
@@ -41,37 +42,7 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_electrical
 
 # HOLD LEFT BY REPAIR
-# Hold repair stops short where the violating pin's driver also feeds paths near their setup limit
-# (RSZ-0064, -0.14 ns on configuration inputs). Such a data pin gets a cell of its own, one a round:
-# the first of HOLD_PATCH_CELLS whose setup figure its own setup slack exceeds at the slow corner.
-set patches 0
-for {set round 0} {$round < $::env(HOLD_PATCH_ROUNDS)} {incr round} {
-  estimate_parasitics -global_routing
-  set violating [lmap path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 1000 \
-    -endpoint_path_count 1 -slack_max 0] {get_property $path_end endpoint}]
-  set chosen {}
-  foreach pin $violating {
-    if {[$pin is_top_level_port]} {
-      continue
-    }
-    set setup [get_property [lindex [find_timing_paths -scenes slow -path_delay max -to $pin] 0] slack]
-    foreach {cell needed} $::env(HOLD_PATCH_CELLS) {
-      if {$setup > $needed} {
-        lappend chosen $pin $cell
-        break
-      }
-    }
-  }
-  if {![llength $chosen]} {
-    break
-  }
-  foreach {pin cell} $chosen {
-    insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name hold_patch_$patches \
-      -net_name hold_patch_${patches}_net
-    incr patches
-  }
-}
-puts "hold patches: $patches"
+patch_hold hold_patch $::env(HOLD_PATCH_ROUNDS) 0.0 {estimate_parasitics -global_routing}
 
 # ROUTE FOR DETAILED ROUTING
 # The design is placed legally and routed once more as a whole after these repairs

@@ -10,7 +10,8 @@ route: $(B)/6_2_route.odb
 
 $(B)/stamps/6_1_grt: $(B)/5_cts.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/global_route.tcl flow/common/load.tcl flow/common/report.tcl \
-	  flow/common/report_clock.tcl flow/common/bank_column.tcl --settings $(call settings,$(GRT_SETTINGS))
+	  flow/common/report_clock.tcl flow/common/bank_column.tcl flow/common/hold_patch.tcl \
+	  --settings $(call settings,$(GRT_SETTINGS))
 
 $(B)/6_1_grt.odb: $(B)/stamps/6_1_grt
 	$(call step,6_1_grt,$(ROUTE_OPENROAD) flow/common/global_route.tcl)
@@ -34,6 +35,22 @@ $(B)/stamps/6_3_fill: $(B)/6_2_route.odb FORCE
 $(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
 	$(call step,6_3_fill,$(OPENROAD) flow/common/fill.tcl)
 
+# HOLD ECO
+# The last hold misses on the extracted routes, each mended by a cell of its own and routed in place
+ECO_SETTINGS = SDC_FUNC DONT_USE_CELLS RCX_RULES SLEW_MARGIN CAP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
+  CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS
+
+eco: $(B)/6_4_eco.odb
+
+$(B)/stamps/6_4_eco: $(B)/6_3_fill.odb FORCE
+	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/eco.tcl flow/common/hold_patch.tcl flow/common/load.tcl flow/common/report_clock.tcl \
+	  flow/common/report.tcl --settings $(call settings,$(ECO_SETTINGS))
+
+$(B)/6_4_eco.odb: $(B)/stamps/6_4_eco
+	$(call step,6_4_eco,$(ROUTE_OPENROAD) flow/common/eco.tcl)
+	@cat $(B)/reports/6_4_eco_hold_before.txt
+	@grep -E 'eco_hold:|DRT-0199' $(B)/logs/6_4_eco.log | tail -n 2
+
 # FINAL
 # The database, DEF, netlist and extracted timing, then the GDS from the DEF with the kit's cell and
 # bank layouts. The KLayout technology names its LEF files relative to the DEF's folder, so it is
@@ -42,7 +59,7 @@ GDS_FILES += $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_
 
 final: $(B)/6_final.odb $(B)/6_final.gds
 
-$(B)/stamps/6_final: $(B)/6_3_fill.odb FORCE
+$(B)/stamps/6_final: $(B)/6_4_eco.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/final.tcl flow/common/load.tcl flow/common/report.tcl \
 	  flow/common/report_clock.tcl --settings $(call settings,FILL_CELLS RCX_RULES)
 

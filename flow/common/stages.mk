@@ -15,7 +15,7 @@ STAMP = $(PYTHON) flow/scripts/stamp.py
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route fill final gds signoff final-image check constraints congestion image early FORCE
+.PHONY: synth floorplan pdn place cts route fill eco final gds signoff final-image check constraints congestion image early FORCE
 
 # Runs one step with its log and its time in seconds; the log's tail is shown when it fails
 define step

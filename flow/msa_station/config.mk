@@ -80,6 +80,9 @@ export HOLD_MARGIN = 0.08
 # Hold patches: each cell with the setup slack it needs, about twice its delay at the slow corner
 export HOLD_PATCH_CELLS = sg13g2_dlygate4sd3_1 1.0 sg13g2_buf_1 0.25
 export HOLD_PATCH_ROUNDS = 4
+# The ECO mends fast-corner hold on its typical extraction up to this slack, since sign-off's
+# fast corner takes the lower capacitance
+export ECO_HOLD_TARGET = 0.04
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

@@ -1,0 +1,36 @@
+# Hold repair stops short where the violating pin's driver also feeds paths near their setup limit
+# (RSZ-0064, -0.14 ns on configuration inputs). Each data pin under the target slack at the fast
+# corner gets a cell of its own, one a round: the first of HOLD_PATCH_CELLS whose setup figure its
+# own setup slack exceeds at the slow corner. The refresh script updates parasitics before a round.
+proc patch_hold {prefix rounds target refresh} {
+  set cells {}
+  for {set round 0} {$round < $rounds} {incr round} {
+    uplevel #0 $refresh
+    set violating [lmap path_end [find_timing_paths -scenes fast -path_delay min -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max $target] {get_property $path_end endpoint}]
+    set chosen {}
+    foreach pin $violating {
+      if {[$pin is_top_level_port]} {
+        continue
+      }
+      set setup [get_property [lindex [find_timing_paths -scenes slow -path_delay max -to $pin] 0] slack]
+      foreach {cell needed} $::env(HOLD_PATCH_CELLS) {
+        if {$setup > $needed} {
+          lappend chosen $pin $cell
+          break
+        }
+      }
+    }
+    if {![llength $chosen]} {
+      break
+    }
+    foreach {pin cell} $chosen {
+      set name ${prefix}_[llength $cells]
+      insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name $name -net_name ${name}_net
+      set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      lappend cells [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+  puts "$prefix: [llength $cells] cells"
+  return $cells
+}
