@@ -4,7 +4,7 @@ export PDK_ROOT ?= /opt/pdk
 LEVEL = $(MAKE) --no-print-directory -f flow/common/stages.mk
 include flow/common/top.mk
 
-.PHONY: ci-flow clean-station
+.PHONY: ci-flow clean-station signoff
 
 station-%:
 	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk $*
@@ -19,4 +19,20 @@ ci-flow:
 clean-station:
 	rm -rf build/msa_station/[0-9]* build/msa_station/stamps build/msa_station/logs build/msa_station/reports
 
+# SIGN-OFF
+# Every level to GDS, the sign-off command on each, and the project's own checks. A failing part
+# does not stop the rest; make fails at the end if any part failed.
+OWN_CHECKS = check-fourstate check-scan-station check-scan-top check-clock check-hold-buffers \
+  check-outline check-tm2-spacing flat-timing
+
+signoff:
+	@status=0; \
+	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk signoff || status=1; \
+	$(TOP_LEVEL) signoff || status=1; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || { status=1; echo "make signoff: $$check failed"; }; \
+	done; \
+	exit $$status
+
 include flow/common/checks.mk
+include flow/common/flat.mk

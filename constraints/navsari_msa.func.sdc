@@ -64,6 +64,13 @@ set_input_delay {*}$fabric -min 0.0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric -max 9.0 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0.0 [get_ports {scan_out[8]}]
 
+# SCAN HOPS
+# A station's scan_out leaves its lockup latch half a period after the edge and feeds only the
+# next segment's first scan flop, whose SCD the kit's Liberty checks whatever SCE holds. In this
+# mode scan_en holds every SCE low, which the scan check confirms on every chain, so SCD is never
+# sampled, and a hop is bounded to one period from its latch. Shift mode times the hops in full.
+set_max_delay [get_property [get_clocks core_clk] period] -through [get_pins {u_station*/scan_out[*]}]
+
 # CLOCK CROSSING
 # The two clocks are asynchronous. Handshakes pass two-flop synchronisers, and the held address,
 # write data and response stay stable while either handshake is high, so every path between the

@@ -225,7 +225,12 @@ x = 1,420 um and those of 2 and 3 near x = 4,340 um. The south strip, about
 460 um tall, holds the top logic and banks.
 
 * The four top banks form a 2 x 2 block at the strip's centre, the two rows
-  facing a shared register channel.
+  facing a shared register channel 100 um tall, with a 120 um gap between the
+  two columns. Each bank's data register stands in two rows beside its output
+  pins, and the channel holds no other logic. The write and data nets of a
+  column leave the channel at its end and through the gap. With a 20 um gap
+  and logic placed in the channel, the trial global route overflowed 351 times
+  there.
 * The pacing unit, summary capture, correlator, builder and selector sit
   beside the banks. Trigger pins are on the south edge at the centre, track
   mask pins on the east edge and AHB pins on the west edge, both within the
