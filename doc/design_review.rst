@@ -198,6 +198,19 @@ Pacing and matching
        mask alone; older masks apply only when the count is above 1.
      - Bench ``latency`` (c5 case), model
        ``test_earlier_track_does_not_hide_new_shower``
+   * - F1
+     - The plan's 2 x 2 top bank block at the strip's centre, with a 20 um gap
+       between its columns and logic free to enter the shared channel,
+       overflowed 351 times in a trial global route of the top, all inside the
+       block. Centred with a 100 um channel, it left 60 um strips above and
+       below, and the logic packed there overflowed 172 times.
+     - Medium
+     - The channel holds only each bank's data register, beside its pins, and
+       is 100 um tall. The columns stand 120 um apart. The block stands at the
+       top of the strip, so the logic and the trigger pins below it have the
+       strip's full width. The placement density and the top's routing
+       adjustments are lower.
+     - Trial global routes of the top (run r08)
 
 Checked and found sound: station bank write deferral at full rate, bank
 addressing across the 4095 to 0 wrap, word widths, the 15-cycle latency (16

@@ -199,8 +199,28 @@ Station
 We size the station from the plan's 16,000 cells of about 19 um2 each as
 placed, about 300,000 um2, plus four banks of 93,180 um2 each, 372,700 um2 in
 all. At 52% utilization that is about 1.29 mm2, roughly 1,400 x 935 um at
-1.5:1. The outline is fixed at RTL freeze from the placed area of the first
-full pass.
+1.5:1. The first full pass was built on that outline.
+
+The outline is fixed at RTL freeze from the first full pass's placed area:
+296,110 um2 of standard cells (before the clock tree) and 372,722 um2 of
+banks, 668,832 um2 in all. With the pass's core margins (20.48 um across,
+24.02 um up) and a whole number of rows, 52% at 1.5:1 gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outline
+     - Die
+     - Core
+     - Utilization as placed
+   * - First full pass
+     - 1,400.00 x 935.00 um (1,309,000 um2)
+     - 1,379.52 x 910.98 um
+     - 53.2%
+   * - Frozen
+     - 1,419.20 x 946.34 um (1,343,046 um2)
+     - 1,398.72 x 922.32 um, 244 rows
+     - 51.8%
 
 * The four banks stand in a column along the west edge, all R0 with their pins
   facing south. Each has a 60 um channel below it for its write and data
@@ -323,7 +343,21 @@ A station has eight chains with a negative-level lockup latch in front of
 each ``scan_out``. Top chain i (0 to 7) runs from ``scan_in[i]`` through
 station 0 to station 3 chain i, then the top's core segment i, to
 ``scan_out[i]``. Chain 8 holds the fabric-domain flops. No chain ends on a
-synchroniser's first stage.
+synchroniser's first stage. Each station chain starts at the flop nearest its
+``scan_in`` pin.
+
+The kit's scan flops check ``SCD`` against the clock whatever ``SCE`` holds,
+so the chain ends stay timed in mode ``func``. A hop from a station's lockup
+latch to the next segment opens half a period after the edge. In ``func``
+``scan_en`` holds every ``SCE`` low, so the top bounds these hops to one
+period from the latch instead, and mode ``shift`` times them in full.
+
+RTL freeze
+----------
+
+The RTL is frozen from the first full pass onward, with the station outline
+above. A later RTL change needs a reason from a report, a review or a
+failing test.
 
 Sizing
 ------

@@ -64,9 +64,8 @@ before the clock tree.
      - not routed
      - 11,243
      - 213,446
-
    * - r05
-     - this record's commit
+     - ``e46721b``
      - station
      - routed, GDS, sign-off run
      - -0.100
@@ -76,5 +75,27 @@ before the clock tree.
      - 318 (M5.b)
      - 19,024
      - 348,463
+   * - r06
+     - ``1dbfe63``
+     - station
+     - routed, GDS, sign-off run
+     - +0.002
+     - 0
+     - -0.020 (fast)
+     - 0
+     - 0
+     - 19,606
+     - 352,812
+   * - r07
+     - ``75318af``
+     - station
+     - hold and load ECO, sign-off run
+     - -0.118
+     - -0.483
+     - met
+     - 0
+     - not judged
+     - not counted
+     - not counted
 
 Each run that decided something has a short record beside this table, named by its run number.

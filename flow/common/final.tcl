@@ -2,7 +2,7 @@ source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/report_clock.tcl
 set stage $::env(STAGE_DIR)
-load_stage $stage/6_4_eco.odb
+load_stage $stage/6_3_fill.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 

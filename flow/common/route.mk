@@ -36,7 +36,9 @@ $(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
 	$(call step,6_3_fill,$(OPENROAD) flow/common/fill.tcl)
 
 # HOLD ECO
-# The last hold misses on the extracted routes, each mended by a cell of its own and routed in place
+# The last hold and load misses on the extracted routes, each mended by a cell of its own, then a
+# new detailed route. Not yet in the chain to the final database: on the station it mended hold
+# but left setup and load worse than before (runs/r07).
 ECO_SETTINGS = SDC_FUNC DONT_USE_CELLS RCX_RULES SLEW_MARGIN CAP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
   CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS
 
@@ -59,7 +61,7 @@ GDS_FILES += $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_
 
 final: $(B)/6_final.odb $(B)/6_final.gds
 
-$(B)/stamps/6_final: $(B)/6_4_eco.odb FORCE
+$(B)/stamps/6_final: $(B)/6_3_fill.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/final.tcl flow/common/load.tcl flow/common/report.tcl \
 	  flow/common/report_clock.tcl --settings $(call settings,FILL_CELLS RCX_RULES)
 

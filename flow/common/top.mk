@@ -19,7 +19,7 @@ STAMP = $(PYTHON) flow/scripts/stamp.py
 settings = $(foreach name,$(1),$(name)=$($(name)))
 
 .DELETE_ON_ERROR:
-.PHONY: views synth floorplan pdn place cts congestion route fill final gds signoff image cts-image final-image early clean FORCE
+.PHONY: views synth floorplan pdn place cts congestion route fill eco final gds signoff image cts-image final-image early clean FORCE
 
 # Runs one step with its log and its time in seconds; the log's tail is shown when it fails
 define step
@@ -77,7 +77,7 @@ $(B)/1_synth.v: $(B)/stamps/1_synth
 # FLOORPLAN
 INIT_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS DIE_AREA CORE_AREA PLACE_SITE
 MACRO_SETTINGS = STATION SRAM STATION_MARGIN STATION_CHANNEL STATION_ORIENTATIONS STRIP_HEIGHT \
-  BANK_CHANNEL BANK_GAP BANK_PIN_CLEARANCE
+  BANK_CHANNEL BANK_GAP BANK_HALO BANK_PIN_CLEARANCE
 PIN_SETTINGS = PIN_LAYER_NORTH_SOUTH PIN_LAYER_EAST_WEST PIN_ABOVE_STATIONS PIN_PLAN
 SCAN_SETTINGS = BANK_HALO BANK_PIN_CLEARANCE
 

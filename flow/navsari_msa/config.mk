@@ -89,11 +89,15 @@ export BANK_STRIPE_PITCH = 20.0
 export BANK_STRIPE_OFFSET = 4.0
 
 # PLACEMENT
-export PLACE_DENSITY = 0.70
+# The strip is about a tenth full, so a low density spreads the logic round the bank block; at 0.70
+# it packed the strips beside the block and global routing overflowed there
+export PLACE_DENSITY = 0.40
 export PORT_BUFFER_CELL = sg13g2_buf_4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15 TopMetal1 0.15
+# Lower than the station's: the logic under the bank block and the gap between its columns overflowed
+# 172 times at the station's figures after three rounds of a trial global route, and 54 times at these
+export LAYER_ADJUSTMENT = Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
 
 # CLOCK TRUNK
 # The trunk runs east from the port on Metal5 along the top of the strip, at double width and
@@ -131,6 +135,9 @@ export HOLD_MARGIN = 0.08
 # Hold patches: each cell with the setup slack it needs, about twice its delay at the slow corner
 export HOLD_PATCH_CELLS = sg13g2_dlygate4sd3_1 1.0 sg13g2_buf_1 0.25
 export HOLD_PATCH_ROUNDS = 4
+# The ECO mends fast-corner hold on its typical extraction up to this slack, since sign-off's
+# fast corner takes the lower capacitance
+export ECO_HOLD_TARGET = 0.04
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 

@@ -96,7 +96,7 @@ strip_top = max(row.getBBox().yMax() for row in block.getRows() if row.getBBox()
 print(f"trunk band y {strip_top / dbu:.2f} to {station_bottom / dbu:.2f}, {removed} rows removed")
 
 # TOP BANKS
-# A 2 x 2 block at the strip's centre. Bank k takes column k // 2, west first, and the upper row
+# A 2 x 2 block at the strip's centre in x. Bank k takes column k // 2, west first, and the upper row
 # when k is even. The upper row stands in R0 with its pins down and the lower row in MX with its
 # pins up, both onto the register channel between them.
 banks = instances_of(os.environ["SRAM"])
@@ -110,7 +110,10 @@ block_width = 2 * bank_width + gap
 block_height = 2 * bank_height + bank_channel
 left = (die.xMin() + die.xMax() - block_width) // 2
 left = core.xMin() + (left - core.xMin()) // site_width * site_width
-bottom = (core.yMin() + strip_top - block_height) // 2
+# The block stands at the top of the strip, so that the logic and the trigger pins below it have
+# the strip's full width. Centred, it left 60 um above and below, and the trial global route
+# overflowed there and in the gap between the columns.
+bottom = strip_top - microns("BANK_HALO") - block_height - row_height
 bottom = core.yMin() + (bottom - core.yMin()) // row_height * row_height
 upper = bottom + bank_height + bank_channel
 upper = core.yMin() + (upper - core.yMin() + row_height - 1) // row_height * row_height
@@ -124,5 +127,9 @@ for index, bank in enumerate(banks):
     else:
         place(bank, x, bottom, "MX")
 print(f"register channel {(upper - bottom - bank_height) / dbu:.2f} um")
+
+# The rows between the block and the top of the strip take no cells. A repair buffer legalized
+# there fed logic below the block by a 5.5 mm detour round it, 4 ns at the slow corner.
+odb.dbBlockage_create(block, left, upper + bank_height, left + block_width, strip_top)
 
 design.writeDb(target)
