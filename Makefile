@@ -4,7 +4,7 @@ export PDK_ROOT ?= /opt/pdk
 LEVEL = $(MAKE) --no-print-directory -f flow/common/stages.mk
 include flow/common/top.mk
 
-.PHONY: ci-flow clean-station signoff
+.PHONY: ci-flow clean-station signoff pictures
 
 station-%:
 	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk $*
@@ -18,6 +18,13 @@ ci-flow:
 
 clean-station:
 	rm -rf build/msa_station/[0-9]* build/msa_station/stamps build/msa_station/logs build/msa_station/reports
+
+# PICTURES
+# The routed pictures of both levels go into runs/, with a small copy of the top's for the README
+pictures:
+	cp build/msa_station/msa_station_routed.png runs/msa_station_routed.png
+	cp build/navsari_msa/navsari_msa_routed.png runs/navsari_msa_routed.png
+	convert build/navsari_msa/navsari_msa_routed.png -resize 960x runs/navsari_msa_routed_small.png
 
 # SIGN-OFF
 # Every level to GDS, the sign-off command on each, and the project's own checks. A failing part

@@ -10,6 +10,52 @@ lef = "build/msa_station_views/msa_station.lef"
 gds = "build/msa_station/6_final.gds"
 lib = { slow = "build/msa_station_views/msa_station_slow.lib", typical = "build/msa_station_views/msa_station_typ.lib", fast = "build/msa_station_views/msa_station_fast.lib" }
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave tells IDLE and BUSY from NONSEQ and SEQ by htrans[1] alone and takes no burst"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["request", "acknowledge"]
+reason = "the AHB handshake: the fabric side raises request and the core side answers with acknowledge, each through a two-flop synchroniser in the other domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2", "u_core_reset_fab.stage1", "u_core_reset_fab.stage2"]
+modes = ["func"]
+reason = "the core reset is asserted at once and released through a two-flop synchroniser in each domain"
+
+[[crossing]]
+scheme = "reset"
+from = ["fab_rst_n"]
+to = ["u_fab_reset.stage1", "u_fab_reset.stage2", "u_fab_reset_core.stage1", "u_fab_reset_core.stage2"]
+modes = ["func"]
+reason = "the fabric reset is asserted at once and released through a two-flop synchroniser in each domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["hold_addr", "hold_write", "hold_wdata"]
+reason = "the fabric side holds address, direction and write data from request to acknowledge, and the core side loads them only once its synchronised request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["response_error", "response_rdata"]
+reason = "the core side holds the response while acknowledge is high, and the fabric side takes it only once its synchronised acknowledge is high"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n"]
+to = ["u_station*.core_rst_n"]
+reason = "each station takes the raw core reset into its own two-flop synchroniser, which the station's own sign-off lists and checks"
+
+[[crossing]]
+scheme = "other"
+from = ["u_station*.cfg_rdata", "u_station*.sum_data"]
+reason = "station outputs launched by core_clk inside the station, as its timing view gives them, and timed at the top as core_clk paths"
+
 [files]
 synth = "build/navsari_msa/1_synth.v"
 odb = "build/navsari_msa/6_final.odb"

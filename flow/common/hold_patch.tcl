@@ -14,6 +14,9 @@ proc patch_hold {prefix rounds target refresh} {
         continue
       }
       set setup [get_property [lindex [find_timing_paths -scenes slow -path_delay max -to $pin] 0] slack]
+      if {$setup > 1e3} {
+        continue
+      }
       foreach {cell needed} $::env(HOLD_PATCH_CELLS) {
         if {$setup > $needed} {
           lappend chosen $pin $cell

@@ -42,6 +42,78 @@ clock_tree_synthesis -clk_nets $tree_roots -root_buf $::env(CTS_ROOT_BUFFER) -bu
   -macro_clustering_size $::env(CTS_CLUSTER_SIZE) \
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
+
+# TREE BUFFERS OUT OF THE BANK BLOCK
+# The tree builder sets a buffer at the middle of its sinks, which for sinks above and below the
+# bank block falls in the register channel, and its nets then ran round the banks (5.6 ns to one
+# leaf at the fast corner). A tree buffer in a bank or channel whose loads all lie outside moves to
+# their centre, or when that is inside too, just past the block's nearest side or bottom edge. The
+# pass repeats, so that the tree's upper levels follow their moved loads.
+set bank_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $::env(SRAM)} {
+    lappend bank_boxes [$inst getBBox]
+  }
+}
+foreach blockage [$block getBlockages] {
+  if {[$blockage isSoft]} {
+    lappend bank_boxes [$blockage getBBox]
+  }
+}
+set block_left [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box xMin}]]
+set block_right [tcl::mathfunc::max {*}[lmap box $bank_boxes {$box xMax}]]
+set block_bottom [tcl::mathfunc::min {*}[lmap box $bank_boxes {$box yMin}]]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+proc in_bank_block {x y} {
+  foreach box $::bank_boxes {
+    if {[$box xMin] <= $x && $x <= [$box xMax] && [$box yMin] <= $y && $y <= [$box yMax]} {
+      return 1
+    }
+  }
+  return 0
+}
+set moved 0
+for {set pass 0} {$pass < 8} {incr pass} {
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    if {![in_bank_block [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal]} {
+        set load [[$iterm getInst] getBBox]
+        lappend xs [expr {([$load xMin] + [$load xMax]) / 2}]
+        lappend ys [expr {([$load yMin] + [$load yMax]) / 2}]
+      }
+    }
+    if {![llength $xs] || [llength [lsearch -all -inline [lmap x $xs y $ys {in_bank_block $x $y}] 1]]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {[in_bank_block $x $y]} {
+      set sides [list [expr {$x - $block_left}] left [expr {$block_right - $x}] right [expr {$y - $block_bottom}] bottom]
+      switch [lindex [lsort -real -stride 2 -index 0 $sides] 1] {
+        left { set x [expr {$block_left - 2 * $row_height}] }
+        right { set x [expr {$block_right + 2 * $row_height}] }
+        bottom { set y [expr {$block_bottom - 2 * $row_height}] }
+      }
+    }
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    incr changed
+  }
+  incr moved $changed
+  if {!$changed} {
+    break
+  }
+}
+puts "tree buffers moved out of the bank block: $moved"
 detailed_placement
 estimate_parasitics -placement
 report_top_clock_tree $stage/reports/5_cts_tree_unbalanced.txt
@@ -132,7 +204,7 @@ for {set round 1} {$round <= $::env(CLOCK_BALANCE_ROUNDS)} {incr round} {
     lassign [$inst getLocation] x y
     insert_buffer -buffer_cell $::env(CLOCK_PAD_CELL) -load_pins [get_pins $pad] \
       -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-      -buffer_name clock_pad -net_name clock_pad
+      -buffer_name clock_pad -net_name clock_pad_net
     dict incr pads $pad
     incr padded
   }

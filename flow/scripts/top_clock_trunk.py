@@ -62,6 +62,13 @@ station_bottom = min(station.getBBox().yMin() for station in stations)
 levels = sorted({row.getBBox().yMin() for row in rows if row.getBBox().yMax() <= station_bottom})
 print(f"buffer row y {levels[-1] / dbu:.2f} um, band up to {station_bottom / dbu:.2f} um")
 
+# The keep-out over the bank block's top rows held the placer's logic out of the rows the trunk uses
+for blockage in list(block.getBlockages()):
+    box = blockage.getBBox()
+    if not blockage.isSoft() and box.yMax() <= station_bottom:
+        odb.dbBlockage_destroy(blockage)
+        print(f"keep-out from y {box.yMin() / dbu:.2f} to {box.yMax() / dbu:.2f} um removed")
+
 
 # The row segment at height y that holds a buffer centred at x
 def row_at(x, y):
