@@ -7,7 +7,9 @@ read_constraints $::env(SDC_FUNC)
 # DETAILED ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock [lindex $::env(CLOCK_LAYERS) 0]-[lindex $::env(CLOCK_LAYERS) end]
-set arguments [list -output_drc $stage/reports/6_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1]
+# The router stops after DETAIL_ROUTE_ITERATIONS passes, and what it leaves goes to sign-off
+set arguments [list -output_drc $stage/reports/6_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
 detailed_route {*}$arguments
 
 # ANTENNAS

@@ -72,10 +72,12 @@ repair_electrical
 patch_hold hold_patch $::env(HOLD_PATCH_ROUNDS) 0.0 {estimate_parasitics -global_routing}
 
 # ROUTE FOR DETAILED ROUTING
-# The design is placed legally and routed once more as a whole after these repairs
+# The design is placed legally and routed once more as a whole after these repairs. At the top,
+# with Metal4 closed over the banks, this route kept 70 overflows on TopMetal1 and Metal5 over
+# them, which are left to the detailed router.
 clear_bank_column
 detailed_placement
-global_route -verbose -congestion_report_file $stage/reports/6_1_congestion_final.rpt
+global_route -allow_congestion -verbose -congestion_report_file $stage/reports/6_1_congestion_final.rpt
 
 # REPAIR ON THE LAST ROUTE
 # A whole new route can take a long detour where the previous one did not: at the top one net ran

@@ -90,6 +90,7 @@ export CAP_MARGIN = 20
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 3
 export ANTENNA_MARGIN = 30
+export DETAIL_ROUTE_ITERATIONS = 64
 
 # FILL AND FINAL
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

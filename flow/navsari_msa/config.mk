@@ -145,6 +145,8 @@ export CAP_MARGIN = 20
 export ANTENNA_CELL = sg13g2_antennanp
 export ANTENNA_ITERATIONS = 3
 export ANTENNA_MARGIN = 30
+# Detailed routing stops after 30 passes, about half an hour on 8 threads here
+export DETAIL_ROUTE_ITERATIONS = 30
 
 # FILL AND FINAL
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

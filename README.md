@@ -11,36 +11,47 @@ mask for that crossing arrives, flags showers with no nearby track, and sends
 one trigger word per crossing. Configuration is through an AHB-Lite slave on
 the 50 MHz fabric clock.
 
-![Placed top level: four stations along the north edge, top logic and banks in the south strip](runs/navsari_msa_small.png)
+![Routed top level: four stations along the north edge, top logic and banks in the south strip](runs/navsari_msa_routed_small.png)
+
+The design is not signed off. Both levels have been through the whole flow,
+and each miss stands in signoff/pending with its figure.
+
+## RTL freeze
+
+The RTL is frozen from the first full pass onward. A later RTL change needs a
+reason from a report, a review or a failing test. The station outline fixed at
+freeze is 1,419.20 x 946.34 um (1,343,046 um2), which gives 51.8% utilization
+at 1.5:1 from the first full pass's placed area (668,832 um2 of cells and
+banks). The layouts of the first full pass still use 1,400 x 935 um (53.2%);
+the specification's Floorplan section gives both.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst). The
-station has been routed once and run through the whole sign-off (r05); the top
-is placed with ideal clocks (r04). Nothing is signed off.
+Figures come from the runs named in the last column (runs/runs.rst).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload`, commit 318a430 |
-| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency`, commit 318a430 |
-| Station cells as placed | about 16,000 | 16,793 (W = 3) | r02, r03 |
-| Top cells as placed | about 14,000 | 11,243 | r04 |
-| All cells as placed | about 78,000 | 78,415 | r03, r04 |
-| Station utilization at 1.5:1 | 52% | 52.9% on 1,400 x 935 um | r03 |
-| Setup slack, slow corner, placed, station | within 5% of the period | +0.535 ns | r03 |
-| Setup slack, slow corner, placed, top | within 5% of the period | -0.001 ns | r04 |
-| Routing congestion, station | no overflow | 0 after the bank-channel fix (2,432 before, r03) | r05 |
-| Setup and hold, station, routed, sign-off | no negative slack | -0.100 ns setup (slow), -0.029 ns hold (fast) | r05 |
-| DRC and LVS, station | clean | 318 M5.b markers; LVS passes | r05 |
-| Core insertion delay | at most 5.1 ns | station share 1.985 ns; top tree not final | r05 |
-| Core skew across both levels | at most 0.8 ns | station alone 0.485 ns; across levels not measured | r05 |
-| Hold buffers | under 10% of cell area | station 1,421 cells, 23,391 um2, 6.7% of 348,463 um2 | r05 |
-| Static IR drop | at most 3% (1.5% a level) | not measured | |
-| Port budgets, both modes, flat | met | not measured | |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | CI, commit 2ff0a2b |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 (open) | CI, commit 2ff0a2b |
-| RTL coverage, lines and branches | at least 90% | 98.95% and 98.57% (top), 99.68% and 99.14% (station) | signoff --only coverage, commit 7241328 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | station: SIGNOFF FAIL, by class in r05; top: not run | r05 |
+| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r06 |
+| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r06 |
+| Station cells as placed | about 16,000 | 17,253 | r06 |
+| Top cells as placed | about 14,000 | 11,996 | r08 |
+| All cells as placed | about 78,000 | 81,008 | r06, r08 |
+| Station utilization at 1.5:1 | 52% | 53.2% on 1,400 x 935 um; 51.8% on the frozen outline | r06 |
+| Station setup, slow, sign-off | no negative slack | +0.002 ns | r06 |
+| Station hold, fast, sign-off | no negative slack | -0.020 ns, six `cfg_sel` paths (open) | r06 |
+| Station slew, load, fanout | within limits | five loads over 300 fF, 343 fF worst (open) | r06 |
+| Station DRC, LVS, antennas | clean | 0, pass, 0 | r06 |
+| Station static IR drop | at most 1.5% of the 3% | 0.32% (VDD) | r06 |
+| Station clock, alone | insertion at most 5.1 ns | 1.586 to 2.373 ns, spread 0.645 ns (slow) | check-clock on r06 |
+| Station hold cells | under 10% of cell area | 6.6% at global route | r06 |
+| Top setup and hold, global route | no negative slack | -0.705 ns setup (slow, pacing), +0.039 ns hold (fast), before Metal4 was closed over the banks | r08 |
+| Top routing congestion | no overflow | 0 on every whole route with Metal4 open over the banks, which then shorted in detailed routing; 70 on the last route with it closed | r08 |
+| Top hold cells | under 10% of cell area | 5.0% at global route | r08 |
+| Core insertion and skew across both levels, top detailed route, top sign-off, flat timing | as above | not measured yet: the top's detailed route was running at this commit | r08 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | r06 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 (open) | CI |
+| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station, r06); 98.95% and 98.57% (top, CI) | r06, CI |
+| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF FAIL on hold and load (listed); top not run | r06, r08 |
 
 ## Status
 
@@ -48,38 +59,52 @@ is placed with ideal clocks (r04). Nothing is signed off.
 |---|---|
 | Specification, interface note, review table | doc/ |
 | Reference model at crossing level | model/, with its tests in tests/model |
-| RTL, both levels | rtl/, W = 3 set from the placed cell count (r02) |
+| RTL, both levels | rtl/, frozen |
 | Top-level testbench | tb/, eight runs |
-| Flow through global placement, both levels | flow/, constraints/ |
-| `signoff run --early`, both levels | passes in CI |
-| Station clock tree, routing, GDS, first sign-off run | done once, misses listed in r05 |
-| Top clock tree, routing, GDS, sign-off, flat timing | open |
+| Station to GDS and whole sign-off | done, SIGNOFF FAIL on two listed items (r06) |
+| Station hold and load ECO (stage 6_4_eco) | scripted and tried (r07), not in the chain |
+| Top to GDS and whole sign-off | global route done with no overflow (r08); detailed route, GDS and sign-off open |
+| Flat timing, both modes, with the port report | script in place and seen to fail; not run on a routed top yet |
+| Budget revision from flat timing | open |
 
-## Layout
+## Own checks
 
-| Level | Outline | Picture |
+These cover what `signoff` does not measure. Each was seen to fail once on a
+bad input.
+
+| Check | Make target | Result |
 |---|---|---|
-| `msa_station` | 1,400 x 935 um, banks in a column on the west edge | runs/msa_station_placed.png |
-| `navsari_msa` | 5,760 x 1,440 um, stations R0, MY, R0, MY | runs/navsari_msa_placed.png |
+| Scan shift through every chain, station | `check-scan-station` | pass: 8 chains of 319 to 328 flops (r06 placement) |
+| Scan shift through every chain, top | `check-scan-top` | pass: 9 chains of 102 to 1,548 flops (r08 placement) |
+| No unknown control output after reset (Icarus, four-state) | `check-fourstate` | pass: 20 control bits |
+| Core insertion (5.1 ns) and skew (0.8 ns) across both levels | `check-clock` | station alone passes (r06); top not run yet |
+| Hold buffer area under 10% | `check-hold-buffers` | not run on a routed top yet |
+| Station outline and utilization | `check-outline` | pass: 1.4973:1, 53.2% (50% to 55% accepted) |
+| TopMetal2 spacing (TM2.bR) | `check-tm2-spacing` | not run on a routed top yet |
+| Flat timing and arrival against budget at every station port | `flat-timing` | not run on a routed top yet |
+| 17-cycle bound | testbench `latency` run | 15 cycles; failed at 18 with three stages added in a scratch copy |
+
+The SDC sets no slew limit on clock paths (`set_max_transition -clock_path`),
+so there is no clock-slew check of our own.
 
 ## Building
 
-    make ci-flow          # station: synthesis through placement, floorplan and constraint checks
-    make top-place        # top: station views, synthesis through placement
-    make station-image top-image
+    make station-gds      # station: synthesis to GDS under build/msa_station
+    make top-gds          # top: station views, synthesis to GDS under build/navsari_msa
+    make signoff          # both levels from a clean checkout, the sign-off command and every own check
+    make flat-timing      # both levels flat with extracted parasitics, both modes, slow and fast
 
 Every stage writes its database under build/ and reruns only when the content
-of its inputs changes.
+of its inputs changes. `make signoff` takes about three hours on 8 threads.
 
 ## Test command
 
     bash tests/run_ci.sh
 
 CI runs it through `.ci/run`, which installs what it needs first. It runs the
-model tests, `signoff run --only lock,design,bench,coverage,mutants` on both levels,
-the station flow through placement with its checks, and `signoff run --early`
-on both levels. What is not met yet stands in signoff/pending with its
-figure and reason.
+model tests, `signoff run --only lock,design,bench,coverage,mutants` on both
+levels, the station flow through placement with its checks, the four-state
+and station scan checks, and `signoff run --early` on both levels.
 
 ## Tools
 
