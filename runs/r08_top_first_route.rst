@@ -74,16 +74,101 @@ repair now runs once more on that route:
      - -0.705 ns
      - +0.039 ns
 
-State at this record's commit
------------------------------
+The route of the GDS
+--------------------
 
-With the tree buffers moved out and repair on the last route, global routing
-read 0 overflow on all three whole routes, -0.705 ns setup at the slow corner
-(pacing paths), +0.039 ns hold at the fast corner and 702 hold cells (5.0% of
-cell area). Its detailed route stood at 948 violations after ten passes, most
-of them shorts to the banks' Metal4 supply pins and Metal5 stripes (929 of
-the first 1,255). Closing Metal4 over the banks for the global router left the
-first and second whole routes with 66 and 0 overflows, and the last one with
-70 on TopMetal1 and Metal5 over the banks, so that route now allows
-congestion and leaves it to the detailed router. Detailed routing of the top,
-its GDS and its sign-off run were still to come at this commit.
+Closing Metal4 over the banks left the last whole route with 70 overflows on
+TopMetal1 and Metal5 over them, and the flow stopped there (GRT-0116). That
+route now allows congestion. For this pass the GDS comes from the global route
+before Metal4 was closed (0 overflow, -0.705 ns setup and +0.039 ns hold on its
+estimates), detailed-routed for four passes on 9 threads with no antenna
+round, then filled, extracted and streamed by the flow's own stage scripts
+with the environment set by hand. The detailed router left 1,372 violations,
+1,045 of them shorts, mostly to the banks' supply pins and stripes. A
+twelve-pass route of the same database stood at 781 violations after eleven
+passes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, top
+     - Flow (typical extraction)
+     - Sign-off
+   * - Setup WNS, slow, func
+     - -0.328 ns
+     - -0.657 ns, 39 endpoints
+   * - Hold WNS, fast, func
+     - -0.131 ns
+     - -0.052 ns, 7 endpoints
+   * - Removal, shift
+     -
+     - -0.051 ns on ``core_rst_n`` (slow)
+   * - Router violations
+     - 1,372 after 4 passes
+     -
+
+Sign-off run
+------------
+
+``signoff run signoff/navsari_msa.toml`` on that GDS, with the station's
+views of r06. The checks that had finished at this record's commit:
+
+* Pass: lock, design, size, structure, crossings, placement, equiv, bench,
+  parasitics, corners, macros.
+* antenna: 8 nets over the ratio, up to 327 on Metal2; the route had no
+  antenna round.
+* grid: 650 supply pins of late cells (trunk buffers and others) on no net.
+* electrical: 24 pins over the slew limit (a clock gate copy's SCE, 4.3 ns),
+  16 over their load limit (360 fF), and two tree buffers with a fanout of 16
+  against 8.
+* slack: setup -0.657 ns, hold -0.052 ns, removal in shift -0.051 ns.
+* gatesim failed on the final netlist, and power and IR could not run: the
+  testbench required ``scan_out`` low, as the RTL ties it, while the stitched
+  chains drive it. The testbench now requires a known value only. Run again
+  with ``--only bench,gatesim,power,ir``, bench, gatesim (16 of 16) and power
+  pass.
+* grid and IR: 650 supply pins of the trunk buffers and balance pads were on
+  no net, since global_connect passes over cells marked dont_touch. The final
+  stage now clears the mark first; the final database was rebuilt with it and
+  grid and IR run again (figures in the README).
+* routing: 577 Metal4 shorts and about 300 spacing markers against the
+  supply, from the four-pass detailed route.
+
+Flat timing
+-----------
+
+``make flat-timing`` on this top and the r06 station, one session a mode and
+corner (about a minute each):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup WNS
+     - Hold WNS
+     - Station port bits outside budget
+   * - func, slow
+     - -0.328 ns (12)
+     - -0.438 ns (41)
+     - 221
+   * - func, fast
+     - +2.412 ns
+     - -0.179 ns (84)
+     - 13
+
+In mode ``shift`` hold reads -0.438 ns (slow) and -0.179 ns (fast), removal
+-0.660 ns and -0.353 ns, and 790 and 782 port bits stand outside the shift
+budgets of [0, 10] ns, which leave nothing for the top's port buffers and
+wire. In ``func`` the misses are the ``sum_*`` outputs' minimum (down to -0.20 ns: the top's
+registers are clocked 0.65 ns after the stations' on average, 4.15 against
+3.50 ns) and the ``scan_*`` hops. These are the inputs of the one budget
+revision.
+
+Own checks on the routed top
+----------------------------
+
+``make check-clock`` on the routed top and station: insertion 4.695 ns at the
+slow corner (limit 5.1, pass), skew 1.137 ns slow and 0.580 ns fast (limit
+0.8), and the top banks lead their registers by 0.41 to 0.44 ns (limit 0.3).
+``make check-hold-buffers``: 3.90% of the top's cell area. ``make
+check-tm2-spacing``: the closest TopMetal2 pair is 27.8 um apart.

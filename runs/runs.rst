@@ -97,5 +97,16 @@ before the clock tree.
      - not judged
      - not counted
      - not counted
+   * - r08
+     - before ``b637621``
+     - top
+     - routed (four passes), GDS, sign-off run
+     - -0.657
+     - not read
+     - -0.052 (fast)
+     - 0 (global route)
+     - 1,372 (router)
+     - not counted
+     - not counted
 
 Each run that decided something has a short record beside this table, named by its run number.

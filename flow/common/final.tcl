@@ -7,6 +7,13 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
 # SUPPLY CONNECTIONS
+# global_connect passes over cells marked dont_touch, which at the top left the trunk buffers and
+# balance pads on no supply net (650 pins)
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[$inst isDoNotTouch]} {
+    $inst setDoNotTouch 0
+  }
+}
 global_connect
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -44,14 +44,19 @@ Figures come from the runs named in the last column (runs/runs.rst).
 | Station static IR drop | at most 1.5% of the 3% | 0.32% (VDD) | r06 |
 | Station clock, alone | insertion at most 5.1 ns | 1.586 to 2.373 ns, spread 0.645 ns (slow) | check-clock on r06 |
 | Station hold cells | under 10% of cell area | 6.6% at global route | r06 |
-| Top setup and hold, global route | no negative slack | -0.705 ns setup (slow, pacing), +0.039 ns hold (fast), before Metal4 was closed over the banks | r08 |
-| Top routing congestion | no overflow | 0 on every whole route with Metal4 open over the banks, which then shorted in detailed routing; 70 on the last route with it closed | r08 |
-| Top hold cells | under 10% of cell area | 5.0% at global route | r08 |
-| Core insertion and skew across both levels, top detailed route, top sign-off, flat timing | as above | not measured yet: the top's detailed route was running at this commit | r08 |
+| Top setup and hold, sign-off | no negative slack | -0.657 ns setup (slow), -0.052 ns hold (fast), -0.051 ns removal in shift | r08 |
+| Top routing | no violation | 1,372 router violations after four passes, mostly shorts to the banks' supply | r08 |
+| Top antennas, slew, load, fanout | within limits | 8 antenna nets, 24 slew, 16 load and 2 fanout pins over | r08 |
+| Flat timing, func, slow and fast | no negative slack | setup -0.328 ns, hold -0.438 ns (slow), hold -0.179 ns (fast) | r08 |
+| Station port budgets in flat timing | met at every port of every instance | 221 bits outside at the slow corner: `sum_*` minimum and `scan_*` hops | r08 |
+| Core insertion across both levels | at most 5.1 ns | 4.695 ns at the slow corner | r08 |
+| Core skew across both levels | at most 0.8 ns | 1.137 ns slow, 0.580 ns fast; top banks lead their registers by 0.41 to 0.44 ns against 0.3 | r08 |
+| Hold cells | under 10% of cell area | station 6.62% (r06), top 3.90% (r08) | r06, r08 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | r08 |
 | Mutants caught, station | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | r06 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 (open) | CI |
 | RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station, r06); 98.95% and 98.57% (top, CI) | r06, CI |
-| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF FAIL on hold and load (listed); top not run | r06, r08 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF FAIL on hold and load (listed); top SIGNOFF FAIL by class in r08 | r06, r08 |
 
 ## Status
 
@@ -63,8 +68,8 @@ Figures come from the runs named in the last column (runs/runs.rst).
 | Top-level testbench | tb/, eight runs |
 | Station to GDS and whole sign-off | done, SIGNOFF FAIL on two listed items (r06) |
 | Station hold and load ECO (stage 6_4_eco) | scripted and tried (r07), not in the chain |
-| Top to GDS and whole sign-off | global route done with no overflow (r08); detailed route, GDS and sign-off open |
-| Flat timing, both modes, with the port report | script in place and seen to fail; not run on a routed top yet |
+| Top to GDS and whole sign-off | GDS from a four-pass detailed route, sign-off run, misses by class in r08. That GDS was built with the stage scripts and the environment set by hand from an earlier global route; `make` at this commit routes the top differently and was not run to the end |
+| Flat timing, both modes, with the port report | run on the routed top and station (r08); misses listed |
 | Budget revision from flat timing | open |
 
 ## Own checks
@@ -77,11 +82,11 @@ bad input.
 | Scan shift through every chain, station | `check-scan-station` | pass: 8 chains of 319 to 328 flops (r06 placement) |
 | Scan shift through every chain, top | `check-scan-top` | pass: 9 chains of 102 to 1,548 flops (r08 placement) |
 | No unknown control output after reset (Icarus, four-state) | `check-fourstate` | pass: 20 control bits |
-| Core insertion (5.1 ns) and skew (0.8 ns) across both levels | `check-clock` | station alone passes (r06); top not run yet |
-| Hold buffer area under 10% | `check-hold-buffers` | not run on a routed top yet |
+| Core insertion (5.1 ns) and skew (0.8 ns) across both levels | `check-clock` | station alone passes (r06); both levels fail on skew and the top banks' lead (r08) |
+| Hold buffer area under 10% | `check-hold-buffers` | pass: 6.62% station, 3.90% top |
 | Station outline and utilization | `check-outline` | pass: 1.4973:1, 53.2% (50% to 55% accepted) |
-| TopMetal2 spacing (TM2.bR) | `check-tm2-spacing` | not run on a routed top yet |
-| Flat timing and arrival against budget at every station port | `flat-timing` | not run on a routed top yet |
+| TopMetal2 spacing (TM2.bR) | `check-tm2-spacing` | pass: closest pair 27.8 um |
+| Flat timing and arrival against budget at every station port | `flat-timing` | fails: see the targets above (r08) |
 | 17-cycle bound | testbench `latency` run | 15 cycles; failed at 18 with three stages added in a scratch copy |
 
 The SDC sets no slew limit on clock paths (`set_max_transition -clock_path`),
