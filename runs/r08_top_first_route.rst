@@ -85,8 +85,8 @@ estimates), detailed-routed for four passes on 9 threads with no antenna
 round, then filled, extracted and streamed by the flow's own stage scripts
 with the environment set by hand. The detailed router left 1,372 violations,
 1,045 of them shorts, mostly to the banks' supply pins and stripes. A
-twelve-pass route of the same database stood at 781 violations after eleven
-passes.
+twelve-pass route of the same database on 6 threads ended at 576 violations
+after about 50 minutes; it was stopped in its antenna round.
 
 .. list-table::
    :header-rows: 1

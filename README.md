@@ -27,7 +27,9 @@ the specification's Floorplan section gives both.
 
 ## Targets and results
 
-Figures come from the runs named in the last column (runs/runs.rst).
+Figures come from the runs named in the last column. runs/runs.rst gives the
+commit of each: r06 was built on commit 1dbfe63, and r08 from the top's global
+route before commit b637621; CI figures are from commit 323a788.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -100,7 +102,7 @@ so there is no clock-slew check of our own.
     make flat-timing      # both levels flat with extracted parasitics, both modes, slow and fast
 
 Every stage writes its database under build/ and reruns only when the content
-of its inputs changes. `make signoff` takes about three hours on 8 threads.
+of its inputs changes. `make signoff` has not yet been run end to end.
 
 ## Test command
 
