@@ -111,13 +111,13 @@ Sign-off run
 ------------
 
 ``signoff run signoff/navsari_msa.toml`` on that GDS, with the station's
-views of r06. The checks that had finished at this record's commit:
+views of r06: ``SIGNOFF FAIL``, 17 checks passed, DRC took 54 minutes.
 
-* Pass: lock, design, size, structure, crossings, placement, equiv, bench,
-  parasitics, corners, macros.
+* Pass: lock, design, size, structure, crossings, placement, equiv, rtl,
+  bench, coverage, parasitics, corners, macros, sdc, constrained, exceptions
+  and goals. Mutants is open, as listed before.
 * antenna: 8 nets over the ratio, up to 327 on Metal2; the route had no
   antenna round.
-* grid: 650 supply pins of late cells (trunk buffers and others) on no net.
 * electrical: 24 pins over the slew limit (a clock gate copy's SCE, 4.3 ns),
   16 over their load limit (360 fF), and two tree buffers with a fanout of 16
   against 8.
@@ -129,10 +129,15 @@ views of r06. The checks that had finished at this record's commit:
   pass.
 * grid and IR: 650 supply pins of the trunk buffers and balance pads were on
   no net, since global_connect passes over cells marked dont_touch. The final
-  stage now clears the mark first; the final database was rebuilt with it and
-  grid and IR run again (figures in the README).
+  stage now clears the mark first. On the final database rebuilt with it,
+  ``--only grid,ir`` passes: IR drop 1.05% on VDD and 0.88% on VSS.
 * routing: 577 Metal4 shorts and about 300 spacing markers against the
-  supply, from the four-pass detailed route.
+  supply, from the four-pass detailed route; DRC finds the same area
+  (M4.b 63, M4.e 22, M5.b 53, TM1.b 43 markers and more rules), and LVS
+  three shorts.
+* clocks: clock-pin slew at the typical corner up to 232 ps against 150 on
+  19 of 1,991 pins.
+* levels: the station is not signed off; record: no row yet.
 
 Flat timing
 -----------

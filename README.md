@@ -48,7 +48,9 @@ route before commit b637621; CI figures are from commit 323a788.
 | Station hold cells | under 10% of cell area | 6.6% at global route | r06 |
 | Top setup and hold, sign-off | no negative slack | -0.657 ns setup (slow), -0.052 ns hold (fast), -0.051 ns removal in shift | r08 |
 | Top routing | no violation | 1,372 router violations after four passes, mostly shorts to the banks' supply | r08 |
-| Top antennas, slew, load, fanout | within limits | 8 antenna nets, 24 slew, 16 load and 2 fanout pins over | r08 |
+| Top DRC and LVS | clean | Metal4, Metal5 and TopMetal1 spacing markers over the banks (181 in four rules and more); LVS 3 shorts | r08 |
+| Top static IR drop | at most 1.5% of the 3% | 1.05% (VDD), 0.88% (VSS) | r08 |
+| Top antennas, slew, load, fanout, clock slew | within limits | 8 antenna nets, 24 slew, 16 load and 2 fanout pins over; clock-pin slew 232 ps at typical against 150 | r08 |
 | Flat timing, func, slow and fast | no negative slack | setup -0.328 ns, hold -0.438 ns (slow), hold -0.179 ns (fast) | r08 |
 | Station port budgets in flat timing | met at every port of every instance | 221 bits outside at the slow corner: `sum_*` minimum and `scan_*` hops | r08 |
 | Core insertion across both levels | at most 5.1 ns | 4.695 ns at the slow corner | r08 |
@@ -58,7 +60,7 @@ route before commit b637621; CI figures are from commit 323a788.
 | Mutants caught, station | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | r06 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 (open) | CI |
 | RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station, r06); 98.95% and 98.57% (top, CI) | r06, CI |
-| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF FAIL on hold and load (listed); top SIGNOFF FAIL by class in r08 | r06, r08 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF FAIL on hold and load; top SIGNOFF FAIL, 17 checks passed; every miss listed in signoff/pending | r06, r08 |
 
 ## Status
 
