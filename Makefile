@@ -28,7 +28,8 @@ pictures:
 
 # SIGN-OFF
 # Every level to GDS, the sign-off command on each, and the project's own checks. A failing part
-# does not stop the rest; make fails at the end if any part failed.
+# does not stop the rest; make fails at the end if any part failed. SIGNOFF_ARGS passes options to
+# each sign-off run, such as --record after a change that moves the recorded figures.
 OWN_CHECKS = check-fourstate check-scan-station check-scan-top check-clock check-hold-buffers \
   check-outline check-tm2-spacing flat-timing
 

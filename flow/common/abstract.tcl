@@ -43,6 +43,19 @@ puts "widest clock net: $widest sinks, clock tree [expr {$tree_built ? {built} :
 
 write_timing_model -library_name ${station}_$view -cell_name $station $views/${station}_$view.lib
 
+# MEAN REGISTER LATENCY
+# The station's port budgets count from its registers' mean clock arrival, which the Liberty view
+# does not carry (its clock tree arcs give the earliest and latest). The top balances its own
+# registers to the station pin's arrival plus this mean. Zero for an ideal view.
+set ::clock_tree_built $tree_built
+set mean [expr {$tree_built ? [mean_clock_arrival $::env(CLOCK_PORT)] : 0.0}]
+set file [open $views/${station}_${view}_clock.txt w]
+puts $file "# Mean clock latency of the station's registers from its $::env(CLOCK_PORT) pin at the $view corner,\
+  written by flow/common/abstract.tcl"
+puts $file [format "mean_register_latency_ns %.5f" $mean]
+close $file
+puts [format "mean register latency at the %s corner: %.3f ns" $view $mean]
+
 # MODEL FIXES
 # The model writer loses three things that the top's timer needs: the supply ports are listed as
 # plain inputs, a reset's recovery check is written as a setup check, which leaves the reset pin

@@ -28,10 +28,12 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENT) {
 }
 
 # BANK AREAS
-# A bank's Metal4 supply pins cover that layer over it, which the global router counts as free.
-# At the top it sent nets down over the mirrored banks, and detailed routing then left 929 shorts
-# to those pins and to the banks' Metal5 stripes. Metal4 is closed over every bank, and Metal5
-# kept at half.
+# A bank's Metal4 supply pins and obstructions leave that layer no track across it, which the global
+# router counts as free. At the top it sent nets down over the mirrored banks, and detailed routing
+# then left 929 shorts to those pins and to the banks' Metal5 stripes. BANK_ROUTING_ADJUSTMENT
+# closes or narrows layers over every bank, as layer and adjustment pairs. The station, whose top
+# layer is Metal5, leaves it empty: with Metal4 closed there, a net had no way across a bank column
+# and the route overflowed, while with it open the station routed clean (run r06).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM)} {
@@ -39,8 +41,9 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
   set box [$inst getBBox]
   set region [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {double($value) / $dbu}}]
-  set_global_routing_region_adjustment $region -layer Metal4 -adjustment 1.0
-  set_global_routing_region_adjustment $region -layer Metal5 -adjustment 0.5
+  foreach {layer adjustment} $::env(BANK_ROUTING_ADJUSTMENT) {
+    set_global_routing_region_adjustment $region -layer $layer -adjustment $adjustment
+  }
 }
 
 # GLOBAL ROUTE
@@ -68,9 +71,6 @@ repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_electrical
 
-# HOLD LEFT BY REPAIR
-patch_hold hold_patch $::env(HOLD_PATCH_ROUNDS) 0.0 {estimate_parasitics -global_routing}
-
 # ROUTE FOR DETAILED ROUTING
 # The design is placed legally and routed once more as a whole after these repairs. At the top,
 # with Metal4 closed over the banks, this route kept 70 overflows on TopMetal1 and Metal5 over
@@ -86,6 +86,47 @@ estimate_parasitics -global_routing
 repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# HOLD LEFT BY REPAIR
+# Hold repair stops short where a driver also feeds paths near their setup limit, and what it left
+# after this last route stood at sign-off (station, fast corner: -0.013 ns here, -0.020 ns there,
+# run r06). Hold cells first move beside their loads (hold_patch.tcl gives the reason). Each pin
+# still under HOLD_PATCH_TARGET then gets a cell of its own. The new cells, and those of
+# the hold repair above, are legalized after clearing the bank column as after every repair here.
+# Without that, the legalizer moved a cell 132 um, and a hold cell of the last repair drove 366 fF
+# and cost 0.35 ns of setup on a link input (station, first trial of this step); before this step,
+# only the antenna repair's own legalization placed those cells. Their nets are routed
+# incrementally.
+global_route -start_incremental
+move_hold_cells_to_loads {{^hold[0-9]+$} {^hold_patch_[0-9]+$}}
+set patches [patch_hold hold_patch $::env(HOLD_PATCH_ROUNDS) $::env(HOLD_PATCH_TARGET) {estimate_parasitics -placement}]
+clear_bank_column
+detailed_placement
+global_route -end_incremental -allow_congestion
+estimate_parasitics -global_routing
+
+# The patch judges setup on placement estimates, which read up to 0.19 ns better than this route on
+# configuration inputs (station, -0.082 ns after a patch cell). A patch cell on a path that now
+# misses setup comes out again: its pin was within HOLD_PATCH_TARGET of a hold miss, not in one.
+set undo [lmap cell $patches {
+  set path [lindex [find_timing_paths -through [get_pins $cell/X] -scenes slow -path_delay max] 0]
+  expr {[llength $path] && [get_property $path slack] < 0 ? $cell : [continue]}
+}]
+puts "hold patch cells taken out for setup: [llength $undo]"
+if {[llength $undo]} {
+  global_route -start_incremental
+  foreach cell $undo {
+    take_out_buffer $cell
+  }
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+}
+
+# LOADS OF THE LAST CELLS
+# The hold cells above and those of the last hold repair are repaired for slew and load like the
+# rest: left out, five of them within their limit on this route drove up to 343 fF once routed
+# (station, run r06).
+repair_electrical
 
 # ANTENNAS
 foreach net $clock_nets {

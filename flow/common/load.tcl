@@ -28,8 +28,26 @@ proc read_constraints {sdc} {
 # weak hold delay cell within its 300 fF limit on the estimate drove 442 fF once routed (2.5 ns). Long wires
 # are not split by length, since such a buffer in one bank channel came to feed the next channel
 # straight over the bank between them and overflowed Metal4 there.
+#
+# The flow's SDC holds scan_en and test_mode by case analysis, and the timer then gives their nets
+# no slew, so repair passed over them: at the top a scan-enable net of 18 pins over 2.7 mm read
+# 4.3 ns at sign-off against 2.5 (run r08). The limits hold in every mode, so the inputs held
+# constant are freed while repair runs and held again after it.
 proc repair_electrical {} {
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend held $port $value
+    }
+  }
+  foreach {port value} $held {
+    unset_case_analysis $port
+  }
   repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+  foreach {port value} $held {
+    set_case_analysis $value $port
+  }
 }
 
 proc check_constraints {} {

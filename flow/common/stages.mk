@@ -143,7 +143,7 @@ include flow/common/route.mk
 # SIGN-OFF
 # The whole run takes many minutes; its report is build/signoff/$(DESIGN)_full/report.json
 signoff: $(B)/6_final.odb $(B)/6_final.gds
-	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS) --out build/signoff/$(DESIGN)_full
+	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS) --out build/signoff/$(DESIGN)_full $(SIGNOFF_ARGS)
 
 # CHECKS
 CHECK_DB ?= $(B)/4_place.odb

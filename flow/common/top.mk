@@ -169,7 +169,8 @@ TRUNK_SETTINGS = STATION SRAM CLOCK_PORT CLOCK_GATE_CELL TRUNK_BUFFER TRUNK_BUFF
 CTS_SETTINGS = SDC_FUNC DONT_USE_CELLS STATION SRAM CLOCK_PORT FABRIC_CLOCK_PORT CLOCK_GATE_CELL CLOCK_GATE_CLOCK \
   CLOCK_GATE_OUTPUT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
   CLOCK_PAD_CELL CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS BANK_CLOCK_LEAD TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN
-CTS_FILES = $(SDC_FUNC) $(VIEWS)/$(STATION)_slow.lib $(VIEWS)/$(STATION)_fast.lib flow/common/top_cts.tcl \
+CTS_FILES = $(SDC_FUNC) $(VIEWS)/$(STATION)_slow.lib $(VIEWS)/$(STATION)_fast.lib $(VIEWS)/$(STATION)_slow_clock.txt \
+  $(VIEWS)/$(STATION)_fast_clock.txt flow/common/top_cts.tcl \
   flow/common/top_clock.tcl flow/common/load.tcl flow/common/report.tcl flow/common/report_clock.tcl
 
 cts: $(B)/5_cts.odb
@@ -210,7 +211,7 @@ include flow/common/route.mk
 
 # SIGN-OFF
 signoff: $(B)/6_final.odb $(B)/6_final.gds
-	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS) --out build/signoff/$(DESIGN)_full
+	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS) --out build/signoff/$(DESIGN)_full $(SIGNOFF_ARGS)
 
 # CHECKS
 early: $(B)/4_place.odb

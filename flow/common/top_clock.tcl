@@ -18,15 +18,36 @@ proc station_view_latency {corner} {
   return [expr {$values * 1e-9}]
 }
 
-# Core clock arrival at every top register, bank clock pin and station clock pin, and the station's
-# own insertion on top of its pin, at each corner. Skew is over all of them.
+# Mean clock latency of the station's registers from its clock pin, in seconds, as the station's
+# views record it beside each Liberty view. The station's port budgets count from that mean, and
+# the top's from the mean of its own registers, so the two means must meet for the budgets to add
+# up. The view's max_clock_tree_path is the latest register instead: balanced to it, the top's
+# registers came 0.65 ns after the stations' on average in flat timing (run r08).
+proc station_mean_latency {corner} {
+  set name $::env(VIEWS)/$::env(STATION)_${corner}_clock.txt
+  if {![file exists $name]} {
+    error "$name is missing: the station's views carry no mean register latency"
+  }
+  set file [open $name]
+  set text [read $file]
+  close $file
+  if {![regexp {mean_register_latency_ns\s+([-0-9.eE+]+)} $text -> value]} {
+    error "$name gives no mean_register_latency_ns"
+  }
+  return [expr {$value * 1e-9}]
+}
+
+# Core clock arrival at every top register, bank clock pin and station clock pin, and the station
+# registers' mean latency on top of its pin, at each corner. Skew is over all of them; the spread
+# inside the station is the station's own (check-clock measures both levels flat).
 proc report_top_clock_tree {file} {
   set sinks [::clock_arrival::latencies {}]
   set out [open $file w]
   set listing [open [file rootname $file]_pins.txt w]
   foreach corner {slow fast} {
-    set station_latency [station_view_latency $corner]
-    puts $out "corner $corner, station insertion in the view [format %.3f [expr {1e9 * $station_latency}]] ns"
+    set station_latency [station_mean_latency $corner]
+    puts $out "corner $corner, station registers' mean latency [format %.3f [expr {1e9 * $station_latency}]] ns,\
+      latest [format %.3f [expr {1e9 * [station_view_latency $corner]}]] ns in the view"
     dict for {clock pins} $sinks {
       set groups {}
       set stations {}
@@ -52,7 +73,7 @@ proc report_top_clock_tree {file} {
           [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times]]
       }
       foreach {pin time} $stations {
-        puts $out [format "    %-24s pin %.3f ns, with its own insertion %.3f ns" $pin $time \
+        puts $out [format "    %-24s pin %.3f ns, with its registers' mean %.3f ns" $pin $time \
           [expr {$time + 1e9 * $station_latency}]]
       }
       puts $out [format "    skew over every sink %.3f ns" [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]]

@@ -43,6 +43,118 @@ clock_tree_synthesis -clk_nets $tree_roots -root_buf $::env(CTS_ROOT_BUFFER) -bu
   -distance_between_buffers $::env(CTS_BUFFER_DISTANCE) -apply_ndr none -repair_clock_nets
 set_propagated_clock [all_clocks]
 
+# CLOCK OUTLIERS
+# Before the fanout split below, which also takes a parent that a copy brings over the limit.
+# A leaf cluster can take a register far from the rest: one leaf net of a gated branch reached a
+# register 1.3 mm from its buffer, with 330 fF of wire and 232 ps of slew at its clock pin at the
+# typical corner against sign-off's 150 (run r08). Each register more than three times
+# CTS_CLUSTER_DIAMETER from its leaf buffer gets a copy of that buffer beside it, fed from the same
+# parent net, so that it keeps the same number of stages. A cluster spans at most that diameter, so
+# such a register was taken across the bank block or a gated branch's spread; at the diameter
+# itself 130 registers counted, most of them ordinary cluster members, and at three times 29 groups.
+set dbu [$block getDbUnitsPerMicron]
+set outliers 0
+foreach cell [get_cells clkbuf_*] {
+  set inst [sta::sta_to_db_inst $cell]
+  set output [$inst findITerm X]
+  set net [$output getNet]
+  set sinks {}
+  set leaf 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    if {[string match clkbuf_* [[$iterm getInst] getName]] || [[$iterm getInst] isDoNotTouch]} { set leaf 0; break }
+    lappend sinks $iterm
+  }
+  if {!$leaf || [llength $sinks] < 2} continue
+  set box [$inst getBBox]
+  set dx [expr {([$box xMin] + [$box xMax]) / 2}]
+  set dy [expr {([$box yMin] + [$box yMax]) / 2}]
+  set limit [expr {3 * $::env(CTS_CLUSTER_DIAMETER) * $dbu}]
+  set far {}
+  foreach iterm $sinks {
+    set load [[$iterm getInst] getBBox]
+    set x [expr {([$load xMin] + [$load xMax]) / 2}]
+    set y [expr {([$load yMin] + [$load yMax]) / 2}]
+    if {abs($x - $dx) + abs($y - $dy) > $limit} {
+      lappend far [list $x $y $iterm]
+    }
+  }
+  if {![llength $far] || [llength $far] == [llength $sinks]} continue
+  set parent [[$inst findITerm A] getNet]
+  # Far registers within CTS_CLUSTER_DIAMETER of each other share one copy
+  set far [lsort -integer -index 0 $far]
+  while {[llength $far]} {
+    lassign [lindex $far 0] x0 y0
+    set group {}
+    set rest {}
+    foreach load $far {
+      lassign $load x y
+      if {abs($x - $x0) + abs($y - $y0) <= $limit && [llength $group] < $::env(CTS_CLUSTER_SIZE)} {
+        lappend group $load
+      } else {
+        lappend rest $load
+      }
+    }
+    set far $rest
+    set name clkbuf_outlier_$outliers
+    set copy [odb::dbInst_create $block [$inst getMaster] $name]
+    set copy_net [odb::dbNet_create $block clknet_outlier_$outliers]
+    $copy_net setSigType CLOCK
+    [$copy findITerm A] connect $parent
+    [$copy findITerm X] connect $copy_net
+    set xs {}
+    set ys {}
+    foreach load $group {
+      lassign $load x y iterm
+      $iterm disconnect
+      $iterm connect $copy_net
+      lappend xs $x
+      lappend ys $y
+    }
+    $copy setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $copy setPlacementStatus PLACED
+    puts "[get_full_name $cell]: [llength $group] far registers behind $name"
+    incr outliers
+  }
+}
+puts "clock outliers: $outliers copies"
+
+# FANOUT
+# The tree builder can give a tree's root more branches than the cluster size: two roots drove 16
+# buffers against the kit's fanout limit of 8 (run r08). Such a net's loads are split by position
+# into groups of at most CTS_CLUSTER_SIZE, each behind a buffer of its own at its centre, so every
+# load keeps the same number of stages.
+set split 0
+foreach cell [get_cells clkbuf_*] {
+  set output [get_pins -of_objects $cell -filter "direction == output"]
+  set loads [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"]
+  set count [llength $loads]
+  if {$count <= $::env(CTS_CLUSTER_SIZE)} {
+    continue
+  }
+  set placed {}
+  foreach pin $loads {
+    set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+    lappend placed [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $pin]
+  }
+  set xs [lmap load $placed {lindex $load 0}]
+  set ys [lmap load $placed {lindex $load 1}]
+  set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+  set placed [lsort -integer -index $axis $placed]
+  set groups [expr {($count + $::env(CTS_CLUSTER_SIZE) - 1) / $::env(CTS_CLUSTER_SIZE)}]
+  set size [expr {($count + $groups - 1) / $groups}]
+  for {set first 0} {$first < $count} {incr first $size} {
+    set group [lrange $placed $first [expr {$first + $size - 1}]]
+    set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 0}]] / [llength $group] / double($dbu)}]
+    set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
+    insert_buffer -buffer_cell $::env(CTS_ROOT_BUFFER) -load_pins [lmap load $group {lindex $load 2}] \
+      -location [list $x $y] -buffer_name clkbuf_split -net_name clknet_split
+    incr split
+  }
+  puts "[get_full_name $cell]: $count loads in $groups groups"
+}
+puts "fanout split buffers: $split"
+
 # TREE BUFFERS OUT OF THE BANK BLOCK
 # The tree builder sets a buffer at the middle of its sinks, which for sinks above and below the
 # bank block falls in the register channel, and its nets then ran round the banks (5.6 ns to one
@@ -163,10 +275,10 @@ dict for {pin corners} [dict get [::clock_arrival::latencies {}] $::env(CLOCK_PO
 }
 puts "[dict size $group_of_pin] core sinks in [llength [lsort -unique [dict values $group_of_pin]]] groups"
 
-# Mean slow-corner arrival of each group, a station's own insertion included
+# Mean slow-corner arrival of each group, a station's registers' mean latency included
 proc group_means {} {
   global group_of_pin station_groups
-  set station_latency [station_view_latency slow]
+  set station_latency [station_mean_latency slow]
   set sums {}
   dict for {pin corners} [dict get [::clock_arrival::latencies {}] $::env(CLOCK_PORT)] {
     set time [dict get $corners slow]
@@ -225,8 +337,8 @@ dict for {pin pad} $group_of_pin {
   dict incr sinks_of $pad
 }
 set report [open $stage/reports/5_cts_balance.txt w]
-puts $report [format "target %.3f ns at the slow corner, station insertion in the view %.3f ns" \
-  [expr {1e9 * $target}] [expr {1e9 * [station_view_latency slow]}]]
+puts $report [format "target %.3f ns at the slow corner, station registers' mean latency %.3f ns" \
+  [expr {1e9 * $target}] [expr {1e9 * [station_mean_latency slow]}]]
 puts $report [format "%-48s %6s %8s %5s %8s" group sinks before pads after]
 dict for {pad mean} [group_means] {
   puts $report [format "%-48s %6d %8.3f %5d %8.3f" $pad [dict get $sinks_of $pad] [expr {1e9 * [dict get $before $pad]}] \

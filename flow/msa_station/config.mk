@@ -59,6 +59,9 @@ export PORT_BUFFER_CELL = sg13g2_buf_4
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 export LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
+# Layers closed or narrowed over each bank in global routing, as layer and adjustment pairs: none
+# here, since the station's top layer is Metal5 and a bank column then has no other way across
+export BANK_ROUTING_ADJUSTMENT =
 export CLOCK_LAYERS = Metal2 Metal5
 
 # CLOCK TREE
@@ -80,6 +83,9 @@ export HOLD_MARGIN = 0.08
 # Hold patches: each cell with the setup slack it needs, about twice its delay at the slow corner
 export HOLD_PATCH_CELLS = sg13g2_dlygate4sd3_1 1.0 sg13g2_buf_1 0.25
 export HOLD_PATCH_ROUNDS = 4
+# Pins under this fast-corner hold slack on the last global route get a patch cell. Sign-off's
+# extraction read the station's worst 7 ps below the global route's estimate (run r06).
+export HOLD_PATCH_TARGET = 0.04
 # The ECO mends fast-corner hold on its typical extraction up to this slack, since sign-off's
 # fast corner takes the lower capacitance
 export ECO_HOLD_TARGET = 0.04

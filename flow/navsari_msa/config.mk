@@ -98,6 +98,9 @@ export MAX_ROUTING_LAYER = TopMetal1
 # Lower than the station's: the logic under the bank block and the gap between its columns overflowed
 # 172 times at the station's figures after three rounds of a trial global route, and 54 times at these
 export LAYER_ADJUSTMENT = Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 0.1
+# Metal4 is closed over each bank in global routing, since the bank's supply pins and obstructions
+# leave no track across it, and Metal5 kept at half beside the bank stripes
+export BANK_ROUTING_ADJUSTMENT = Metal4 1.0 Metal5 0.5
 
 # CLOCK TRUNK
 # The trunk runs east from the port on Metal5 along the top of the strip, at double width and
@@ -135,6 +138,9 @@ export HOLD_MARGIN = 0.08
 # Hold patches: each cell with the setup slack it needs, about twice its delay at the slow corner
 export HOLD_PATCH_CELLS = sg13g2_dlygate4sd3_1 1.0 sg13g2_buf_1 0.25
 export HOLD_PATCH_ROUNDS = 4
+# Pins under this fast-corner hold slack on the last global route get a patch cell. Sign-off's
+# extraction read the station's worst 7 ps below the global route's estimate (run r06).
+export HOLD_PATCH_TARGET = 0.04
 # The ECO mends fast-corner hold on its typical extraction up to this slack, since sign-off's
 # fast corner takes the lower capacitance
 export ECO_HOLD_TARGET = 0.04
