@@ -29,17 +29,27 @@ pictures:
 # SIGN-OFF
 # Every level to GDS, the sign-off command on each, and the project's own checks. A failing part
 # does not stop the rest; make fails at the end if any part failed. SIGNOFF_ARGS passes options to
-# each sign-off run, such as --record after a change that moves the recorded figures.
+# each sign-off run, such as --record after a change that moves the recorded figures. The station's
+# sign-off runs beside the top's build, and the own checks beside the top's sign-off, each with its
+# log under build/; the thread counts keep each pair within the machine's cores.
 OWN_CHECKS = check-fourstate check-scan-station check-scan-top check-clock check-hold-buffers \
   check-outline check-tm2-spacing flat-timing
 
 signoff:
-	@status=0; \
-	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk signoff || status=1; \
-	$(TOP_LEVEL) signoff || status=1; \
+	@mkdir -p build; status=0; \
+	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk gds || status=1; \
+	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk signoff SIGNOFF_THREADS=6 > build/signoff_msa_station.log 2>&1 & \
+	station=$$!; \
+	$(TOP_LEVEL) gds || status=1; \
+	wait $$station || status=1; \
+	cat build/signoff_msa_station.log; \
+	$(TOP_LEVEL) signoff > build/signoff_navsari_msa.log 2>&1 & \
+	top=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "make signoff: $$check failed"; }; \
 	done; \
+	wait $$top || status=1; \
+	cat build/signoff_navsari_msa.log; \
 	exit $$status
 
 include flow/common/checks.mk

@@ -244,13 +244,13 @@ Mirroring puts the top-facing pins of stations 0 and 1 together near
 x = 1,420 um and those of 2 and 3 near x = 4,340 um. The south strip, about
 460 um tall, holds the top logic and banks.
 
-* The four top banks form a 2 x 2 block at the strip's centre, the two rows
-  facing a shared register channel 100 um tall, with a 120 um gap between the
-  two columns. Each bank's data register stands in two rows beside its output
-  pins, and the channel holds no other logic. The write and data nets of a
-  column leave the channel at its end and through the gap. With a 20 um gap
-  and logic placed in the channel, the trial global route overflowed 351 times
-  there.
+* The four top banks stand in one row along the strip's top, centred, 120 um
+  apart and about 32 um below the strip's top edge, all in R0 with their pins down
+  onto a register channel 100 um tall under each bank. Each bank's data
+  register stands in two rows beside its output pins, the channel holds no
+  other logic, and it opens onto the strip's logic below. The first layout, a
+  2 x 2 block whose lower row was mirrored onto a shared channel, sent the
+  channel's read data to the strip across the lower row (review row F2).
 * The pacing unit, summary capture, correlator, builder and selector sit
   beside the banks. Trigger pins are on the south edge at the centre, track
   mask pins on the east edge and AHB pins on the west edge, both within the

@@ -9,6 +9,19 @@ set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# SLEW
+# A hold cell is a weak delay cell, and one that fans out over a long wire stays within the kit's
+# 2.5 ns slew limit while it costs setup: one drove 292 fF at 1.85 ns of slew and made a link input
+# miss setup by 0.16 ns (station, second trial of the hold patch after the last route).
+# REPAIR_MAX_SLEW, when set, holds every repair here to that slew at the slow corner. Held only in
+# the last repair, it buffered wires that the hold repair had counted on, and hold at the fast
+# corner fell to -0.22 ns; held from the start, its buffers took a net across a bank column where
+# no layer has room, and the route after antenna repair failed (station, fourth and fifth trials).
+# Both levels leave it empty for now.
+if {$::env(REPAIR_MAX_SLEW) ne ""} {
+  set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+}
+
 # CLOCK NETS
 # Repair here put wire and length buffers into a balanced gated branch of the top's tree and
 # moved it 0.3 ns. The trees stay as built until antenna repair.
@@ -50,7 +63,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The first route only gives parasitics for repair, and it may overflow. Repair reroutes the nets
 # it changes incrementally, and with the channel mouths near their capacity those reroutes stopped
 # with GRT-0232, since the incremental router makes none of the rip-up passes of a whole route.
-# The whole design is routed again after repair, and that route must be free of overflow.
+# The whole design is routed again after repair.
 global_route -allow_congestion -verbose -congestion_report_file $stage/reports/6_1_congestion_first.rpt
 estimate_parasitics -global_routing
 
@@ -61,7 +74,10 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_electrical
 clear_bank_column
 detailed_placement
-global_route -verbose -congestion_report_file $stage/reports/6_1_congestion.rpt
+# With the slew limit above, a repair buffer's net crossed a bank column where no layer has room
+# (station: 17 Metal2 overflows on one net), so this route may overflow too; the last route below
+# reports what stays.
+global_route -allow_congestion -verbose -congestion_report_file $stage/reports/6_1_congestion.rpt
 
 # REPAIR ON THE FINAL ROUTES
 # The setup repair here undid hold at the fast corner (-0.11 ns on link inputs), so hold and the
@@ -90,37 +106,34 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # HOLD LEFT BY REPAIR
 # Hold repair stops short where a driver also feeds paths near their setup limit, and what it left
 # after this last route stood at sign-off (station, fast corner: -0.013 ns here, -0.020 ns there,
-# run r06). Hold cells first move beside their loads (hold_patch.tcl gives the reason). Each pin
-# still under HOLD_PATCH_TARGET then gets a cell of its own. The new cells, and those of
-# the hold repair above, are legalized after clearing the bank column as after every repair here.
-# Without that, the legalizer moved a cell 132 um, and a hold cell of the last repair drove 366 fF
-# and cost 0.35 ns of setup on a link input (station, first trial of this step); before this step,
-# only the antenna repair's own legalization placed those cells. Their nets are routed
-# incrementally.
-global_route -start_incremental
-move_hold_cells_to_loads {{^hold[0-9]+$} {^hold_patch_[0-9]+$}}
-set patches [patch_hold hold_patch $::env(HOLD_PATCH_ROUNDS) $::env(HOLD_PATCH_TARGET) {estimate_parasitics -placement}]
-clear_bank_column
-detailed_placement
-global_route -end_incremental -allow_congestion
-estimate_parasitics -global_routing
-
-# The patch judges setup on placement estimates, which read up to 0.19 ns better than this route on
-# configuration inputs (station, -0.082 ns after a patch cell). A patch cell on a path that now
-# misses setup comes out again: its pin was within HOLD_PATCH_TARGET of a hold miss, not in one.
-set undo [lmap cell $patches {
-  set path [lindex [find_timing_paths -through [get_pins $cell/X] -scenes slow -path_delay max] 0]
-  expr {[llength $path] && [get_property $path slack] < 0 ? $cell : [continue]}
-}]
-puts "hold patch cells taken out for setup: [llength $undo]"
-if {[llength $undo]} {
-  global_route -start_incremental
-  foreach cell $undo {
-    take_out_buffer $cell
+# run r06). Each pin still under HOLD_PATCH_TARGET gets a cell of its own, one a round, judged on
+# this route's parasitics: judged on placement estimates, which read up to 0.19 ns better on
+# configuration inputs, a patch cell left setup at -0.082 ns (station, first trials of this step).
+# Each round's cells are legalized after clearing the bank column, as after every repair here, and
+# their nets routed before the next round. Without the clearing, the legalizer moved a cell 132 um
+# and a hold cell of the last repair drove 366 fF, 0.35 ns of setup on a link input; until this
+# step, only the antenna repair's own legalization placed those cells.
+#
+# Moving every single-load hold cell beside its load, so that no delay cell drove a long wire, took
+# setup at the typical extraction from -0.162 to +0.142 ns but hold at the fast corner to -0.327 ns,
+# since the repair had counted on those wires' delay (station, third trial); the slew limit of the
+# last load repair below serves instead.
+# The candidates are found before each incremental route starts: found after its start, none were
+# (station, fourth trial).
+set patches {}
+for {set round 0} {$round < $::env(HOLD_PATCH_ROUNDS)} {incr round} {
+  set chosen [hold_patch_candidates $::env(HOLD_PATCH_TARGET)]
+  if {![llength $chosen]} {
+    break
   }
+  global_route -start_incremental
+  lappend patches {*}[insert_hold_patches hold_patch_$round $chosen]
+  clear_bank_column
+  detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
 }
+puts "hold patch cells: [llength $patches]"
 
 # LOADS OF THE LAST CELLS
 # The hold cells above and those of the last hold repair are repaired for slew and load like the

@@ -4,6 +4,7 @@ include $(DESIGN_CONFIG)
 PYTHON ?= python3
 THREADS = 4
 ROUTE_THREADS = 8
+SIGNOFF_THREADS = 8
 BUILD_DIR ?= build/$(DESIGN)
 B = $(BUILD_DIR)
 export STAGE_DIR = $(B)
@@ -143,7 +144,7 @@ include flow/common/route.mk
 # SIGN-OFF
 # The whole run takes many minutes; its report is build/signoff/$(DESIGN)_full/report.json
 signoff: $(B)/6_final.odb $(B)/6_final.gds
-	signoff run signoff/$(DESIGN).toml -j $(ROUTE_THREADS) --out build/signoff/$(DESIGN)_full $(SIGNOFF_ARGS)
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN)_full $(SIGNOFF_ARGS)
 
 # CHECKS
 CHECK_DB ?= $(B)/4_place.odb

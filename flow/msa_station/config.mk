@@ -90,6 +90,9 @@ export HOLD_PATCH_TARGET = 0.04
 # fast corner takes the lower capacitance
 export ECO_HOLD_TARGET = 0.04
 export SLEW_MARGIN = 20
+# Slew limit of every load repair in global routing, in ns at the slow corner; empty for the
+# kit's own (the global route script gives the trials)
+export REPAIR_MAX_SLEW =
 export CAP_MARGIN = 20
 
 # ROUTING

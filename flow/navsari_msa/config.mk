@@ -45,13 +45,22 @@ export STATION_ORIENTATIONS = R0 MY R0 MY
 export STRIP_HEIGHT = 460
 
 # BANKS
-# Two rows of two banks at the strip's centre, the lower row mirrored so both rows face the register
-# channel. Each bank's data register stands beside its output pins and the channel keeps other logic
-# out. The 256 data and write nets of a column leave the channel at its end and through the gap
-# between the columns, which at 20 um overflowed 351 times in global routing.
+# One row of four banks along the strip's top, all in R0 with their pins down onto a register channel
+# each, which opens onto the strip's logic. Each bank's data register stands beside its output pins
+# and the channel keeps other logic out. The first layout, a 2 x 2 block with the lower row mirrored
+# onto a shared channel, sent the channel's read data to the strip across the lower row: detailed
+# routing left about 300 shorts on those nets over the mirrored banks after ten passes, and the last
+# global route read -0.57 ns of setup. One centred row read +0.36 ns on the same global route, with
+# a routing demand of 12.1% against 13.6%, and its detailed route ended at 58 violations, all on
+# station 3's configuration nets where they cross the bank under its pins (run r09). The banks
+# therefore stand clear of the station pin spans (962 to 1,918 um and 3,841 to 4,798 um): one at each
+# end, 90 um in from the die edge, and two at the centre 120 um apart, whose gap takes the clock
+# trunk's centre tap. The halo leaves rows above the banks.
+export BANK_ROWS = 1
+export BANK_X = 90 2035.2 2940.48 4885.44
 export BANK_CHANNEL = 100
 export BANK_GAP = 120
-export BANK_HALO = 10
+export BANK_HALO = 30
 export BANK_PIN_CLEARANCE = 3.78
 export BANK_REGISTER_BUSES = A_DOUT
 
@@ -145,6 +154,9 @@ export HOLD_PATCH_TARGET = 0.04
 # fast corner takes the lower capacitance
 export ECO_HOLD_TARGET = 0.04
 export SLEW_MARGIN = 20
+# Slew limit of every load repair in global routing, in ns at the slow corner; empty for the
+# kit's own (the global route script gives the trials)
+export REPAIR_MAX_SLEW =
 export CAP_MARGIN = 20
 
 # ROUTING

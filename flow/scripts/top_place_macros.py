@@ -96,18 +96,26 @@ strip_top = max(row.getBBox().yMax() for row in block.getRows() if row.getBBox()
 print(f"trunk band y {strip_top / dbu:.2f} to {station_bottom / dbu:.2f}, {removed} rows removed")
 
 # TOP BANKS
-# A 2 x 2 block at the strip's centre in x. Bank k takes column k // 2, west first, and the upper row
-# when k is even. The upper row stands in R0 with its pins down and the lower row in MX with its
-# pins up, both onto the register channel between them.
+# BANK_ROWS = 2: a 2 x 2 block at the strip's centre in x. Bank k takes column k // 2, west first, and
+# the upper row when k is even. The upper row stands in R0 with its pins down and the lower row in MX
+# with its pins up, both onto the register channel between them.
+# BANK_ROWS = 1: the four banks in one row along the strip's top at BANK_X, all in R0 with their pins
+# down onto a channel of their own that opens onto the strip's logic. In the block, the channel's
+# read data registers fed the strip below across the lower row, and detailed routing left about 300
+# shorts on those nets over the mirrored banks (run r09, tenth pass).
 banks = instances_of(os.environ["SRAM"])
 if len(banks) != 4:
-    sys.exit(f"{len(banks)} top banks, where the block holds four")
+    sys.exit(f"{len(banks)} top banks, where the layout holds four")
+bank_rows = int(os.environ["BANK_ROWS"])
+if bank_rows not in (1, 2):
+    sys.exit(f"BANK_ROWS is {bank_rows}, where 1 or 2 is meant")
 bank_width = banks[0].getMaster().getWidth()
 bank_height = banks[0].getMaster().getHeight()
 gap = microns("BANK_GAP")
 bank_channel = microns("BANK_CHANNEL")
-block_width = 2 * bank_width + gap
-block_height = 2 * bank_height + bank_channel
+bank_columns = len(banks) // bank_rows
+block_width = bank_columns * bank_width + (bank_columns - 1) * gap
+block_height = bank_rows * bank_height + bank_channel
 left = (die.xMin() + die.xMax() - block_width) // 2
 left = core.xMin() + (left - core.xMin()) // site_width * site_width
 # The block stands at the top of the strip, so that the logic and the trigger pins below it have
@@ -115,21 +123,35 @@ left = core.xMin() + (left - core.xMin()) // site_width * site_width
 # overflowed there and in the gap between the columns.
 bottom = strip_top - microns("BANK_HALO") - block_height - row_height
 bottom = core.yMin() + (bottom - core.yMin()) // row_height * row_height
-upper = bottom + bank_height + bank_channel
+upper = bottom + block_height - bank_height
 upper = core.yMin() + (upper - core.yMin() + row_height - 1) // row_height * row_height
 if upper + bank_height > strip_top:
     sys.exit("the bank block does not fit in the strip")
-for index, bank in enumerate(banks):
-    column = index // 2
-    x = left + column * (bank_width + gap)
-    if index % 2 == 0:
+# In one row, BANK_X gives each bank's west edge in um, so that the banks stand clear of the spans
+# of station pins that the top's nets run down to
+if bank_rows == 1:
+    positions = [round(float(value) * dbu) for value in os.environ["BANK_X"].split()]
+    if len(positions) != len(banks):
+        sys.exit(f"BANK_X gives {len(positions)} positions for {len(banks)} banks")
+    positions = [core.xMin() + (x - core.xMin()) // site_width * site_width for x in positions]
+    for first, second in zip(positions, positions[1:]):
+        if second - first < bank_width + gap:
+            sys.exit("BANK_X leaves less than BANK_GAP between two banks")
+    for bank, x in zip(banks, positions):
         place(bank, x, upper, "R0")
-    else:
-        place(bank, x, bottom, "MX")
-print(f"register channel {(upper - bottom - bank_height) / dbu:.2f} um")
-
-# The rows between the block and the top of the strip take no cells. A repair buffer legalized
-# there fed logic below the block by a 5.5 mm detour round it, 4 ns at the slow corner.
-odb.dbBlockage_create(block, left, upper + bank_height, left + block_width, strip_top)
+        # The rows between a bank and the top of the strip take no cells: a repair buffer legalized
+        # above the first layout's block fed logic below it by a 5.5 mm detour, 4 ns at the slow corner
+        odb.dbBlockage_create(block, x, upper + bank_height, x + bank_width, strip_top)
+else:
+    for index, bank in enumerate(banks):
+        x = left + index // 2 * (bank_width + gap)
+        if index % 2 == 0:
+            place(bank, x, upper, "R0")
+        else:
+            place(bank, x, bottom, "MX")
+    print(f"register channel {(upper - bottom - bank_height) / dbu:.2f} um")
+    # The rows between the block and the top of the strip take no cells. A repair buffer legalized
+    # there fed logic below the block by a 5.5 mm detour round it, 4 ns at the slow corner.
+    odb.dbBlockage_create(block, left, upper + bank_height, left + block_width, strip_top)
 
 design.writeDb(target)
