@@ -211,6 +211,20 @@ Pacing and matching
        strip's full width. The placement density and the top's routing
        adjustments are lower.
      - Trial global routes of the top (run r08)
+   * - F2
+     - In the 2 x 2 block the lower row was mirrored onto the shared channel,
+       so the read data registers there fed the strip's logic across that
+       row, where only TopMetal1 runs upright; detailed routing left about 300
+       shorts on those nets over the lower banks. A centred single row left
+       bank 3 under station 3's pins, and 58 violations stayed on that
+       station's configuration nets across it.
+     - Medium
+     - The four banks stand in one row along the strip's top, all in R0 with
+       their pins down onto a channel each that opens onto the strip's logic,
+       and clear of the spans of station pins that the top's nets run down
+       to: one at each end and two at the centre, whose gap takes the clock
+       trunk's centre tap.
+     - Trial routes of the top (run r09); the release run's route (run r10)
 
 Checked and found sound: station bank write deferral at full rate, bank
 addressing across the 4095 to 0 wrap, word widths, the 15-cycle latency (16
