@@ -22,6 +22,8 @@ clean-station:
 # PICTURES
 # The routed pictures of both levels go into runs/, with a small copy of the top's for the README
 pictures:
+	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk final-image
+	$(TOP_LEVEL) final-image
 	cp build/msa_station/msa_station_routed.png runs/msa_station_routed.png
 	cp build/navsari_msa/navsari_msa_routed.png runs/navsari_msa_routed.png
 	convert build/navsari_msa/navsari_msa_routed.png -resize 960x runs/navsari_msa_routed_small.png
