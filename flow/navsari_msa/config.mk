@@ -139,7 +139,10 @@ export CTS_BUFFER_DISTANCE = 200
 export CLOCK_PAD_CELL = sg13g2_buf_2
 export CLOCK_BALANCE_TOLERANCE = 0.05
 export CLOCK_BALANCE_ROUNDS = 40
-export BANK_CLOCK_LEAD = 0.2
+# The banks are balanced level with their registers: balanced 0.2 ns ahead after the tree, they led
+# them by 0.27 to 0.58 ns once routed (slow corner, against 0.3), and the earliest bank set the
+# skew across both levels at 0.809 ns against 0.8 (check-clock, run r10)
+export BANK_CLOCK_LEAD = 0.0
 
 # TIMING REPAIR
 export SETUP_MARGIN = 0.05
@@ -147,9 +150,9 @@ export HOLD_MARGIN = 0.08
 # Hold patches: each cell with the setup slack it needs, about twice its delay at the slow corner
 export HOLD_PATCH_CELLS = sg13g2_dlygate4sd3_1 1.0 sg13g2_buf_1 0.25
 export HOLD_PATCH_ROUNDS = 4
-# Pins under this fast-corner hold slack on the last global route get a patch cell. Sign-off's
-# extraction read the station's worst 7 ps below the global route's estimate (run r06).
-export HOLD_PATCH_TARGET = 0.04
+# Pins under this fast-corner hold slack on the last global route get a patch cell. The top's worst
+# fast hold was +0.024 ns there and -0.131 ns on the final database's typical extraction (run r10).
+export HOLD_PATCH_TARGET = 0.16
 # The ECO mends fast-corner hold on its typical extraction up to this slack, since sign-off's
 # fast corner takes the lower capacitance
 export ECO_HOLD_TARGET = 0.04
