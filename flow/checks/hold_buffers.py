@@ -20,8 +20,9 @@ dbu = block.getDbUnitsPerMicron()
 
 # HOLD BUFFERS
 # repair_timing -hold names every buffer it inserts hold1, hold2 and so on, and later resizing
-# keeps the name
-pattern = re.compile(r"hold[0-9]+")
+# keeps the name. The flow's hold patches after the last global route are hold_patch_ROUND_N, and
+# the hold ECO's eco_hold_N.
+pattern = re.compile(r"hold[0-9]+|hold_patch_[0-9]+_[0-9]+|eco_hold_[0-9]+")
 cell_area = 0
 hold_area = 0
 hold_masters = collections.Counter()
