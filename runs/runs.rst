@@ -108,5 +108,38 @@ before the clock tree.
      - 1,372 (router)
      - not counted
      - not counted
+   * - r09
+     - ``eabdf49`` to ``f4a3f93``
+     - station and top, trials
+     - global route; routed for some trials
+     - +0.015 (station, T8, typical extraction)
+     - not read
+     - -0.027 (station, T8, fast)
+     - 0
+     - top: 58 to 439 (router, stopped)
+     - not counted
+     - not counted
+   * - r10
+     - ``a3109b7`` (flow of ``f4a3f93``)
+     - both, ``make signoff`` from a clean checkout
+     - routed, GDS, both sign-off runs, own checks
+     - -0.073 (station), +0.085 (top)
+     - -0.073 (station)
+     - -0.016 (station), -0.065 (top), fast
+     - 0
+     - 0 (both)
+     - 19,639 (station), 14,083 (top)
+     - 353,483 (station), 267,580 (top)
+   * - r11
+     - ``9cf3bf7``, sign-off on ``0b95938``
+     - top, from its clock tree
+     - routed, GDS, sign-off run, own checks
+     - met
+     - 0
+     - met (removal in shift -0.041, fast)
+     - 0
+     - 0 (router); sign-off DRC not ended at landing
+     - 14,856 instances other than fill
+     - 279,421
 
 Each run that decided something has a short record beside this table, named by its run number.
