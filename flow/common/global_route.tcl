@@ -12,12 +12,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 # SLEW
 # A hold cell is a weak delay cell, and one that fans out over a long wire stays within the kit's
 # 2.5 ns slew limit while it costs setup: one drove 292 fF at 1.85 ns of slew and made a link input
-# miss setup by 0.16 ns (station, second trial of the hold patch after the last route).
-# REPAIR_MAX_SLEW, when set, holds every repair here to that slew at the slow corner. Held only in
-# the last repair, it buffered wires that the hold repair had counted on, and hold at the fast
-# corner fell to -0.22 ns; held from the start, its buffers took a net across a bank column where
-# no layer has room, and the route after antenna repair failed (station, fourth and fifth trials).
-# Both levels leave it empty for now.
+# miss setup by 0.16 ns (run r09, T4). REPAIR_MAX_SLEW, when set, holds every repair here to that
+# slew at the slow corner. Held only in the last repair, it buffered wires that the hold repair had
+# counted on, and hold at the fast corner fell to -0.22 ns (T5, T6); held from the start, its buffers
+# took a net across a bank column where no layer has room, and the estimate after antenna repair
+# failed (T7). Both levels leave it empty for now.
 if {$::env(REPAIR_MAX_SLEW) ne ""} {
   set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 }
@@ -46,7 +45,7 @@ foreach {layer adjustment} $::env(LAYER_ADJUSTMENT) {
 # then left 929 shorts to those pins and to the banks' Metal5 stripes. BANK_ROUTING_ADJUSTMENT
 # closes or narrows layers over every bank, as layer and adjustment pairs. The station, whose top
 # layer is Metal5, leaves it empty: with Metal4 closed there, a net had no way across a bank column
-# and the route overflowed, while with it open the station routed clean (run r06).
+# and the route overflowed (run r09, T1), while with it open the station routed clean (run r06).
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] ne $::env(SRAM)} {
@@ -75,8 +74,8 @@ repair_electrical
 clear_bank_column
 detailed_placement
 # With the slew limit above, a repair buffer's net crossed a bank column where no layer has room
-# (station: 17 Metal2 overflows on one net), so this route may overflow too; the last route below
-# reports what stays.
+# (17 Metal2 overflows on one net, run r09, T7), so this route may overflow too; the last route
+# below reports what stays.
 global_route -allow_congestion -verbose -congestion_report_file $stage/reports/6_1_congestion.rpt
 
 # REPAIR ON THE FINAL ROUTES
@@ -108,18 +107,14 @@ repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 # after this last route stood at sign-off (station, fast corner: -0.013 ns here, -0.020 ns there,
 # run r06). Each pin still under HOLD_PATCH_TARGET gets a cell of its own, one a round, judged on
 # this route's parasitics: judged on placement estimates, which read up to 0.19 ns better on
-# configuration inputs, a patch cell left setup at -0.082 ns (station, first trials of this step).
-# Each round's cells are legalized after clearing the bank column, as after every repair here, and
-# their nets routed before the next round. Without the clearing, the legalizer moved a cell 132 um
-# and a hold cell of the last repair drove 366 fF, 0.35 ns of setup on a link input; until this
-# step, only the antenna repair's own legalization placed those cells.
-#
-# Moving every single-load hold cell beside its load, so that no delay cell drove a long wire, took
-# setup at the typical extraction from -0.162 to +0.142 ns but hold at the fast corner to -0.327 ns,
-# since the repair had counted on those wires' delay (station, third trial); the slew limit of the
-# last load repair below serves instead.
+# configuration inputs, a patch cell left setup at -0.082 ns (run r09, T4). Each round's cells are
+# legalized after clearing the bank column, as after every repair here, and their nets routed
+# before the next round. Without the clearing, the legalizer moved a cell 132 um and a hold cell of
+# the last repair drove 366 fF, 0.35 ns of setup on a link input (T2); until this step, only the
+# antenna repair's own legalization placed those cells. Moving every single-load hold cell beside
+# its load was tried and left out (T4, T5): a hold cell with six loads still drove a long wire.
 # The candidates are found before each incremental route starts: found after its start, none were
-# (station, fourth trial).
+# (run r09, T5).
 set patches {}
 for {set round 0} {$round < $::env(HOLD_PATCH_ROUNDS)} {incr round} {
   set chosen [hold_patch_candidates $::env(HOLD_PATCH_TARGET)]
