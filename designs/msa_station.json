@@ -58,7 +58,9 @@
       "+test=ahb",
       "+test=links",
       "+test=stale",
-      "+test=reprogram"
+      "+test=reprogram",
+      "+test=quality",
+      "+test=capture"
     ]
   },
   "spec": "doc/interface.rst",

@@ -444,10 +444,13 @@ Trigger bits
   Each bit is then ANDed with its bit of TRIG_MASK.
 
 Candidates
-  The firing entries (at most eight) are ordered by window sum, then lower
-  station, then lower bin, and the best four fill ``trig_cand`` from
-  ``[15:0]`` upwards. A candidate is ``[15]`` valid, ``[14:13]`` station,
-  ``[12:8]`` phi bin, ``[7:0]`` window sum. Unused places are 0.
+  The firing entries (at most eight) are ordered by window sum, then higher
+  quality, then lower station, then lower bin, and the best four fill
+  ``trig_cand`` from ``[15:0]`` upwards. Sum and quality are compared as
+  unsigned numbers. No two firing entries share a station and a bin, so the
+  order is unique, and entry 1 of a station can lead its entry 0. A candidate
+  is ``[15]`` valid, ``[14:13]`` station, ``[12:8]`` phi bin, ``[7:0]`` window
+  sum. Unused places are 0.
 
 The 17-cycle bound
 ~~~~~~~~~~~~~~~~~~

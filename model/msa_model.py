@@ -540,7 +540,7 @@ class Sector:
         bits &= self.trig_mask
 
         # selector
-        firing.sort(key=lambda item: (-item[1].window_sum, item[0], item[1].phi_bin))
+        firing.sort(key=lambda item: (-item[1].window_sum, -item[1].quality, item[0], item[1].phi_bin))
         cand = pack_candidates(pack_candidate(n, entry.phi_bin, entry.window_sum) for n, entry in firing[:4])
 
         # counters

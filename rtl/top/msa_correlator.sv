@@ -18,7 +18,8 @@ module msa_correlator (
   output logic [7:0]           fire,
   output logic [7:0]           multiple,        // count of contributing crossings above 1
   output logic [7:0][7:0]      entry_sum,
-  output logic [7:0][4:0]      entry_bin
+  output logic [7:0][4:0]      entry_bin,
+  output logic [7:0][5:0]      entry_quality
 );
 
   logic [3:0]      used;
@@ -26,6 +27,7 @@ module msa_correlator (
   logic [7:0]      multiple_next;
   logic [7:0][7:0] sum_next;
   logic [7:0][4:0] bin_next;
+  logic [7:0][5:0] quality_next;
   logic            word_clk;
 
   // STATION USE
@@ -36,14 +38,13 @@ module msa_correlator (
   // ENTRIES
   // An entry seen in one crossing only is matched against its own mask alone.
   for (genvar e = 0; e < 8; e++) begin : g_entry
-    /* verilator lint_off UNUSEDSIGNAL */
-    logic [23:0] entry;                  // quality is not used by the trigger
-    /* verilator lint_on UNUSEDSIGNAL */
+    logic [23:0] entry;
     logic        matched;
 
     assign entry = bank_word[e / 2][(e % 2) * 24 +: 24];
     assign bin_next[e] = entry[22:18];
     assign sum_next[e] = entry[17:10];
+    assign quality_next[e] = entry[5:0];
     assign multiple_next[e] = (entry[9:7] > 3'd1);
     assign matched = own_near[bin_next[e]] || (multiple_next[e] && earlier_near[bin_next[e]]);
     assign fire_next[e] = used[e / 2] && entry[23] && entry[6] && !matched && (sum_next[e] >= trig_min_sum);
@@ -72,6 +73,7 @@ module msa_correlator (
     multiple <= multiple_next;
     entry_sum <= sum_next;
     entry_bin <= bin_next;
+    entry_quality <= quality_next;
   end
 
 endmodule

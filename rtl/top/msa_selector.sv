@@ -1,4 +1,4 @@
-// Best four of the firing entries by window sum, then lower station, then lower bin.
+// Best four of the firing entries by window sum, then higher quality, then lower station, then lower bin.
 module msa_selector (
   input  logic            clk,
   input  logic            rst_n,
@@ -8,6 +8,7 @@ module msa_selector (
   input  logic [7:0]      fire,
   input  logic [7:0][7:0] entry_sum,
   input  logic [7:0][4:0] entry_bin,
+  input  logic [7:0][5:0] entry_quality,
 
   output logic [63:0]     candidates
 );
@@ -36,7 +37,7 @@ module msa_selector (
       logic tie_order;
 
       assign tie_order = ((i / 2) != (j / 2)) || (entry_bin[i] < entry_bin[j]);
-      assign above_next[pair(i, j)] = fire[i] && (!fire[j] || (entry_sum[i] > entry_sum[j]) || ((entry_sum[i] == entry_sum[j]) && tie_order));
+      assign above_next[pair(i, j)] = fire[i] && (!fire[j] || (entry_sum[i] > entry_sum[j]) || ((entry_sum[i] == entry_sum[j]) && ((entry_quality[i] > entry_quality[j]) || ((entry_quality[i] == entry_quality[j]) && tie_order))));
     end
   end
 

@@ -132,6 +132,7 @@ module navsari_msa (
   logic [7:0]       multiple;
   logic [7:0][7:0]  entry_sum;
   logic [7:0][4:0]  entry_bin;
+  logic [7:0][5:0]  entry_quality;
 
   logic             built_valid;
   logic [11:0]      built_bx;
@@ -458,23 +459,24 @@ module navsari_msa (
   );
 
   msa_correlator u_correlator (
-    .clk         (core_clk),
-    .rst_n       (core_rst_sync_n),
-    .test_mode   (test_mode),
-    .track_valid (track_valid),
-    .track_bx    (track_valid_bx),
-    .issued      (issued),
-    .own_near    (own_near),
-    .earlier_near(earlier_near),
-    .bank_word   (bank_word),
-    .trig_min_sum(trig_min_sum),
-    .word_valid  (word_valid),
-    .word_bx     (word_bx),
-    .missing     (word_missing),
-    .fire        (fire),
-    .multiple    (multiple),
-    .entry_sum   (entry_sum),
-    .entry_bin   (entry_bin)
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .test_mode    (test_mode),
+    .track_valid  (track_valid),
+    .track_bx     (track_valid_bx),
+    .issued       (issued),
+    .own_near     (own_near),
+    .earlier_near (earlier_near),
+    .bank_word    (bank_word),
+    .trig_min_sum (trig_min_sum),
+    .word_valid   (word_valid),
+    .word_bx      (word_bx),
+    .missing      (word_missing),
+    .fire         (fire),
+    .multiple     (multiple),
+    .entry_sum    (entry_sum),
+    .entry_bin    (entry_bin),
+    .entry_quality(entry_quality)
   );
 
   msa_builder u_builder (
@@ -496,14 +498,15 @@ module navsari_msa (
   );
 
   msa_selector u_selector (
-    .clk       (core_clk),
-    .rst_n     (core_rst_sync_n),
-    .test_mode (test_mode),
-    .word_valid(word_valid),
-    .fire      (fire),
-    .entry_sum (entry_sum),
-    .entry_bin (entry_bin),
-    .candidates(candidates)
+    .clk          (core_clk),
+    .rst_n        (core_rst_sync_n),
+    .test_mode    (test_mode),
+    .word_valid   (word_valid),
+    .fire         (fire),
+    .entry_sum    (entry_sum),
+    .entry_bin    (entry_bin),
+    .entry_quality(entry_quality),
+    .candidates   (candidates)
   );
 
   msa_trig_out u_trig_out (

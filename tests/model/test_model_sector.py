@@ -240,6 +240,40 @@ def test_selector_keeps_best_four(config, bits, count):
     assert bench.read(REG_TRIGGER_WORDS) == count
 
 
+def test_candidates_rank_by_quality():
+    bench = Bench()
+
+    # sum first, then quality across stations
+    bench.shower(0, 400, 4, 80, quality=5)
+    bench.shower(0, 400, 9, 80, quality=20)
+    bench.shower(1, 400, 6, 80, quality=20)
+    bench.shower(1, 400, 30, 90, quality=0)
+    bench.shower(2, 400, 20, 80, quality=40)
+    bench.shower(3, 400, 2, 80, quality=20)
+    bench.shower(3, 400, 28, 80, quality=20)
+
+    # quality within one station, equal quality by station then bin
+    bench.shower(0, 410, 1, 60, quality=10)
+    bench.shower(0, 410, 7, 60, quality=10)
+    bench.shower(1, 410, 3, 60, quality=10)
+    bench.shower(1, 410, 12, 60, quality=50)
+
+    # review case
+    bench.shower(0, 420, 6, 40, quality=5)
+    bench.shower(2, 420, 20, 40, quality=50)
+    bench.run_through_track(421)
+
+    best = [pack_candidate(1, 30, 90), pack_candidate(2, 20, 80), pack_candidate(0, 9, 80),
+            pack_candidate(1, 6, 80)]
+    assert bench.words[400] == TriggerWord(0x9F, pack_candidates(best), 0)
+    best = [pack_candidate(1, 12, 60), pack_candidate(0, 1, 60), pack_candidate(0, 7, 60),
+            pack_candidate(1, 3, 60)]
+    assert bench.words[410] == TriggerWord(0x93, pack_candidates(best), 0)
+    assert bench.words[411] == NO_TRIGGER
+    assert bench.words[420] == TriggerWord(0x95, pack_candidates([pack_candidate(2, 20, 40), pack_candidate(0, 6, 40)]), 0)
+    assert bench.words[421] == NO_TRIGGER
+
+
 # START-UP AND PACING
 
 @pytest.mark.parametrize("start", [1000, 4090, 3835])
