@@ -26,29 +26,35 @@ set outside [at_mean_arrival core_clk]
 # LINK
 set link_inputs [get_ports {link_valid link_first link_data[*]}]
 set_input_delay {*}$outside -max 3.4 $link_inputs
-set_input_delay {*}$outside -min -0.4 $link_inputs
-set_output_delay {*}$outside -max 3.4 [get_ports link_ready]
-set_output_delay {*}$outside -min -0.4 [get_ports link_ready]
+set_input_delay {*}$outside -min -0.3 $link_inputs
+set_output_delay {*}$outside -max 2.9 [get_ports link_ready]
+set_output_delay {*}$outside -min 0.0 [get_ports link_ready]
 
-# CROSSING BROADCAST AND CONFIGURATION
-set top_inputs [get_ports {xs_strobe xs_ptr[*] cfg_enable cfg_sel cfg_we cfg_addr[*] cfg_wdata[*]}]
-set_input_delay {*}$outside -max 4.5 $top_inputs
-set_input_delay {*}$outside -min -0.4 $top_inputs
+# CROSSING BROADCAST
+set_input_delay {*}$outside -max 3.3 [get_ports {xs_strobe xs_ptr[*]}]
+set_input_delay {*}$outside -min 0.15 [get_ports {xs_strobe xs_ptr[*]}]
 
-# LINK PROGRESS, SUMMARY AND READ DATA
-set top_outputs [get_ports {lnk_bx[*] lnk_live sum_valid sum_data[*] cfg_rdata[*]}]
-set_output_delay {*}$outside -max 4.0 $top_outputs
-set_output_delay {*}$outside -min -0.4 $top_outputs
+# CONFIGURATION
+set cfg_inputs [get_ports {cfg_enable cfg_sel cfg_we cfg_addr[*] cfg_wdata[*]}]
+set_input_delay {*}$outside -max 2.2 $cfg_inputs
+set_input_delay {*}$outside -min -0.2 $cfg_inputs
+set_output_delay {*}$outside -max 3.3 [get_ports {cfg_rdata[*]}]
+set_output_delay {*}$outside -min 0.05 [get_ports {cfg_rdata[*]}]
+
+# LINK PROGRESS AND SUMMARY
+set_output_delay {*}$outside -max 2.15 [get_ports {lnk_bx[*] lnk_live}]
+set_output_delay {*}$outside -min -0.1 [get_ports {lnk_bx[*] lnk_live}]
+set_output_delay {*}$outside -max 0.75 [get_ports {sum_valid sum_data[*]}]
+set_output_delay {*}$outside -min -0.2 [get_ports {sum_valid sum_data[*]}]
 
 # SCAN PORTS
 # The chain ends stay timed in functional mode, because the kit's scan flops check SCD against the
-# clock whatever SCE holds. Each scan_out leaves a negative-level lockup latch, which opens half a
-# period after the edge, so its budget leaves that half period for the latch, the top's wire and
-# the next station's first flop.
-set_input_delay {*}$outside -max 4.5 [get_ports {scan_in[*]}]
-set_input_delay {*}$outside -min -0.4 [get_ports {scan_in[*]}]
-set_output_delay {*}$outside -max 2.5 [get_ports {scan_out[*]}]
-set_output_delay {*}$outside -min -0.4 [get_ports {scan_out[*]}]
+# clock whatever SCE holds. A station's scan_in comes from the previous station's lockup latch,
+# which opens half a period after the edge, and its scan_out feeds the next station's first flop.
+set_input_delay {*}$outside -max 5.75 [get_ports {scan_in[*]}]
+set_input_delay {*}$outside -min -0.15 [get_ports {scan_in[*]}]
+set_output_delay {*}$outside -max 0.45 [get_ports {scan_out[*]}]
+set_output_delay {*}$outside -min -0.3 [get_ports {scan_out[*]}]
 
 # RESET
 # core_rst_n is asynchronous to core_clk. Its assertion must reach both synchroniser stages

@@ -15,6 +15,8 @@ set_timing_derate -late 1.05 -net_delay
 set_case_analysis 1 [get_ports scan_en]
 # Shift mode: every clock gate is open and both resets come straight from their ports
 set_case_analysis 1 [get_ports test_mode]
+# The tester holds both resets high through every shift and asserts them only while the clocks are stopped
+set_case_analysis 1 [get_ports {core_rst_n fab_rst_n}]
 
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
@@ -26,7 +28,7 @@ set core [at_mean_arrival core_clk]
 set fabric [at_mean_arrival fab_clk]
 
 # CORE CLOCK PORTS
-# The tester drives and samples every port 10 ns after the shift clock edge, the resets included
+# The tester drives and samples every port 10 ns after the shift clock edge
 set core_inputs [concat [get_ports {core_rst_n stn*_link_valid stn*_link_first stn*_link_data[*] trk_*}] \
   [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]]
 set core_outputs [concat [get_ports {stn*_link_ready trig_*}] [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]]

@@ -49,37 +49,55 @@ from = ["core_rst_n"]
 modes = ["func"]
 reason = "the core reset is asserted at once and released through the two-stage reset synchroniser"
 
-# Station budgets, first set: the top's figures plus its buffer and wire, widened by the
-# arrival spread over the four placed instances
+# Station budgets, revised once from flat timing of both levels with extracted parasitics (run r11):
+# the worst arrival over the four instances at the slow and fast corners, widened by 0.25 ns on the
+# late side and 0.15 ns on the early side. The specification's Port budgets section derives them.
 [[timing.port]]
 name = ["link_*"]
 modes = ["func"]
-input_ns = [-0.4, 3.4]
-output_ns = [-0.4, 3.4]
+input_ns = [-0.3, 3.4]
+output_ns = [0.0, 2.9]
 
 [[timing.port]]
-name = ["xs_*", "cfg_*"]
-modes = ["func"]
-input_ns = [-0.4, 4.5]
-output_ns = [-0.4, 4.0]
+name = ["xs_*"]
+modes = ["func", "shift"]
+input_ns = [0.15, 3.3]
 
 [[timing.port]]
-name = ["lnk_*", "sum_*"]
-modes = ["func"]
-output_ns = [-0.4, 4.0]
+name = ["cfg_*"]
+modes = ["func", "shift"]
+input_ns = [-0.2, 2.2]
+output_ns = [0.05, 3.3]
 
-# A scan_out leaves a lockup latch half a period after the edge, so its budget is the rest
+[[timing.port]]
+name = ["lnk_*"]
+modes = ["func", "shift"]
+output_ns = [-0.1, 2.15]
+
+[[timing.port]]
+name = ["sum_*"]
+modes = ["func", "shift"]
+output_ns = [-0.2, 0.75]
+
+# A scan_out leaves a lockup latch half a period after the edge, and the next station's scan_in takes it
 [[timing.port]]
 name = ["scan_*"]
 modes = ["func"]
-input_ns = [-0.4, 4.5]
-output_ns = [-0.4, 2.5]
+input_ns = [-0.15, 5.75]
+output_ns = [-0.3, 0.45]
+
+# In shift the tester drives and samples the top's link ports 10 ns after the shift clock edge
+[[timing.port]]
+name = ["link_*"]
+modes = ["shift"]
+input_ns = [-0.3, 10.7]
+output_ns = [0.0, 10.2]
 
 [[timing.port]]
-name = ["*"]
+name = ["scan_*"]
 modes = ["shift"]
-input_ns = [0.0, 10.0]
-output_ns = [0.0, 10.0]
+input_ns = [-0.15, 22.0]
+output_ns = [-0.3, 3.7]
 
 [[timing.port]]
 name = ["*"]
