@@ -19,12 +19,12 @@ foreach lib $::env([string toupper $view]_LIBS) {
 }
 read_db $::env(STATION_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
-read_constraints $views/$station.sdc
 if {$::env(STATION_SPEF) ne ""} {
   read_spef $::env(STATION_SPEF)
 } else {
   estimate_parasitics -placement
 }
+read_constraints $views/$station.sdc
 
 # CLOCK TREE
 # Before the block's clock tree is built, a clock gate drives its registers unbuffered and the

@@ -2,7 +2,7 @@ source flow/common/load.tcl
 source flow/common/report.tcl
 source flow/common/report_clock.tcl
 set stage $::env(STAGE_DIR)
-load_stage $stage/6_3_fill.odb
+load_stage $stage/6_4_eco.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
@@ -30,6 +30,7 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage/6_final.spef
 read_spef -corner slow $stage/6_final.spef
 read_spef -corner fast $stage/6_final.spef
+refresh_budgets $::env(SDC_FUNC)
 
 # REPORTS
 report_timing_summary slow $stage/reports/6_final_timing_slow.txt

@@ -8,10 +8,43 @@ proc read_libraries {} {
   }
 }
 
+# The platform's RC script gives each via a tenth of the technology LEF's resistance, and the
+# database keeps it, so the flow's extraction read 2 ohm where the sign-off command's reads the
+# LEF's 20 ohm (run r12). Each cut layer takes the LEF's figure again, for estimates and extraction.
+proc kit_via_resistances {} {
+  set lef [open $::env(TECH_LEF)]
+  set layer ""
+  set type ""
+  set resistances {}
+  foreach line [split [read $lef] \n] {
+    if {[regexp {^\s*LAYER\s+(\S+)} $line -> name]} {
+      set layer $name
+      set type ""
+    } elseif {[regexp {^\s*TYPE\s+(\S+)\s*;} $line -> kind]} {
+      set type $kind
+    } elseif {$type eq "CUT" && [regexp {^\s*RESISTANCE\s+([0-9.eE+-]+)\s*;} $line -> ohms]} {
+      dict set resistances $layer $ohms
+    } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $layer} {
+      set layer ""
+    }
+  }
+  close $lef
+  if {![dict size $resistances]} {
+    error "$::env(TECH_LEF) gives no cut layer resistance"
+  }
+  return $resistances
+}
+
 proc load_stage {odb} {
   read_libraries
   read_db $odb
   source $::env(PLATFORM_DIR)/setRC.tcl
+  dict for {layer ohms} [kit_via_resistances] {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    if {$layer ne "Cont"} {
+      set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+    }
+  }
 }
 
 # The SDC's output is searched for objects that match nothing, since OpenSTA only warns about them
@@ -48,6 +81,14 @@ proc repair_electrical {} {
   foreach {port value} $held {
     set_case_analysis $value $port
   }
+}
+
+# The port budgets count from the register nearest the mean clock arrival, which the SDC picks on
+# the parasitics of the moment. Read before any, it picked a register 0.11 ns later than the mean at
+# the fast corner, and hold on the station's inputs read 0.11 ns better on the global route than on
+# the extraction (run r13). The SDC is read again after each new set of parasitics.
+proc refresh_budgets {sdc} {
+  read_constraints $sdc
 }
 
 proc check_constraints {} {

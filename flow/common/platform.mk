@@ -6,10 +6,14 @@ export SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
 export TECH_LEF = $(PLATFORM_DIR)/lef/sg13g2_tech.lef
 export CELL_LEF = $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 export MACRO_LEFS = $(KIT_REF)/sg13g2_sram/lef/$(SRAM).lef
-export SLOW_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_slow_1p08V_125C.lib
-export FAST_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_fast_1p32V_m55C.lib
+# The sign-off command times with the platform's cell Liberty, whose tables differ from the kit's
+# newer release: the top's fast hold read 0.056 ns worse on the kit's (run r12). The banks' views are
+# the kit's, which equal the platform's but for a bank output's load limit, given there as a string.
+PLATFORM_LIB = $(PLATFORM_DIR)/lib
+SRAM_LIB = $(KIT_REF)/sg13g2_sram/lib
+export SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB)/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/$(SRAM)_typ_1p20V_25C.lib
 
 # CELLS
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
