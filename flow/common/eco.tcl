@@ -15,7 +15,24 @@ extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage/6_4_eco_before.spef
 read_spef -corner slow $stage/6_4_eco_before.spef
 read_spef -corner fast $stage/6_4_eco_before.spef
+refresh_budgets $::env(SDC_FUNC)
 report_hold_summary $stage/reports/6_4_eco_hold_before.txt
+
+# HOLD PINS
+# Pins under the target slack on the extraction, in this mode and in shift, get their cells in one
+# round. The shift session lists its pins, and each cell is judged here against functional setup.
+set chosen [hold_patch_candidates $::env(ECO_HOLD_TARGET)]
+set shift_pins {}
+set file [open $stage/reports/6_4_eco_shift_pins.txt]
+foreach name [split [string trim [read $file]] \n] {
+  set pin [get_pins -quiet $name]
+  if {$name ne "" && [llength $pin] && [lsearch -exact [lmap {known cell} $chosen {get_full_name $known}] $name] < 0} {
+    lappend shift_pins $pin
+  }
+}
+close $file
+lappend chosen {*}[choose_patch_cells $shift_pins]
+puts "eco hold pins: [expr {[llength $chosen] / 2}], [llength $shift_pins] of them from shift"
 
 remove_fillers
 global_route -start_incremental
@@ -26,12 +43,30 @@ foreach inst [$block getInsts] {
 
 # ELECTRICAL REPAIR
 # A hold cell within its load limit on the global route drove 343 fF once routed
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_electrical
+
+# NOTHING TO MEND
+# The database goes on as it is, with its fill, when repair changed no cell and no pin needs a patch
+set changed [expr {[llength $chosen] > 0}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set changed 1
+  }
+}
+if {!$changed && [llength [$block getInsts]] == [dict size $masters]} {
+  puts "eco: nothing to mend"
+  global_route -end_incremental
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  write_db $stage/6_4_eco.odb
+  exit
+}
 
 # HOLD PATCHES
-# Pins under the target slack on the typical extraction get their cells in one round. The target
-# covers the sign-off extraction's lower capacitance at the fast corner.
-patch_hold eco_hold 1 $::env(ECO_HOLD_TARGET) {}
+set patches [insert_hold_patches eco_hold $chosen]
+puts "eco_hold: [llength $patches] cells"
 
 # LEGALIZATION
 # Only new and resized cells move

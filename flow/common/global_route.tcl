@@ -65,6 +65,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 # The whole design is routed again after repair.
 global_route -allow_congestion -verbose -congestion_report_file $stage/reports/6_1_congestion_first.rpt
 estimate_parasitics -global_routing
+refresh_budgets $::env(SDC_FUNC)
 
 # TIMING REPAIR
 repair_electrical
@@ -82,6 +83,7 @@ global_route -allow_congestion -verbose -congestion_report_file $stage/reports/6
 # The setup repair here undid hold at the fast corner (-0.11 ns on link inputs), so hold and the
 # electrical limits are repaired once more after it
 estimate_parasitics -global_routing
+refresh_budgets $::env(SDC_FUNC)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
 repair_electrical
@@ -98,9 +100,21 @@ global_route -allow_congestion -verbose -congestion_report_file $stage/reports/6
 # A whole new route can take a long detour where the previous one did not: at the top one net ran
 # 8.3 mm on Metal2 and Metal3 for a 1.7 mm span under the bank block, 10 ns unbuffered
 estimate_parasitics -global_routing
+refresh_budgets $::env(SDC_FUNC)
 repair_electrical
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN) -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+
+# HOLD CELLS AT THEIR LOADS
+if {$::env(HOLD_LOAD_REACH) ne ""} {
+  global_route -start_incremental
+  hold_cells_to_loads sg13g2_dlygate* $::env(HOLD_LOAD_REACH) $::env(HOLD_WIRE_BUFFER)
+  clear_bank_column
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  refresh_budgets $::env(SDC_FUNC)
+}
 
 # HOLD LEFT BY REPAIR
 # Hold repair stops short where a driver also feeds paths near their setup limit, and what it left
@@ -127,8 +141,20 @@ for {set round 0} {$round < $::env(HOLD_PATCH_ROUNDS)} {incr round} {
   detailed_placement
   global_route -end_incremental -allow_congestion
   estimate_parasitics -global_routing
+  refresh_budgets $::env(SDC_FUNC)
 }
 puts "hold patch cells: [llength $patches]"
+
+# BANK INPUTS
+if {$::env(BANK_INPUT_BUFFER) ne ""} {
+  global_route -start_incremental
+  buffer_bank_inputs $::env(BANK_INPUT_REACH) $::env(BANK_INPUT_BUFFER)
+  clear_bank_column
+  detailed_placement
+  global_route -end_incremental -allow_congestion
+  estimate_parasitics -global_routing
+  refresh_budgets $::env(SDC_FUNC)
+}
 
 # LOADS OF THE LAST CELLS
 # The hold cells above and those of the last hold repair are repaired for slew and load like the
@@ -151,6 +177,7 @@ check_antennas -report_file $stage/reports/6_1_antennas.txt
 
 # REPORTS
 estimate_parasitics -global_routing
+refresh_budgets $::env(SDC_FUNC)
 report_timing_summary slow $stage/reports/6_1_timing_slow.txt
 report_timing_summary fast $stage/reports/6_1_timing_fast.txt
 report_hold_summary $stage/reports/6_1_hold.txt

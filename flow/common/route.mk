@@ -1,7 +1,8 @@
 # ROUTING
 # Global routing repairs timing and antennas again; detailed routing takes the most time of the flow
 GRT_SETTINGS = SDC_FUNC DONT_USE_CELLS SLEW_MARGIN CAP_MARGIN REPAIR_MAX_SLEW MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS \
-  LAYER_ADJUSTMENT BANK_ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_PATCH_CELLS HOLD_PATCH_ROUNDS HOLD_PATCH_TARGET SRAM \
+  LAYER_ADJUSTMENT BANK_ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_PATCH_CELLS HOLD_PATCH_ROUNDS HOLD_PATCH_TARGET HOLD_LOAD_REACH HOLD_WIRE_BUFFER \
+  BANK_INPUT_BUFFER BANK_INPUT_REACH SRAM \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 DRT_SETTINGS = SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS
 ROUTE_OPENROAD = openroad -no_splash -exit -threads $(ROUTE_THREADS)
@@ -36,22 +37,24 @@ $(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
 	$(call step,6_3_fill,$(OPENROAD) flow/common/fill.tcl)
 
 # HOLD ECO
-# The last hold and load misses on the extracted routes, each mended by a cell of its own, then a
-# new detailed route. Not yet in the chain to the final database: on the station it mended hold
-# but left setup and load worse than before (runs/r07).
-ECO_SETTINGS = SDC_FUNC DONT_USE_CELLS RCX_RULES SLEW_MARGIN CAP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET MIN_ROUTING_LAYER MAX_ROUTING_LAYER \
-  CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS
+# The last hold and load misses on the extracted routes, in both modes, each mended by a cell of its
+# own, then a new detailed route. A session in shift lists its hold pins first, and the functional
+# session patches them with the rest. With nothing to mend the database goes on unchanged.
+ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES SLEW_MARGIN CAP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET \
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS
 
 eco: $(B)/6_4_eco.odb
 
 $(B)/stamps/6_4_eco: $(B)/6_3_fill.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/eco.tcl flow/common/hold_patch.tcl flow/common/load.tcl flow/common/report_clock.tcl \
-	  flow/common/report.tcl --settings $(call settings,$(ECO_SETTINGS))
+	@$(STAMP) $@ --files $< $(SDC_FUNC) $(SDC_SHIFT) flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/hold_patch.tcl \
+	  flow/common/load.tcl flow/common/report_clock.tcl flow/common/report.tcl --settings $(call settings,$(ECO_SETTINGS))
 
 $(B)/6_4_eco.odb: $(B)/stamps/6_4_eco
+	$(call step,6_4_eco_shift,$(OPENROAD) flow/common/eco_shift.tcl)
+	@grep -E 'shift hold pins' $(B)/logs/6_4_eco_shift.log
 	$(call step,6_4_eco,$(ROUTE_OPENROAD) flow/common/eco.tcl)
 	@cat $(B)/reports/6_4_eco_hold_before.txt
-	@grep -E 'eco_hold:|DRT-0199' $(B)/logs/6_4_eco.log | tail -n 2
+	@grep -E 'eco hold pins|eco_hold:|nothing to mend|DRT-0199' $(B)/logs/6_4_eco.log | tail -n 3
 
 # FINAL
 # The database, DEF, netlist and extracted timing, then the GDS from the DEF with the kit's cell and
@@ -61,7 +64,7 @@ GDS_FILES += $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT_REF)/sg13g2_
 
 final: $(B)/6_final.odb $(B)/6_final.gds
 
-$(B)/stamps/6_final: $(B)/6_3_fill.odb FORCE
+$(B)/stamps/6_final: $(B)/6_4_eco.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/final.tcl flow/common/load.tcl flow/common/report.tcl \
 	  flow/common/report_clock.tcl --settings $(call settings,FILL_CELLS RCX_RULES)
 

@@ -8,8 +8,9 @@ export ABC_DRIVER_CELL = sg13g2_buf_4
 export ABC_LOAD_FF = 6.0
 
 # FLOORPLAN
-export DIE_AREA = 0 0 1400 935
-export CORE_AREA = 10.08 11.34 1389.6 922.32
+# The outline fixed at RTL freeze, with 244 rows
+export DIE_AREA = 0 0 1419.2 946.34
+export CORE_AREA = 10.08 11.34 1408.8 933.66
 
 # BANKS
 # Banks stack down the west edge from the north, pins to the south. The register channel lies
@@ -24,9 +25,9 @@ export BANK_REGISTER_BUSES = A_DOUT A_DIN
 export PIN_LAYER_NORTH_SOUTH = Metal4
 export PIN_LAYER_EAST_WEST = Metal3
 export PIN_PLAN = \
-  north:820:1380:link_* \
-  south:680:720:core_clk,core_rst_n \
-  south:940:1380:xs_*,lnk_*,sum_*,cfg_* \
+  north:840:1400:link_* \
+  south:690:730:core_clk,core_rst_n \
+  south:960:1400:xs_*,lnk_*,sum_*,cfg_* \
   south:380:560:test_mode,scan_en,scan_in*,scan_out*
 
 # SCAN
@@ -86,9 +87,16 @@ export HOLD_PATCH_ROUNDS = 4
 # Pins under this fast-corner hold slack on the last global route get a patch cell. Sign-off's
 # extraction read the station's worst 7 ps below the global route's estimate (run r06).
 export HOLD_PATCH_TARGET = 0.04
-# The ECO mends fast-corner hold on its typical extraction up to this slack, since sign-off's
-# fast corner takes the lower capacitance
+# The ECO mends fast-corner hold on the extraction up to this slack. Its session loads both corners,
+# which read fast hold 0.02 ns better than a session with the fast corner alone (run r12).
 export ECO_HOLD_TARGET = 0.04
+# Delay cells with a load farther than this reach in um are copied beside each load and become
+# buffers of this kind. A bank input gets a buffer beside its pin when a delay cell drives it or
+# its driver stands farther than its reach in um.
+export HOLD_LOAD_REACH ?= 60
+export HOLD_WIRE_BUFFER = sg13g2_buf_4
+export BANK_INPUT_BUFFER ?= sg13g2_buf_2
+export BANK_INPUT_REACH = 300
 export SLEW_MARGIN = 20
 # Slew limit of every load repair in global routing, in ns at the slow corner; empty for the
 # kit's own (the global route script gives the trials)
