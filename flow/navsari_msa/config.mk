@@ -18,8 +18,7 @@ STATION_SDC = constraints/$(STATION).func.sdc
 VIEWS = build/$(STATION)_views
 KIT_SLOW_LIBS := $(SLOW_LIBS)
 KIT_FAST_LIBS := $(FAST_LIBS)
-KIT_TYP_LIBS = $(KIT_REF)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
-  $(KIT_REF)/sg13g2_sram/lib/$(SRAM)_typ_1p20V_25C.lib
+KIT_TYP_LIBS := $(TYP_LIBS)
 export MACRO_LEFS += $(VIEWS)/$(STATION).lef
 export SLOW_LIBS += $(VIEWS)/$(STATION)_slow.lib
 export FAST_LIBS += $(VIEWS)/$(STATION)_fast.lib
@@ -32,8 +31,9 @@ export ABC_DRIVER_CELL = sg13g2_buf_4
 export ABC_LOAD_FF = 6.0
 
 # FLOORPLAN
-export DIE_AREA = 0 0 5760 1440
-export CORE_AREA = 0.96 3.78 5759.04 1432.62
+# Four stations of 1,419.2 um, three 40 um channels and two 20 um margins across, at 4:1
+export DIE_AREA = 0 0 5836.8 1459.2
+export CORE_AREA = 0.96 3.78 5835.84 1451.52
 
 # STATIONS
 export STATION_MARGIN = 20
@@ -52,12 +52,14 @@ export STRIP_HEIGHT = 460
 # routing left about 300 shorts on those nets over the mirrored banks after ten passes, and the last
 # global route read -0.57 ns of setup. One centred row read +0.36 ns on the same global route, with
 # a routing demand of 12.1% against 13.6%, and its detailed route ended at 58 violations, all on
-# station 3's configuration nets where they cross the bank under its pins (run r09). The banks
-# therefore stand clear of the station pin spans (962 to 1,918 um and 3,841 to 4,798 um): one at each
-# end, 90 um in from the die edge, and two at the centre 120 um apart, whose gap takes the clock
-# trunk's centre tap. The halo leaves rows above the banks.
+# station 3's configuration nets where they cross the bank under its pins (run r09). The macro script
+# therefore keeps the banks clear of the spans of station pins that it finds on the placed stations:
+# one at each end, BANK_EDGE in from the die edge, and two at the centre BANK_GAP apart, whose gap
+# takes the clock trunk's centre tap. The halo leaves rows above the banks.
 export BANK_ROWS = 1
-export BANK_X = 90 2035.2 2940.48 4885.44
+export BANK_EDGE = 90
+export BANK_SPAN_CLEARANCE = 60
+export BANK_SPAN_PINS = xs_* cfg_* lnk_* sum_*
 export BANK_CHANNEL = 100
 export BANK_GAP = 120
 export BANK_HALO = 30
@@ -72,7 +74,7 @@ export PIN_ABOVE_STATIONS = stn*_link_*
 export PIN_PLAN = \
   south:40:80:core_clk,core_rst_n \
   south:120:420:test_mode,scan_en,scan_in*,scan_out* \
-  south:2480:3280:trig_* \
+  south:2518:3318:trig_* \
   east:40:440:trk_* \
   west:40:440:fab_clk,fab_rst_n,ahb_*
 
@@ -150,12 +152,20 @@ export HOLD_MARGIN = 0.08
 # Hold patches: each cell with the setup slack it needs, about twice its delay at the slow corner
 export HOLD_PATCH_CELLS = sg13g2_dlygate4sd3_1 1.0 sg13g2_buf_1 0.25
 export HOLD_PATCH_ROUNDS = 4
-# Pins under this fast-corner hold slack on the last global route get a patch cell. The top's worst
-# fast hold was +0.024 ns there and -0.131 ns on the final database's typical extraction (run r10).
-export HOLD_PATCH_TARGET = 0.16
-# The ECO mends fast-corner hold on its typical extraction up to this slack, since sign-off's
-# fast corner takes the lower capacitance
+# Pins under this fast-corner hold slack on the last global route get a patch cell. On r11's top the
+# last global route read 0.051 ns better than the final extraction, and a session with both corners
+# 0.021 ns better than sign-off's fast session, once the Liberty and the via resistance match
+# sign-off's (run r12)
+export HOLD_PATCH_TARGET = 0.08
+# The ECO mends fast-corner hold on the extraction up to this slack. Its session loads both corners,
+# which read fast hold 0.02 ns better than a session with the fast corner alone (run r12).
 export ECO_HOLD_TARGET = 0.04
+# Delay cells are left where repair set them. A bank input gets a buffer beside its pin when a delay
+# cell drives it or its driver stands farther than its reach in um.
+export HOLD_LOAD_REACH =
+export HOLD_WIRE_BUFFER = sg13g2_buf_4
+export BANK_INPUT_BUFFER = sg13g2_buf_2
+export BANK_INPUT_REACH = 300
 export SLEW_MARGIN = 20
 # Slew limit of every load repair in global routing, in ns at the slow corner; empty for the
 # kit's own (the global route script gives the trials)

@@ -1,3 +1,4 @@
+import fnmatch
 import math
 import os
 import re
@@ -99,7 +100,7 @@ print(f"trunk band y {strip_top / dbu:.2f} to {station_bottom / dbu:.2f}, {remov
 # BANK_ROWS = 2: a 2 x 2 block at the strip's centre in x. Bank k takes column k // 2, west first, and
 # the upper row when k is even. The upper row stands in R0 with its pins down and the lower row in MX
 # with its pins up, both onto the register channel between them.
-# BANK_ROWS = 1: the four banks in one row along the strip's top at BANK_X, all in R0 with their pins
+# BANK_ROWS = 1: the four banks in one row along the strip's top, all in R0 with their pins
 # down onto a channel of their own that opens onto the strip's logic. In the block, the channel's
 # read data registers fed the strip below across the lower row, and detailed routing left about 300
 # shorts on those nets over the mirrored banks (run r09, tenth pass).
@@ -127,16 +128,41 @@ upper = bottom + block_height - bank_height
 upper = core.yMin() + (upper - core.yMin() + row_height - 1) // row_height * row_height
 if upper + bank_height > strip_top:
     sys.exit("the bank block does not fit in the strip")
-# In one row, BANK_X gives each bank's west edge in um, so that the banks stand clear of the spans
-# of station pins that the top's nets run down to
+# In one row, the banks stand clear of the spans of the station pins in BANK_SPAN_PINS, the bus
+# pins on the stations' south edges that most of the top's nets run down to: one at each end of the strip, BANK_EDGE in from the die edge, and two
+# at the centre of the span between, BANK_GAP apart. The spans come from the placed stations, and
+# the pins of neighbouring stations less than a bank apart form one span.
 if bank_rows == 1:
-    positions = [round(float(value) * dbu) for value in os.environ["BANK_X"].split()]
-    if len(positions) != len(banks):
-        sys.exit(f"BANK_X gives {len(positions)} positions for {len(banks)} banks")
+    span_pins = os.environ["BANK_SPAN_PINS"].split()
+    pin_spans = []
+    for station in stations:
+        south = [iterm.getBBox() for iterm in station.getITerms()
+                 if any(fnmatch.fnmatchcase(iterm.getMTerm().getName(), pattern) for pattern in span_pins)
+                 and iterm.getBBox().yMin() <= station_bottom]
+        if not south:
+            sys.exit(f"{station.getName()} has no pins on its south edge")
+        pin_spans.append([min(box.xMin() for box in south), max(box.xMax() for box in south)])
+    pin_spans.sort()
+    merged = [pin_spans[0]]
+    for low, high in pin_spans[1:]:
+        if low - merged[-1][1] < bank_width:
+            merged[-1][1] = max(merged[-1][1], high)
+        else:
+            merged.append([low, high])
+    if len(merged) != 2:
+        sys.exit(f"{len(merged)} spans of station pins, where the bank row is laid out for two")
+    for low, high in merged:
+        print(f"station pin span x {low / dbu:.2f} to {high / dbu:.2f} um")
+    clearance = microns("BANK_SPAN_CLEARANCE")
+    edge = microns("BANK_EDGE")
+    centre = (merged[0][1] + merged[1][0]) // 2
+    positions = [die.xMin() + edge, centre - gap // 2 - bank_width, centre + gap // 2, die.xMax() - edge - bank_width]
     positions = [core.xMin() + (x - core.xMin()) // site_width * site_width for x in positions]
-    for first, second in zip(positions, positions[1:]):
-        if second - first < bank_width + gap:
-            sys.exit("BANK_X leaves less than BANK_GAP between two banks")
+    free = [(core.xMin(), merged[0][0] - clearance), (merged[0][1] + clearance, merged[1][0] - clearance),
+            (merged[0][1] + clearance, merged[1][0] - clearance), (merged[1][1] + clearance, core.xMax())]
+    for bank, x, (low, high) in zip(banks, positions, free):
+        if x < low or x + bank_width > high:
+            sys.exit(f"{bank.getName()} at x {x / dbu:.2f} um does not stand clear of the station pin spans")
     for bank, x in zip(banks, positions):
         place(bank, x, upper, "R0")
         # The rows between a bank and the top of the strip take no cells: a repair buffer legalized
