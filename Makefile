@@ -56,3 +56,4 @@ signoff:
 
 include flow/common/checks.mk
 include flow/common/flat.mk
+include flow/common/handoff.mk
