@@ -26,8 +26,8 @@ set_propagated_clock [all_clocks]
 # PARASITICS
 set spef [expr {[info exists ::env(CHECK_SPEF)] ? $::env(CHECK_SPEF) : ""}]
 if {$spef ne ""} {
-  read_spef $spef
-  set parasitics "extracted from $spef"
+  read_spef [corner_spef $spef $corner]
+  set parasitics "extracted from $spef, capacitance scaled by [corner_scale $corner]"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement"

@@ -76,22 +76,40 @@ foreach instance $stations {
 }
 
 # PARASITICS
+# Each file is read with its capacitance scaled for the corner, as sign-off scales its extraction
+proc corner_spef {spef} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  set scale [dict get $::env(CORNER_CAPACITANCE) $::env(FLAT_CORNER)]
+  if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT $scale PF\n" text]} {
+    error "$spef gives no capacitance unit of 1 PF"
+  }
+  set path $::env(FLAT_REPORT)_[file rootname [file tail $spef]].spef
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+  return $path
+}
+
 # The top's file goes first, because OpenSTA starts a new network for every net it reads at the
 # top and would drop a station's part read before it. Read after it, each station's part joins
 # the top's net at the boundary pin.
 set spef_messages ""
 if {[file exists $top_spef]} {
-  append spef_messages [captured {read_spef $top_spef}]
+  append spef_messages [captured {read_spef [corner_spef $top_spef]}]
   set top_spef_note $top_spef
 } else {
   lappend failures "no top parasitics $top_spef"
   set top_spef_note "$top_spef (missing)"
 }
 if {[file exists $station_spef]} {
+  set scaled [corner_spef $station_spef]
   foreach instance $stations {
-    append spef_messages [captured {read_spef -path $instance $station_spef}]
+    append spef_messages [captured {read_spef -path $instance $scaled}]
   }
   set station_spef_note "$station_spef, read under each instance"
+  append station_spef_note ", capacitance scaled by [dict get $::env(CORNER_CAPACITANCE) $::env(FLAT_CORNER)]"
 } else {
   lappend failures "no station parasitics $station_spef"
   set station_spef_note "$station_spef (missing)"

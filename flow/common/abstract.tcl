@@ -20,7 +20,7 @@ foreach lib $::env([string toupper $view]_LIBS) {
 read_db $::env(STATION_ODB)
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(STATION_SPEF) ne ""} {
-  read_spef $::env(STATION_SPEF)
+  read_spef [corner_spef $::env(STATION_SPEF) $view]
 } else {
   estimate_parasitics -placement
 }

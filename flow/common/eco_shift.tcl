@@ -9,8 +9,7 @@ read_constraints $::env(SDC_SHIFT)
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage/6_4_eco_shift.spef
-read_spef -corner slow $stage/6_4_eco_shift.spef
-read_spef -corner fast $stage/6_4_eco_shift.spef
+read_corner_spefs $stage/6_4_eco_shift.spef
 refresh_budgets $::env(SDC_SHIFT)
 report_hold_summary $stage/reports/6_4_eco_shift_hold.txt
 

@@ -24,12 +24,11 @@ write_def $stage/6_final.def
 write_verilog -remove_cells $::env(FILL_CELLS) $stage/6_final.v
 
 # EXTRACTED TIMING
-# One extraction from the kit's rules serves both corners
+# One extraction from the kit's rules, its capacitance scaled for each corner
 define_process_corner -ext_model_index 0 typical
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $stage/6_final.spef
-read_spef -corner slow $stage/6_final.spef
-read_spef -corner fast $stage/6_final.spef
+read_corner_spefs $stage/6_final.spef
 refresh_budgets $::env(SDC_FUNC)
 
 # REPORTS

@@ -100,9 +100,15 @@ $(S)/$(STATION)_%.lib: $(HANDOFF_STATION_VIEWS)/$(STATION)_%.lib
 $(S)/$(STATION)_%_clock.txt: $(HANDOFF_STATION_VIEWS)/$(STATION)_%_clock.txt
 	$(copy)
 
-# One extraction with the kit's typical rules serves every corner
+# One extraction with the kit's typical rules, its capacitance unit scaled for each corner as
+# sign-off scales it
+scaled = @mkdir -p $(@D); $(PYTHON) -c "import sys; scale = dict(zip(*[iter(sys.argv[1].split())] * 2))[sys.argv[2]]; \
+  text = open(sys.argv[3]).read(); assert '\n*C_UNIT 1 PF\n' in text, 'no capacitance unit of 1 PF'; \
+  open(sys.argv[4], 'w').write(text.replace('\n*C_UNIT 1 PF\n', '\n*C_UNIT ' + scale + ' PF\n', 1))" \
+  "$(CORNER_CAPACITANCE)" $* $< $@
+
 $(S)/$(STATION)_%.spef: $(HANDOFF_STATION_SPEF)
-	$(copy)
+	$(scaled)
 
 $(S)/$(STATION).%.sdc: constraints/$(STATION).%.sdc
 	$(copy)
@@ -125,7 +131,7 @@ $(T)/$(TOP).gds: $(HANDOFF_TOP_GDS)
 	$(copy)
 
 $(T)/$(TOP)_%.spef: $(HANDOFF_TOP_SPEF)
-	$(copy)
+	$(scaled)
 
 $(T)/$(TOP).%.sdc: constraints/$(TOP).%.sdc
 	$(copy)
@@ -174,7 +180,7 @@ $(S)/MANIFEST.txt: $(STATION_FILES)
 	$(foreach corner,$(CORNERS),$(call entry,$(S)/$(STATION)_$(corner)_clock.txt,copy of \
 	  $(HANDOFF_STATION_VIEWS)/$(STATION)_$(corner)_clock.txt$(,) mean register clock latency)$(newline))
 	$(foreach corner,$(CORNERS),$(call entry,$(S)/$(STATION)_$(corner).spef,copy of $(HANDOFF_STATION_SPEF)$(,) \
-	  one typical extraction used at every corner)$(newline))
+	  typical extraction with its capacitance unit scaled for the corner)$(newline))
 	$(call entry,$(S)/$(STATION).v,write_verilog -remove_cells (fill$(,) antenna diode$(,) decap$(,) tap) from $(HANDOFF_STATION_DB))
 	$(call entry,$(S)/$(STATION)_physical.v,write_verilog -include_pwr_gnd with every cell from $(HANDOFF_STATION_DB))
 	$(foreach mode,$(MODES),$(call entry,$(S)/$(STATION).$(mode).sdc,copy of constraints/$(STATION).$(mode).sdc)$(newline))
@@ -192,7 +198,7 @@ $(T)/MANIFEST.txt: $(TOP_FILES)
 	$(foreach corner,$(CORNERS),$(call entry,$(T)/$(TOP)_$(corner)_clock.txt,mean register clock latency at the $(corner) \
 	  corner$(,) same session)$(newline))
 	$(foreach corner,$(CORNERS),$(call entry,$(T)/$(TOP)_$(corner).spef,copy of $(HANDOFF_TOP_SPEF)$(,) \
-	  one typical extraction used at every corner)$(newline))
+	  typical extraction with its capacitance unit scaled for the corner)$(newline))
 	$(call entry,$(T)/model.sdc,constraints/$(TOP).func.sdc without set_driving_cell$(,) read by the timing models)
 	$(call entry,$(T)/$(TOP).v,write_verilog -remove_cells (fill$(,) antenna diode$(,) decap$(,) tap) from $(HANDOFF_TOP_DB))
 	$(call entry,$(T)/$(TOP)_physical.v,write_verilog -include_pwr_gnd with every cell from $(HANDOFF_TOP_DB))

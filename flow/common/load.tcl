@@ -35,6 +35,58 @@ proc kit_via_resistances {} {
   return $resistances
 }
 
+# CORNER CAPACITANCE
+# The sign-off command's slow and fast parasitics are its typical extraction with every capacitance
+# scaled, by 1.12 and 0.88 (the C_UNIT of its SPEF files). With the nominal extraction at both
+# corners, the flow's final report read setup 0.48 ns better than sign-off on one long top path
+# (run r13). The estimates and each extraction are scaled in the same way, one corner at a time.
+proc corner_scale {corner} {
+  return [dict get $::env(CORNER_CAPACITANCE) $corner]
+}
+
+proc scale_estimates {} {
+  set platform [open $::env(PLATFORM_DIR)/setRC.tcl]
+  set lines [split [read $platform] \n]
+  close $platform
+  set vias [kit_via_resistances]
+  foreach corner [get_scenes *] {
+    set scale [corner_scale $corner]
+    foreach line $lines {
+      if {[regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer ohms farads]} {
+        set_layer_rc -layer $layer -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+      } elseif {[regexp {^\s*set_wire_rc\s+(-signal|-clock)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> kind ohms farads]} {
+        set_wire_rc $kind -resistance $ohms -capacitance [expr {$farads * $scale}] -corner $corner
+      }
+    }
+    dict for {layer ohms} $vias {
+      if {$layer ne "Cont"} {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}] -corner $corner
+      }
+    }
+  }
+}
+
+# A copy of the SPEF with its capacitance unit scaled for the corner
+proc corner_spef {spef corner} {
+  set file [open $spef]
+  set text [read $file]
+  close $file
+  if {![regsub {\n\*C_UNIT 1 PF\n} $text "\n*C_UNIT [corner_scale $corner] PF\n" text]} {
+    error "$spef gives no capacitance unit of 1 PF"
+  }
+  set path [file rootname $spef]_$corner.spef
+  set file [open $path w]
+  puts -nonewline $file $text
+  close $file
+  return $path
+}
+
+proc read_corner_spefs {spef} {
+  foreach corner [get_scenes *] {
+    read_spef -corner $corner [corner_spef $spef $corner]
+  }
+}
+
 proc load_stage {odb} {
   read_libraries
   read_db $odb
@@ -45,6 +97,7 @@ proc load_stage {odb} {
       set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
     }
   }
+  scale_estimates
 }
 
 # The SDC's output is searched for objects that match nothing, since OpenSTA only warns about them

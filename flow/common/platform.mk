@@ -15,6 +15,10 @@ export SLOW_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_slow_1p08V_125C.lib $(SRAM_LIB
 export FAST_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_fast_1p32V_m40C.lib $(SRAM_LIB)/$(SRAM)_fast_1p32V_m55C.lib
 export TYP_LIBS = $(PLATFORM_LIB)/sg13g2_stdcell_typ_1p20V_25C.lib $(SRAM_LIB)/$(SRAM)_typ_1p20V_25C.lib
 
+# PARASITICS
+# Capacitance of each corner against the typical extraction, as the sign-off command scales it
+export CORNER_CAPACITANCE = slow 1.12 typ 1.0 fast 0.88
+
 # CELLS
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export TIEHI_CELL_AND_PORT = sg13g2_tiehi L_HI

@@ -40,7 +40,7 @@ $(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
 # The last hold and load misses on the extracted routes, in both modes, each mended by a cell of its
 # own, then a new detailed route. A session in shift lists its hold pins first, and the functional
 # session patches them with the rest. With nothing to mend the database goes on unchanged.
-ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES SLEW_MARGIN CAP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET \
+ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES SLEW_MARGIN CAP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET ECO_ROUNDS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS
 
 eco: $(B)/6_4_eco.odb
@@ -53,8 +53,8 @@ $(B)/6_4_eco.odb: $(B)/stamps/6_4_eco
 	$(call step,6_4_eco_shift,$(OPENROAD) flow/common/eco_shift.tcl)
 	@grep -E 'shift hold pins' $(B)/logs/6_4_eco_shift.log
 	$(call step,6_4_eco,$(ROUTE_OPENROAD) flow/common/eco.tcl)
-	@cat $(B)/reports/6_4_eco_hold_before.txt
-	@grep -E 'eco hold pins|eco_hold:|nothing to mend|DRT-0199' $(B)/logs/6_4_eco.log | tail -n 3
+	@cat $(B)/reports/6_4_eco_hold_0.txt
+	@grep -E 'eco round|eco_hold round|DRT-0199' $(B)/logs/6_4_eco.log | tail -n 6
 
 # FINAL
 # The database, DEF, netlist and extracted timing, then the GDS from the DEF with the kit's cell and

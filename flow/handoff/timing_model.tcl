@@ -11,8 +11,8 @@ foreach lib $::env(HANDOFF_LIBS) {
 }
 read_db $::env(HANDOFF_DB)
 source $::env(PLATFORM_DIR)/setRC.tcl
+read_spef [corner_spef $::env(HANDOFF_SPEF) $corner]
 read_constraints $::env(HANDOFF_SDC)
-read_spef $::env(HANDOFF_SPEF)
 
 # A clock net that still drives its registers unbuffered means the database has no tree, and its
 # model would carry that net's delay as the insertion

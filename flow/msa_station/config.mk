@@ -90,6 +90,8 @@ export HOLD_PATCH_TARGET = 0.04
 # The ECO mends fast-corner hold on the extraction up to this slack. Its session loads both corners,
 # which read fast hold 0.02 ns better than a session with the fast corner alone (run r12).
 export ECO_HOLD_TARGET = 0.04
+# Rounds of the ECO at most, each with a new extraction and a new detailed route
+export ECO_ROUNDS = 3
 # Delay cells with a load farther than this reach in um are copied beside each load and become
 # buffers of this kind. A bank input gets a buffer beside its pin when a delay cell drives it or
 # its driver stands farther than its reach in um.
