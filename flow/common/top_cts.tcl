@@ -79,9 +79,12 @@ foreach cell [get_cells clkbuf_*] {
       lappend far [list $x $y $iterm]
     }
   }
-  if {![llength $far] || [llength $far] == [llength $sinks]} continue
+  if {![llength $far]} continue
   set parent [[$inst findITerm A] getNet]
-  # Far registers within CTS_CLUSTER_DIAMETER of each other share one copy
+  # Far registers within CTS_CLUSTER_DIAMETER of each other share one copy. Where every register
+  # is far, the buffer itself moves beside the first group: a leaf buffer midway between two bank
+  # channels 1.3 mm apart drove both at 176 ps of slew at the typical corner (run r13).
+  set move [expr {[llength $far] == [llength $sinks]}]
   set far [lsort -integer -index 0 $far]
   while {[llength $far]} {
     lassign [lindex $far 0] x0 y0
@@ -96,6 +99,14 @@ foreach cell [get_cells clkbuf_*] {
       }
     }
     set far $rest
+    if {$move} {
+      set move 0
+      set xs [lmap load $group {lindex $load 0}]
+      set ys [lmap load $group {lindex $load 1}]
+      $inst setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+      puts "[get_full_name $cell]: moved beside [llength $group] of its registers"
+      continue
+    }
     set name clkbuf_outlier_$outliers
     set copy [odb::dbInst_create $block [$inst getMaster] $name]
     set copy_net [odb::dbNet_create $block clknet_outlier_$outliers]

@@ -13,10 +13,12 @@ add_global_connection -net VSS -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# STRAP OFFSET
-# The TopMetal1 strap pairs are centred on the channel between the first two stations. The pitch
-# divides the station pitch, so every channel carries both nets, and the rails over the stations
-# reach the grid only there.
+# STRAP PITCH AND OFFSET
+# The TopMetal1 strap pairs are centred on every channel between stations, since the rails of the
+# north margin over the stations reach the grid only there. The pitch is the nearest to
+# GRID_STRAP_PITCH that divides the channel pitch of the placed stations: with 72 um and stations
+# 1,459 um apart, the far channels held no pair and the north margin over station 3 dropped 18% of
+# VSS (run r13).
 set stations {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $::env(STATION)} {
@@ -24,10 +26,27 @@ foreach inst [$block getInsts] {
   }
 }
 set stations [lsort -integer -index 0 $stations]
-set channel_centre [expr {([lindex $stations 0 1] + [lindex $stations 1 0]) / 2.0 / $dbu}]
+set centres {}
+foreach left [lrange $stations 0 end-1] right [lrange $stations 1 end] {
+  lappend centres [expr {([lindex $left 1] + [lindex $right 0]) / 2}]
+}
+set channel_pitch [expr {double([lindex $centres end] - [lindex $centres 0]) / ([llength $centres] - 1)}]
+set grid [[ord::get_db_tech] getManufacturingGrid]
+set pitch_dbu [expr {$channel_pitch / round($channel_pitch / ($::env(GRID_STRAP_PITCH) * $dbu))}]
+set strap_pitch [expr {round($pitch_dbu / $grid) * $grid / double($dbu)}]
 set pair_width [expr {2 * $::env(GRID_STRAP_WIDTH) + $::env(GRID_STRAP_SPACING)}]
 set core_left [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set strap_offset [expr {fmod($channel_centre - $pair_width / 2 - $core_left, $::env(GRID_STRAP_PITCH))}]
+set channel_centre [expr {double([lindex $centres 0]) / $dbu}]
+set strap_offset [expr {fmod($channel_centre - $pair_width / 2 - $core_left, $strap_pitch)}]
+set strap_offset [expr {round($strap_offset * $dbu / $grid) * $grid / double($dbu)}]
+foreach centre $centres {
+  set off [expr {fmod(double($centre) / $dbu - $pair_width / 2 - $core_left - $strap_offset, $strap_pitch)}]
+  set off [expr {min($off, $strap_pitch - $off)}]
+  if {$off > 1.0} {
+    error "the strap pairs miss the channel at x [format %.2f [expr {double($centre) / $dbu}]] um by $off um"
+  }
+}
+puts "strap pitch [format %.3f $strap_pitch] um, offset [format %.3f $strap_offset] um"
 
 # NORTH MARGIN
 # TopMetal1 is closed over each station's north margin. Strap stubs there would meet no TopMetal2
@@ -47,7 +66,7 @@ foreach inst [$block getInsts] {
 define_pdn_grid -name top -voltage_domains CORE -pins {TopMetal1 TopMetal2}
 add_pdn_stripe -grid top -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid top -layer TopMetal1 -width $::env(GRID_STRAP_WIDTH) -spacing $::env(GRID_STRAP_SPACING) \
-  -pitch $::env(GRID_STRAP_PITCH) -offset [format %.2f $strap_offset] -extend_to_boundary
+  -pitch $strap_pitch -offset [format %.3f $strap_offset] -extend_to_boundary
 add_pdn_stripe -grid top -layer TopMetal2 -width $::env(GRID_BAR_WIDTH) -spacing $::env(GRID_BAR_SPACING) \
   -pitch $::env(GRID_BAR_PITCH) -offset $::env(GRID_BAR_OFFSET) -extend_to_boundary
 add_pdn_connect -grid top -layers {Metal1 TopMetal1}
