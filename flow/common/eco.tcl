@@ -55,8 +55,21 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   }
 
   # ELECTRICAL REPAIR
-  # A hold cell within its load limit on the global route drove 343 fF once routed
-  repair_electrical
+  # On the extraction the margins are small: with the global route's, each round found nets over
+  # 80% of a limit on the new routes and routed the design again (run r13). The inputs held by
+  # case analysis are freed while repair runs, as at global route.
+  set held {}
+  foreach port [all_inputs] {
+    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+    if {$value in {0 1}} {
+      lappend held $port $value
+      unset_case_analysis $port
+    }
+  }
+  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  foreach {port value} $held {
+    set_case_analysis $value $port
+  }
 
   # NOTHING TO MEND
   set changed [expr {[llength $chosen] > 0 || [llength [$block getInsts]] != [dict size $masters]}]

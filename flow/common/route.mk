@@ -40,7 +40,7 @@ $(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
 # The last hold and load misses on the extracted routes, in both modes, each mended by a cell of its
 # own, then a new detailed route. A session in shift lists its hold pins first, and the functional
 # session patches them with the rest. With nothing to mend the database goes on unchanged.
-ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES SLEW_MARGIN CAP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET ECO_ROUNDS \
+ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET ECO_ROUNDS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS
 
 eco: $(B)/6_4_eco.odb

@@ -91,7 +91,10 @@ export HOLD_PATCH_TARGET = 0.04
 # which read fast hold 0.02 ns better than a session with the fast corner alone (run r12).
 export ECO_HOLD_TARGET = 0.04
 # Rounds of the ECO at most, each with a new extraction and a new detailed route
-export ECO_ROUNDS = 3
+export ECO_ROUNDS = 2
+# Slew and load margins in percent of the ECO's repair on the extraction
+export ECO_SLEW_MARGIN = 5
+export ECO_CAP_MARGIN = 5
 # Delay cells with a load farther than this reach in um are copied beside each load and become
 # buffers of this kind. A bank input gets a buffer beside its pin when a delay cell drives it or
 # its driver stands farther than its reach in um.
