@@ -232,3 +232,59 @@ with a deferred write), the SRAM read path (about 5.7 ns of 7.52), one-cycle
 broadcast and return over about 2.2 mm, outline and macro fit, edge pin
 counts, hold buffers for SRAM pins (about 2 to 3% of cell area), and the IR
 drop split.
+
+Review of the first full pass
+-----------------------------
+
+One change to the architecture came out of the first full pass, and it was
+reviewed in the same way as the plan. It was read against the requirements
+and the changed sections of the interface note and the specification before
+the RTL changed, and the reading found the new order total, with no new field
+or width and the trigger bits unchanged, and found that a firing entry always
+carries the quality of its newest crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - Stations 0 and 2 each fire one entry of window sum 40, station 0 in
+       bin 6 with quality 5 and station 2 in bin 20 with quality 50. The old
+       order put station 0 in ``[15:0]`` and station 2 in ``[31:16]`` for any
+       qualities, so the 6-bit quality that the station computes and the top
+       banks store reached no top output.
+     - Medium
+     - Firing entries are ordered by window sum, then higher quality, then
+       lower station, then lower bin. The summary and the candidate format
+       are unchanged. The older quality that the window keeps for a bin
+       without a value in the newest crossing is seen only at the station's
+       summary port, because such an entry never fires.
+     - Bench ``quality`` (directed case), model
+       ``test_candidates_rank_by_quality``
+   * - R2
+     - At the top, fast hold read +0.024 ns on r10's last global route and
+       -0.131 ns on the flow's final extraction. r11 answered with a hold
+       patch target of 0.16 ns, which added 628 patch cells and took hold
+       cells to 8.36% of cell area against 10%, with the cause unknown.
+     - Medium
+     - The flow times with the Liberty release that sign-off reads, takes
+       the technology LEF's via resistance, scales each corner's capacitance
+       as sign-off does (1.12 slow, 0.88 fast) and reads the SDC again after
+       new parasitics. The patch target is 0.08 ns from the gap measured on
+       r11's top. On the release build the flow's final report gave
+       sign-off's setup figure at both levels within 3 ps.
+     - Correlation trials (runs r12 and r13), release run (r14)
+   * - R3
+     - The top bank positions and the station pin spans that they avoid were
+       typed coordinates (``BANK_X``), which a wider station outline moves
+       under the pins.
+     - Low
+     - The macro script finds the spans from the placed stations' bus pins
+       and sets one bank at each end and two at the centre between the
+       spans, and stops when a bank would stand under a span.
+     - Top floorplans on the frozen outline (runs r13 and r14)

@@ -1,67 +1,297 @@
 Integration notes
 =================
 
-These notes are for the chip team that places ``navsari_msa``. The ports and
-their behaviour are in the interface note (*Navsari-MSA interface*), and the
-floorplan and clocking in the specification (*Navsari-MSA specification*).
+``navsari_msa`` is a hard block of 5,836.8 x 1,459.2 um in IHP SG13G2 that
+runs at 133 MHz on ``core_clk``, with an AHB-Lite configuration slave on the
+50 MHz ``fab_clk``. It holds four instances of the station partition
+``msa_station`` (``u_station0`` to ``u_station3``, 1,419.2 x 946.34 um each)
+along its north edge, in R0, MY, R0 and MY from the west, and its own logic
+and four banks in a south strip 460 um tall. These notes are for the chip team
+that places the block. The ports and their behaviour are in the interface
+note (*Navsari-MSA interface*), and the floorplan and clocking in the
+specification (*Navsari-MSA specification*).
 
-Clocks and resets
------------------
+Views
+-----
 
-* ``core_clk`` (133 MHz) enters on the south edge within 100 um of the west
-  end, beside the chip's clock pad. The chip's tree is balanced to this
-  block's register mean, which is the reference of every port budget.
-* ``fab_clk`` (50 MHz) is asynchronous to ``core_clk``. Its pins are on the
-  west edge with the AHB-Lite port.
-* ``core_rst_n`` and ``fab_rst_n`` may be asserted at any time and must stay
-  low for at least 3 cycles of each clock (60 ns). They need no
-  synchronisation outside the block.
-* ``test_mode`` and ``scan_en`` are static in functional use and must be
-  held low.
+``make handoff`` writes the views of both levels from the routed and
+extracted databases into ``build/handoff/msa_station`` and
+``build/handoff/navsari_msa``, and copies the flat timing reports into
+``build/handoff/flat``. Each level's ``MANIFEST.txt`` lists its files with
+their checksums and sources. Nothing under ``build/`` is committed.
 
-Port budgets
-------------
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Contents
+   * - ``LEVEL.gds``
+     - Final layout. The top's GDS has the station layout merged.
+   * - ``LEVEL.lef``
+     - Abstract with signal pins, supply pins and antenna areas. Every
+       layer that the level uses is an obstruction outside its pins.
+   * - ``LEVEL_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models from the extracted parasitics, one corner each
+       (1.08 V and 125 C, 1.20 V and 25 C, 1.32 V and -40 C), with the
+       clock tree in every arc
+   * - ``LEVEL_CORNER_clock.txt``
+     - Mean clock latency of the level's registers from each clock pin
+   * - ``LEVEL.v``
+     - Netlist without fill, antenna diode, decap and tap cells
+   * - ``LEVEL_physical.v``
+     - Netlist with every cell and its supply connections
+   * - ``LEVEL_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics. The flow extracts once with the kit's typical rules, so
+       the three files are the same extraction.
+   * - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - Constraints of the two modes
+   * - ``msa_station/budgets.txt``
+     - Station port budgets as derived from flat timing, and the budgets that
+       the station's sign-off checks
+
+The station's abstract and timing models are the views that the top was
+built and timed with. The SDC files take their budget reference from the
+sign-off tool's ``at_mean_arrival`` helper, which the chip's timer must
+provide, or replace with the latency in the ``_clock.txt`` file.
+
+Pins
+----
+
+Every top port has a buffer at the top level. North and south pins are on
+Metal4, east and west pins on Metal3. Positions are in um from the west end
+of the south and north edges and from the south end of the east and west
+edges.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - Interface
+     - Edge
+     - Span
+     - Ports
+   * - Core clock and reset
+     - South
+     - 40 to 80
+     - ``core_clk``, ``core_rst_n``
+   * - Test
+     - South
+     - 120 to 420
+     - ``test_mode``, ``scan_en``, ``scan_in[8:0]``, ``scan_out[8:0]``
+   * - Trigger output
+     - South
+     - 2,518 to 3,318
+     - ``trig_valid``, ``trig_bx[11:0]``, ``trig_bits[7:0]``,
+       ``trig_cand[63:0]``, ``trig_flags[3:0]``
+   * - Track mask
+     - East
+     - 40 to 440
+     - ``trk_valid``, ``trk_bx[11:0]``, ``trk_phi_mask[31:0]``
+   * - AHB-Lite and fabric clock
+     - West
+     - 40 to 440
+     - ``fab_clk``, ``fab_rst_n``, ``ahb_*``
+   * - Station link N
+     - North
+     - above station N
+     - ``stnN_link_valid``, ``stnN_link_first``, ``stnN_link_data[127:0]``,
+       ``stnN_link_ready``
+
+Each link's pins stand over the link pins of the station that they feed.
+The station has its link pins over the east part of its north edge in R0, so
+links 0 and 2 lie over the east part of their stations and links 1 and 3,
+whose stations are mirrored, over the west part.
+
+The station's own pins, in its R0 view, for a placement of the station
+views on their own:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 18 46
+
+   * - Interface
+     - Edge
+     - Span
+     - Ports
+   * - Link
+     - North
+     - 840 to 1,400
+     - ``link_valid``, ``link_first``, ``link_data[127:0]``, ``link_ready``
+   * - Clock and reset
+     - South
+     - 690 to 730
+     - ``core_clk``, ``core_rst_n``
+   * - Top interface
+     - South
+     - 960 to 1,400
+     - ``xs_*``, ``lnk_*``, ``sum_*``, ``cfg_*``
+   * - Test
+     - South
+     - 380 to 560
+     - ``test_mode``, ``scan_en``, ``scan_in[7:0]``, ``scan_out[7:0]``
+
+Clock and port budgets
+----------------------
+
+``core_clk`` enters on the south edge within 100 um of the west end, beside
+the chip's clock pad. Inside the block a Metal5 trunk runs east to the strip's
+centre and a balanced H reaches the four station clock pins. ``fab_clk`` is
+asynchronous to ``core_clk`` and enters on the west edge with the AHB-Lite
+port.
+
+Every port budget counts from the mean clock arrival at the block's
+registers, not from the clock pin. The chip's tree must therefore be balanced
+so that this mean lines up with the chip's own registers. The mean register
+latency from each clock pin at each corner is in the top's ``_clock.txt``
+views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Clock figure
+     - Limit
+     - Measured
+   * - Core insertion delay across both levels
+     - 5.1 ns
+     - 5.810 ns slow (over), 2.689 ns fast (check-clock, r14)
+   * - Core skew across both levels
+     - 0.8 ns
+     - 0.914 ns slow (over), 0.513 ns fast (check-clock, r14)
+   * - Station alone, slow
+     - 5.1 ns
+     - 2.182 ns insertion, 0.538 ns skew (check-clock, r14)
+   * - Top bank clock lead on the register mean, slow
+     - 0.3 ns
+     - 0.19 to 0.37 ns, bank 3 over (check-clock, r14)
+   * - Top clock-pin slew, typical
+     - 150 ps
+     - met (sign-off, r14)
 
 .. list-table::
    :header-rows: 1
 
    * - Interface
-     - Edge
      - Budget outside the block
    * - Station links ``stnN_link_*``
-     - North, above partition N
      - 2.7 ns in and out
    * - Track mask ``trk_*``
-     - East
      - 3.75 ns in
    * - Trigger output ``trig_*``
-     - South, centre
      - 3.4 ns out
    * - AHB-Lite ``ahb_*``
-     - West
      - 8 ns in, 9 ns out, of 20 ns
-   * - Scan ``scan_*``, ``test_mode``
-     - South, west part
+   * - Test ports, mode ``shift``
      - 10 ns in and out, of 40 ns
 
-Inputs are timed with a ``sg13g2_buf_4`` driver and outputs with a 20 fF load.
-
-Traffic rules
--------------
-
-* A link sender needs no reset of its own. The station frames on
-  ``link_first`` and reports framing and sequence errors in its counters.
-* Track masks arrive in crossing order, at most one every three core cycles,
-  with no back-pressure.
-* Offsets and ALIGN_DEPTH are written only while the stations concerned are
-  disabled. Such writes are refused with ERROR otherwise.
-* After a core reset the block needs 256 cycles to clear its top banks and
-  256 crossings of a continuous link before a station is live.
+Minimum input delays and output hold requirements are 0 ns. Inputs are timed
+with a ``sg13g2_buf_4`` driver and outputs with a 20 fF load. In mode
+``func`` the scan ports take the link figures (chains 0 to 7) and the
+AHB-Lite figures (chain 8), because the kit's scan flops check their scan
+input in every mode.
 
 Power
 -----
 
-The top's grid is TopMetal1 (vertical) and TopMetal2 (horizontal). Supply is
-fed at the TopMetal2 strap ends on the north and south edges. Of the 3%
-static drop, 1.5% is allowed in the stations and 1.5% in the top, so the chip
-grid must deliver the supply at those strap ends within its own budget.
+The top's grid is TopMetal1 (vertical) and TopMetal2 (horizontal), and the
+stations' supply pins are their own TopMetal1 straps under the TopMetal2
+bars. Supply is fed where the chip grid joins the block, at the strap ends.
+In the abstract the ``VDD`` and ``VSS`` pins are the TopMetal2 bars, 10 um
+wide, which run the full width of the block and end on its west and east
+edges, and the TopMetal1 straps of the south strip, which end on its south
+edge. The 3% static drop is shared between the levels, since their drops
+add.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Share of the 3%
+     - Measured
+   * - ``msa_station``
+     - 1.5%
+     - 0.28% (r14)
+   * - ``navsari_msa``
+     - 1.5%
+     - TOP_IR_FIGURE (r14)
+
+The chip grid must deliver the supply at the strap ends within its own
+budget.
+
+Resets
+------
+
+``core_rst_n`` and ``fab_rst_n`` are asynchronous and active low. Each may be
+asserted at any time and must stay low for at least 3 cycles of each clock
+(60 ns), which covers both two-flop synchronisers and the other domain's copy
+of the reset. They need no synchronisation outside the block.
+
+* A core reset alone returns every core register and counter to its reset
+  value, unframes the stations and drops ``stnN_link_ready`` until the third
+  ``core_clk`` edge after release. Pending track masks and trigger words are
+  lost. The top then clears its banks (256 cycles), and a station is live
+  again after 256 crossings of a continuous link. AHB transfers that start
+  while the core is in reset end with ERROR.
+* A fabric reset alone ends the AHB side's request and leaves core traffic
+  undisturbed. An access that the core has already started completes.
+* After both, the configuration is at its reset values.
+
+Offsets and ALIGN_DEPTH must be written while the stations concerned are
+disabled, since such writes are refused with ERROR otherwise. Track masks
+arrive in crossing order, at most one every three core cycles, with no
+back-pressure.
+
+Test
+----
+
+``test_mode`` opens every clock gate and takes the reset synchronisers out,
+so that a reset goes straight from its port to the flops. ``scan_en`` selects
+the scan input of every scan flop. In functional use both are static and
+held low. In mode ``shift`` both are high and both clocks run at 40 ns.
+
+The block has nine chains. Top chain i (0 to 7) runs from ``scan_in[i]``
+through chain i of stations 0 to 3 in order, then the top's core segment i,
+to ``scan_out[i]``. Chain 8 holds the fabric-domain flops. Each station chain
+ends in a negative-level lockup latch in front of its ``scan_out``, so the
+next segment takes its data half a period after the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Flops per chain
+     - Run
+   * - Station, 8 chains
+     - 319 to 328
+     - check-scan-station, r14
+   * - Top, 9 chains with the stations
+     - 102 to 1,560
+     - check-scan-top, r14
+
+The tester must hold ``core_rst_n`` and ``fab_rst_n`` high through every
+shift and assert a reset only while both clocks are stopped, because with
+``test_mode`` high a reset reaches the flops unsynchronised. Mode ``shift``
+holds both resets at 1 by case analysis and has no recovery or removal check
+on them.
+
+Sign-off state
+--------------
+
+The block is not signed off. Release 1.0 is commit ``c82edb4``, built from a
+clean checkout with ``make signoff`` (run r14), and the targets table of the
+README (*Navsari-MSA*, Targets and results) gives every target against its
+measured figure. Each miss stands in the pending list of the sign-off
+configuration (signoff/pending) with its figure and cause. At r14:
+
+* The station passes every sign-off check but one load: a gate drives
+  352.7 fF against 300. Setup (+0.127 ns) and hold (+0.076 ns) are met in
+  both modes.
+* The top's hold is met in both modes. One setup path misses by 0.107 ns,
+  and one buffer's load and nine pins' slew are over their limits, all from
+  buffers that the ECO added for fanout that antenna diodes caused.
+* Across both levels the slow corner's insertion (5.810 ns), skew (0.914 ns)
+  and top bank 3's lead (0.366 ns) are over their limits.
+* Flat timing misses only at the slow corner: the one setup path above, and
+  the top's side of ``cfg_rdata`` from stations 2 and 3 by up to 0.435 ns
+  against the final budgets. The flat reports are part of the hand-off.

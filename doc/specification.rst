@@ -71,6 +71,11 @@ has a row in the design review table.
   crossings stays matched.
 * A station's summary is used only after it has been in the pacing for the W
   strobes that its window spans.
+* Firing entries of equal window sum are ranked by higher quality before
+  station and bin, so the quality that the station measures for the newest
+  crossing decides between them (review row R1). The station's own best-two
+  ranking does not use quality. The candidate format and the 48-bit summary
+  are unchanged.
 
 Pipeline
 --------
@@ -190,6 +195,12 @@ Both domains are clock-gated through ``msa_clock_gate`` (``sg13g2_slgcp_1``).
 sign-off modes are ``func`` (``scan_en`` and ``test_mode`` low) and ``shift``
 (both high, both clocks at 40 ns).
 
+The tester holds ``core_rst_n`` and ``fab_rst_n`` high through every shift
+and asserts a reset only while both clocks are stopped, since with
+``test_mode`` high a reset goes straight from its port to the flops. Mode
+``shift`` therefore holds both resets at 1 by case analysis, and has no
+recovery or removal check on them.
+
 Floorplan
 ---------
 
@@ -199,7 +210,8 @@ Station
 We size the station from the plan's 16,000 cells of about 19 um2 each as
 placed, about 300,000 um2, plus four banks of 93,180 um2 each, 372,700 um2 in
 all. At 52% utilization that is about 1.29 mm2, roughly 1,400 x 935 um at
-1.5:1. The first full pass was built on that outline.
+1.5:1. The first full pass was built on that outline, and the layouts from
+run r13 on are built on the frozen one below.
 
 The outline is fixed at RTL freeze from the first full pass's placed area:
 296,110 um2 of standard cells (before the clock tree) and 372,722 um2 of
@@ -225,7 +237,7 @@ banks, 668,832 um2 in all. With the pass's core margins (20.48 um across,
 * The four banks stand in a column along the west edge, all R0 with their pins
   facing south. Each has a 60 um channel below it for its write and data
   registers. The column is 4 x (118.78 + 60) = 715 um tall.
-* The processing logic fills the east part, about 580 um wide, and flows
+* The processing logic fills the east part, about 600 um wide, and flows
   north to south from the link registers to the summary registers.
 * Link pins lie along the north edge over the east part. The clock and reset
   pins sit at the middle of the south edge and the top-facing pins in the
@@ -237,16 +249,21 @@ banks, 668,832 um2 in all. With the pass's core margins (20.48 um across,
 Top
 ~~~
 
-Four stations of 1,400 um with three 40 um channels and 20 um edge margins
-give 5,760 um, so the 4:1 outline is about 5,760 x 1,440 um. The stations sit
-along the north edge, ``u_station0`` at the west, in R0, MY, R0, MY.
-Mirroring puts the top-facing pins of stations 0 and 1 together near
-x = 1,420 um and those of 2 and 3 near x = 4,340 um. The south strip, about
-460 um tall, holds the top logic and banks.
+Four stations of 1,419.2 um on the frozen outline, with three 40 um channels
+and 20 um edge margins, give 5,836.8 um, so the 4:1 outline is
+5,836.8 x 1,459.2 um (the first full pass had 5,760 x 1,440 um). The stations
+sit along the north edge, ``u_station0`` at the west, in R0, MY, R0, MY.
+Mirroring puts the top-facing bus pins of stations 0 and 1 together, from
+x = 982 to 1,937 um, and those of 2 and 3 from x = 3,899 to 4,855 um. The
+south strip, about 460 um tall, holds the top logic and banks.
 
-* The four top banks stand in one row along the strip's top, centred, 120 um
-  apart and about 32 um below the strip's top edge, all in R0 with their pins down
-  onto a register channel 100 um tall under each bank. Each bank's data
+* The four top banks stand in one row along the strip's top, about 32 um below
+  its top edge, all in R0 with their pins down onto a register channel 100 um
+  tall under each bank. They stand clear of the two spans of station bus pins
+  that the top's nets run down to: one bank at each end, 90 um in from the die
+  edge, and two at the centre 120 um apart, whose gap takes the clock trunk's
+  centre tap. The macro script finds the spans on the placed stations (review
+  row R3). Each bank's data
   register stands in two rows beside its output pins, the channel holds no
   other logic, and it opens onto the strip's logic below. The first layout, a
   2 x 2 block whose lower row was mirrored onto a shared channel, sent the
@@ -260,8 +277,10 @@ x = 1,420 um and those of 2 and 3 near x = 4,340 um. The south strip, about
   stations' TopMetal1 straps, with a local Metal5 grid over the top banks.
   TopMetal2 lines wider than 5 um keep 5 um apart where they run side by side
   for more than 50 um.
-* Supply enters at the TopMetal2 strap ends on the north and south edges. The
-  3% static drop is shared as 1.5% in the station and 1.5% in the top.
+* The supply pins are the TopMetal2 bars, which run the full width and end on
+  the west and east edges, and the TopMetal1 straps of the strip, which end on
+  the south edge. The 3% static drop is shared as 1.5% in the station and
+  1.5% in the top.
 
 Clock tree
 ----------
@@ -281,6 +300,42 @@ corner, and 1.2 to 1.5 ns inside the station, about 3.5 ns against the limit
 of 5.1 ns. Core skew stays within 0.8 ns over every flop and bank clock pin of
 both levels. Bank clock pins may lead their registers by up to 0.3 ns to ease
 the banks' hold and read paths, counted against the same 0.8 ns.
+
+The release run (r14) measured the tree with each corner's capacitance as
+sign-off scales it (check-clock):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Limit
+     - Slow
+     - Fast
+   * - Station alone, insertion and skew
+     - 5.1 and 0.8 ns
+     - 2.182 and 0.538 ns
+     - 0.992 and 0.257 ns
+   * - Both levels, insertion
+     - 5.1 ns
+     - 5.810 ns
+     - 2.689 ns
+   * - Both levels, skew
+     - 0.8 ns
+     - 0.914 ns
+     - 0.513 ns
+   * - Station bank lead
+     - 0.3 ns
+     - 0.03 to 0.19 ns
+     - 0.03 to 0.10 ns
+   * - Top bank lead
+     - 0.3 ns
+     - 0.19 to 0.37 ns
+     - 0.16 to 0.23 ns
+
+The slow corner misses its insertion, skew and one bank lead limit, all at
+the top's bank data registers. The estimate above left out the 12% of extra
+capacitance that sign-off gives the slow corner, and the r11 figures (4.841 ns
+and 0.675 ns) were read without it.
 
 Port budgets
 ------------
@@ -307,33 +362,134 @@ mean.
      - 10 ns in and out, of 40 ns
 
 A station budget counts from the station's own mean register arrival, which
-differs from the top's mean by up to the core skew. Each station budget is
-therefore the top's figure plus the top's buffer and wire, widened by the
-largest arrival difference over the four instances, on the late side for the
-maximum and on the early side for the minimum. The first set is:
+differs from the top's mean by up to the core skew. The first set took the
+top's figure plus the top's buffer and wire, widened by the largest arrival
+difference over the four instances (4.5 ns in and 4.0 ns out from the top,
+3.4 ns on the links, -0.4 ns minimum everywhere). Its minimum made the station
+pad hold on its own input wires, and flat timing showed that it left nothing
+for the top's wire in ``shift``.
+
+We revised the set once, from flat timing of both levels with extracted
+parasitics (run r11), and that set is final. For each port class and mode the
+revision takes the worst figure over the four instances at the slow and fast
+corners. For an input that is the arrival at the station's pins. For an
+output it is the time that the top's side needs after the pin, that is the
+period less the setup uncertainty less the required time (late side), and
+the hold uncertainty less the earliest required time (early side). The
+budget widens these by 0.25 ns on the late side and 0.15 ns on the early side
+and is rounded outward to 0.05 ns. Times are in ns from the station's mean
+register arrival.
 
 .. list-table::
    :header-rows: 1
 
-   * - Station ports
-     - Maximum
-     - Minimum
-   * - Inputs from the top (``xs_*``, ``cfg_*``)
-     - 4.5 ns
-     - -0.4 ns
-   * - Outputs to the top (``lnk_*``, ``sum_*``, ``cfg_rdata``)
-     - 4.0 ns
-     - -0.4 ns
-   * - Link inputs (``link_valid``, ``link_first``, ``link_data``)
-     - 3.4 ns
-     - -0.4 ns
-   * - ``link_ready``
-     - 3.4 ns
-     - -0.4 ns
+   * - Ports
+     - Mode
+     - Late, slow
+     - Late, fast
+     - Early, slow
+     - Early, fast
+     - Budget
+   * - ``link_valid``, ``link_first``, ``link_data`` in
+     - func
+     - 3.128
+     - 2.904
+     - -0.143
+     - -0.104
+     - -0.30 to 3.40
+   * - ``link_ready`` out
+     - func
+     - 2.598
+     - 2.650
+     - 0.337
+     - 0.172
+     - 0.00 to 2.90
+   * - ``xs_strobe``, ``xs_ptr`` in
+     - both
+     - 3.030
+     - 1.207
+     - 1.025
+     - 0.319
+     - 0.15 to 3.30
+   * - ``cfg_enable``, ``cfg_sel``, ``cfg_we``, ``cfg_addr``, ``cfg_wdata`` in
+     - both
+     - 1.924
+     - 0.730
+     - 0.130
+     - -0.045
+     - -0.20 to 2.20
+   * - ``cfg_rdata`` out
+     - both
+     - 3.023
+     - 1.383
+     - 0.449
+     - 0.249
+     - 0.05 to 3.30
+   * - ``lnk_bx``, ``lnk_live`` out
+     - both
+     - 1.867
+     - 0.843
+     - 0.085
+     - 0.138
+     - -0.10 to 2.15
+   * - ``sum_valid``, ``sum_data`` out
+     - both
+     - 0.500
+     - 0.266
+     - -0.035
+     - 0.029
+     - -0.20 to 0.75
+   * - ``scan_in`` in
+     - func
+     - 5.470
+     - 4.663
+     - 0.044
+     - 0.000
+     - -0.15 to 5.75
+   * - ``scan_out`` out
+     - func
+     - 0.154
+     - -1.930
+     - -0.127
+     - -0.146
+     - -0.30 to 0.45
+   * - ``link_valid``, ``link_first``, ``link_data`` in
+     - shift
+     - 10.428
+     - 10.204
+     - -0.143
+     - -0.104
+     - -0.30 to 10.70
+   * - ``link_ready`` out
+     - shift
+     - 9.898
+     - 9.950
+     - 0.337
+     - 0.172
+     - 0.00 to 10.20
+   * - ``scan_in`` in
+     - shift
+     - 21.710
+     - 20.904
+     - 0.044
+     - 0.000
+     - -0.15 to 22.00
+   * - ``scan_out`` out
+     - shift
+     - 3.403
+     - 1.658
+     - -0.127
+     - -0.146
+     - -0.30 to 3.70
 
-A negative minimum means that the station repairs hold at that input itself.
-The set is revised once from the first flat timing with extracted parasitics
-of both levels, and that revision is final.
+The shift figures of the ``xs_``, ``cfg_``, ``lnk_`` and ``sum_`` classes
+equal the functional ones within 1 ps, since both ends are registers. The
+links in ``shift`` carry the tester's 10 ns at the top's ports plus the top's
+buffer and wire. A ``scan_in`` of stations 1 to 3 comes from the previous
+station's lockup latch half a period after the edge, and station 0's from the
+tester. The derivation script (flow/scripts/derive_budgets.py) reads the flat
+timing port tables and prints these figures. A negative minimum means that
+the station repairs hold at that input itself.
 
 Scan
 ----

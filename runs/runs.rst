@@ -141,5 +141,38 @@ before the clock tree.
      - 0 (router); sign-off DRC not ended at landing
      - 14,856 instances other than fill
      - 279,421
+   * - r12
+     - ``9cf3bf7`` (r11's top), scratch sessions
+     - top, timing correlation only
+     - final database, timed again
+     - not rerun
+     - not rerun
+     - +0.039 (last global route) to -0.044 (kit Liberty, 20 ohm vias) against +0.012 at sign-off, fast
+     - not rerun
+     - not rerun
+     - as r11
+     - as r11
+   * - r13
+     - ``a9ce206`` to ``af6a6f4``, working tree
+     - station variants A and B, top on B
+     - routed; station sign-off, top sign-off up to DRC
+     - +0.052 (station, sign-off); -0.465 (top, sign-off)
+     - -0.465 (top)
+     - +0.044 (station), -0.004 (top), fast
+     - 0
+     - 0 (station); top not run
+     - 19,000 (station B before the ECO)
+     - 351,714 (station B)
+   * - r14
+     - ``c82edb4``
+     - both, ``make signoff`` from a clean checkout, release 1.0
+     - routed, GDS, both sign-off runs with the record, station with the release bars, own checks
+     - +0.127 (station), -0.107 (top)
+     - -0.107 (top)
+     - +0.076 (station), +0.012 (top, flow's final report), fast
+     - 0
+     - 0 (station); top in the r14 record
+     - 19,524 (station)
+     - 350,466 (station), 286,757 (top)
 
 Each run that decided something has a short record beside this table, named by its run number.

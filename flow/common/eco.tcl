@@ -66,7 +66,24 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
       unset_case_analysis $port
     }
   }
+  # Antenna diodes stay off their nets while repair runs, since sign-off does not count them in
+  # the fanout limit of 8. Counted, they made 33 fanout misses at the top, whose sg13g2_buf_1
+  # buffers drove up to 421 fF once routed and cost a setup path 0.3 ns (run r14).
+  set diodes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::env(ANTENNA_CELL)} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        lappend diodes $iterm $net
+        $iterm disconnect
+      }
+    }
+  }
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  foreach {iterm net} $diodes {
+    $iterm connect $net
+  }
   foreach {port value} $held {
     set_case_analysis $value $port
   }

@@ -13,98 +13,123 @@ the 50 MHz fabric clock.
 
 ![Routed top level: four stations along the north edge, top logic and banks in the south strip](runs/navsari_msa_routed_small.png)
 
-The design is not signed off. Both levels go from the RTL to GDS and through
-the sign-off command with `make signoff`, and each miss stands in
-signoff/pending with its figure.
+The design is not signed off. Release 1.0 describes commit `c82edb4`: both
+levels were built from a clean checkout with `make signoff` on that commit
+(run r14) and judged by the sign-off command, the station also with the
+release bars. Each level misses on a few items, listed under Open below.
 
 ## RTL freeze
 
 The RTL is frozen from the first full pass onward. A later RTL change needs a
-reason from a report, a review or a failing test. The station outline fixed at
-freeze is 1,419.20 x 946.34 um (1,343,046 um2), which gives 51.8% utilization
-at 1.5:1 from the first full pass's placed area (668,832 um2 of cells and
-banks). The layouts of the first full pass still use 1,400 x 935 um (53.2%);
-the specification's Floorplan section gives both.
+reason from a report, a review or a failing test; the one change since, the
+quality ranking of candidates, has review row R1 as its reason. The station
+outline fixed at freeze is 1,419.20 x 946.34 um (1,343,046 um2, 51.9%
+utilization as placed), and the layouts from r13 on are built on it.
 
 ## Targets and results
 
-Figures come from the runs named in the last column; runs/runs.rst gives the
-commit of each. r10 is `make signoff` from a clean checkout of commit a3109b7
-(flow files as at f4a3f93). r11 rebuilt the top alone from its clock tree on
-commit 9cf3bf7, with the banks balanced level with their registers and a
-higher hold patch target, and ran its sign-off on commit 0b95938; its station
-is r10's. CI figures are from commit f4a3f93.
+Figures come from run r14 unless the last column says otherwise:
+`make signoff` from a clean checkout of commit `c82edb4` with an empty build
+folder (4,924 s on 15 cores), then `signoff run --record` on each level (the
+command refuses `--record` together with `--release`) and
+`signoff run --release` on the station. runs/runs.rst gives the commit of
+every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r10 |
-| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r10 |
-| Station cells as placed | about 16,000 | 17,253 | r10 |
-| Top cells as placed | about 14,000 | 11,705 | r10, r11 |
-| All cells as placed | about 78,000 | 80,717 | r10 |
-| Station utilization at 1.5:1 | 52% | 53.2% on 1,400 x 935 um; 51.8% on the frozen outline | r10 |
-| Station setup, slow, sign-off | no negative slack | -0.073 ns, one link input path (open) | r10 |
-| Station hold, fast, sign-off | no negative slack | -0.016 ns, three `cfg_sel` paths (open) | r10 |
-| Station slew, load, fanout | within limits | four hold cells over 300 fF, 346 fF worst; a bank address pin at 0.742 ns against 0.595 (open) | r10 |
-| Station DRC, LVS, antennas | clean | 0, pass, 0 | r10 |
-| Station static IR drop | at most 1.5% of the 3% | 0.28% (VDD), 0.22% (VSS) | r10 |
-| Station clock, alone | insertion at most 5.1 ns | 2.400 ns, spread 0.651 ns (slow) | check-clock, r10 |
-| Top setup, sign-off | no negative slack | met in both modes (r11); +0.085 ns in r10 | r10, r11 |
-| Top hold and removal, sign-off | no negative slack | hold met in both modes; removal of `core_rst_n` in shift -0.041 ns (fast), -0.015 ns (typical) (open) | r11 |
-| Top slew, load, fanout | within limits | bank 3's `A_DIN[24]` at 0.622 ns against the bank's 0.595; one buffer at 315.8 fF (open) | r11 |
-| Top routing, DRC, LVS, antennas | clean | routing 0 violations and antennas 0 in both; DRC and LVS clean in r10; r11's DRC and LVS had not ended at this landing | r10, r11 |
-| Top static IR drop | at most 1.5% of the 3% | 0.80% (VDD), 1.09% (VSS) in r10; r11 passes | r10, r11 |
-| Top clock-pin slew, typical | at most 150 ps | 142 ps worst in r10; r11 passes | r10, r11 |
-| Flat timing, func, slow and fast | no negative slack | setup +0.302 ns; hold -0.122 ns (slow, 12 endpoints), -0.026 ns (fast, 11) | r11 |
-| Station port budgets in flat timing | met at every port of every instance | func: 44 bits outside at the slow corner, all scan hops, and 11 at the fast corner; shift: 585 and 603 | r11 |
-| Core insertion across both levels | at most 5.1 ns | 4.841 ns at the slow corner | check-clock, r11 |
-| Core skew across both levels | at most 0.8 ns | 0.675 ns slow, 0.427 ns fast | check-clock, r11 |
-| Top bank clock lead | at most 0.3 ns | 0.05 to 0.33 ns at the slow corner: bank 3 over (open) | check-clock, r11 |
-| Hold cells | under 10% of cell area | station 6.77%, top 8.36% | r10, r11 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | r11 |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | r10 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 25 of 30, 18 of 20 (open) | r10 |
-| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); 98.99% and 98.65% (top) | r10 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF OPEN (r10); top SIGNOFF FAIL in r10, only on pending rows left from r08 under which nothing failed; r11's run had not ended at this landing, and every check it had finished passed or is open in signoff/pending | r10, r11 |
+| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r14 |
+| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r14 |
+| Station cells as placed | about 16,000 | 19,524 (15,001 logic cells) | r14 |
+| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 51.9% | r14 |
+| Station setup and hold, sign-off | no negative slack | +0.127 ns (slow), +0.076 ns (fast), both modes | r14 |
+| Station slew, load, fanout | within limits | one gate drives 352.7 fF against 300 (open) | r14 |
+| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r14 |
+| Station static IR drop | at most 1.5% | 0.28% | r14 |
+| Station power, workload | | 15.81 mW | r14 |
+| Top setup, sign-off | no negative slack | -0.107 ns on one path, `station_enable[2]` to station 2's bus gate (open) | r14 |
+| Top hold, sign-off | no negative slack | met in both modes at every corner | r14 |
+| Top slew, load, fanout | within limits | a fanout buffer drives 421.2 fF and nine pins see 2.709 ns of slew (open) | r14 |
+| Top clock-pin slew, typical | at most 150 ps | met | r14 |
+| Top routing, LVS, antennas | clean | pass | r14 |
+| Top DRC | clean | TOP_DRC | r14 |
+| Top static IR drop | at most 1.5% | TOP_IR | r14 |
+| Flat timing, func | no negative slack | setup -0.107 ns (slow, the same top path), +2.529 ns (fast); hold +0.020 ns (slow), +0.006 ns (fast) | r14 |
+| Flat timing, shift | no negative slack | setup and hold met at slow and fast; no recovery or removal check, since the tester holds the resets high | r14 |
+| Station port budgets in flat timing | met at every port of every instance | func slow: 28 bits outside (14 `cfg_rdata` of stations 2 and 3, 7 `scan_in` of station 0, 7 scan ports of station 3); shift slow: 14 `cfg_rdata`; both fast corners: 0 | r14 |
+| Core insertion across both levels | at most 5.1 ns | 5.810 ns at the slow corner (open), 2.689 ns at the fast | check-clock, r14 |
+| Core skew across both levels | at most 0.8 ns | 0.914 ns slow (open), 0.513 ns fast | check-clock, r14 |
+| Bank clock lead | at most 0.3 ns | every station bank 0.03 to 0.19 ns; top bank 3 0.366 ns at the slow corner (open) | check-clock, r14 |
+| Hold cells | under 10% of cell area | station 5.39%, top 4.98% | r14 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | r14 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r14 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | TOP_MUTANTS | r14 |
+| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); TOP_COVERAGE (top) | r14 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF FAIL on electrical alone, 29 checks pass, with and without the release bars; top TOP_VERDICT | r14 |
 
-## Status
+## Closed and open
 
-| Item | State |
-|---|---|
-| Specification, interface note, review table | doc/ |
-| Reference model at crossing level | model/, with its tests in tests/model |
-| RTL, both levels | rtl/, frozen |
-| Top-level testbench | tb/, eight runs |
-| `make signoff` from a clean checkout | run end to end (r10, 82 minutes): both levels to GDS, both sign-offs and every own check |
-| Station to GDS and whole sign-off | SIGNOFF OPEN on setup, hold, load and a bank pin's slew, all listed (r10) |
-| Station hold and load ECO (stage 6_4_eco) | scripted and tried (r07), not in the chain |
-| Top to GDS and whole sign-off | routed clean in r10 and r11, DRC and LVS clean in r10; r11's sign-off run had not ended at this landing (DRC and LVS still running) |
-| Flat timing, both modes, with the port report | run on every build (r10, r11); misses listed |
-| Budget revision from flat timing | open; r10 and r11 give its inputs |
-| Station outline at the frozen figure | open: the layouts still use 1,400 x 935 um |
+Closed since the first full pass (r10, r11):
+
+* The station on the frozen outline, with the port budgets revised once from
+  flat timing and derived in the specification's Port budgets section. Its
+  setup, hold and bank-pin slew misses are gone, and no hold cell drives a
+  long wire (delay cells with far loads are copied beside each load).
+* Top hold in both modes, removal in `shift` (the tester holds the resets
+  high, which mode `shift` states by case analysis), the bank input slew and
+  the clock-pin slew.
+* Timing correlation with sign-off (runs r12 and r13): the flow reads the
+  Liberty release that sign-off reads, the LEF's via resistance, each
+  corner's capacitance as sign-off scales it, and the SDC again after new
+  parasitics. The flow's final report now gives sign-off's setup figure at
+  the top to the picosecond (-0.107 ns in both), and the hold patch target
+  at the top fell from 0.16 to 0.08 ns.
+* The hold and load ECO is in the chain for both modes, in up to two rounds
+  on the extraction.
+* Top mutants 26 of 30 (review R1 gave the quality field its use, and a
+  capture run with `test_mode` high catches the clock gate's test pin).
+* Top bank positions derived from the placed stations (review R3), and the
+  top grid's strap pitch from the stations' channel pitch.
+* Hand-off views and the flat timing report: `make handoff`.
+
+Open, each in signoff/pending with its figure and cause:
+
+* Electrical at both levels: the ECO's repair treated antenna diodes as loads
+  that break the fanout limit of 8, which sign-off does not count, and its
+  fanout buffers (`sg13g2_buf_1`) then drove long wires (421.2 fF at the top).
+  The same buffers cost the top's one setup path its 0.107 ns: the last
+  global route read +0.192 ns. The station's one load (352.7 fF) is a gate
+  that the ECO's last round left unjudged. Since r14 the ECO leaves the
+  diodes off their nets while it repairs; a trial on r14's top (r15) had no
+  slew or load miss left, but setup -0.078 ns and hold -0.012 ns, because
+  each ECO round routes the whole design again and moves timing by up to
+  0.15 ns. Routing only the changed nets is the next step.
+* Core insertion (5.810 ns) and skew (0.914 ns) across both levels at the
+  slow corner, and top bank 3's lead (0.366 ns). Sign-off's slow corner
+  carries 12% more capacitance than the figures of r11 (4.841 ns) did.
+* Flat timing's port report: the top's side of `cfg_rdata` from the far
+  stations and the scan hops take more than the revised budgets allow at the
+  slow corner. The budgets were derived from r11's flat timing, which read
+  the slow corner's capacitance 12% low. The set is final, so the top must
+  meet it.
+* The station's `levels` check at the top fails while the station is not
+  signed off.
 
 ## Own checks
 
 These cover what `signoff` does not measure. Each was seen to fail once on a
-bad input.
+bad input. Results are from r14.
 
 | Check | Make target | Result |
 |---|---|---|
-| Scan shift through every chain, station | `check-scan-station` | pass: 8 chains of 319 to 328 flops (r10) |
-| Scan shift through every chain, top | `check-scan-top` | pass: 9 chains of 102 to 1,548 flops (r10; r11 has the same placement) |
-| No unknown control output after reset (Icarus, four-state) | `check-fourstate` | pass: 20 control bits (r10) |
-| Core insertion (5.1 ns) and skew (0.8 ns) across both levels, bank lead (0.3 ns) | `check-clock` | station alone passes (r10); both levels: insertion and skew pass, top bank 3 leads by 0.331 ns at the slow corner (r11) |
-| Hold buffer area under 10% | `check-hold-buffers` | pass: 6.77% station (r10), 8.36% top (r11) |
-| Station outline and utilization | `check-outline` | pass: 1.4973:1, 53.2% (50% to 55% accepted) (r10) |
-| TopMetal2 spacing (TM2.bR) | `check-tm2-spacing` | pass: closest pair 27.8 um (r11) |
-| Flat timing and arrival against budget at every station port | `flat-timing` | fails: see the targets above (r11) |
+| Scan shift through every chain, station | `check-scan-station` | pass: 8 chains of 319 to 328 flops |
+| Scan shift through every chain, top | `check-scan-top` | pass: 9 chains of 102 to 1,560 flops |
+| No unknown control output after reset (Icarus, four-state) | `check-fourstate` | pass: 20 control bits |
+| Core insertion (5.1 ns) and skew (0.8 ns) across both levels, bank lead (0.3 ns) | `check-clock` | station alone passes (2.182 ns, 0.538 ns slow); both levels fail at the slow corner (5.810 ns, 0.914 ns, top bank 3 0.366 ns) and pass at the fast |
+| Hold buffer area under 10% | `check-hold-buffers` | pass: 5.39% station, 4.98% top |
+| Station outline and utilization | `check-outline` | pass: 1.4997:1, 51.9% |
+| TopMetal2 spacing (TM2.bR) | `check-tm2-spacing` | pass: closest pair 27.8 um |
+| Flat timing and arrival against budget at every station port | `flat-timing` | fails at the slow corner in both modes, passes at the fast (see the targets above) |
 | 17-cycle bound | testbench `latency` run | 15 cycles; failed at 18 with three stages added in a scratch copy |
-
-The hold buffer check counts the flow's hold patch cells since r11; before, it
-counted only the repair's own cells, and read 4.69% on r11's top.
-
-The SDC sets no slew limit on clock paths (`set_max_transition -clock_path`),
-so there is no clock-slew check of our own.
 
 ## Building
 
@@ -113,12 +138,15 @@ so there is no clock-slew check of our own.
     make signoff          # both levels from a clean checkout, the sign-off command and every own check
     make flat-timing      # both levels flat with extracted parasitics, both modes, slow and fast
     make pictures         # routed pictures of both levels into runs/
+    make handoff          # hand-off views of both levels and the flat timing reports under build/handoff
 
 Every stage writes its database under build/ and reruns only when the content
 of its inputs changes. `make signoff` ran end to end from a clean checkout in
-r10 (82 minutes on 15 cores); it exits non-zero while any part fails.
+r14 (82 minutes on 15 cores); it exits non-zero while any part fails.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv after a change that moves its
-figures.
+figures. The command refuses `--record` and `--release` in one run, so a
+release run records each level first and then runs
+`signoff run signoff/LEVEL.toml --release` on the same build.
 
 ## Test command
 
