@@ -214,7 +214,7 @@ add.
      - 0.28% (r14)
    * - ``navsari_msa``
      - 1.5%
-     - TOP_IR_FIGURE (r14)
+     - 1.02% (r14)
 
 The chip grid must deliver the supply at the strap ends within its own
 budget.

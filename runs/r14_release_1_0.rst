@@ -37,7 +37,21 @@ and routed again, and nothing judged those routes before sign-off.
 Top
 ---
 
-TOP_RESULT
+::
+
+    FAIL  electrical   11 of 19 items passed
+            fail slew/func/slow_1p08V_125C: 9 pins over; worst place4877/A 2.709 ns (at most 2.507)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout8502/X 421.2 fF (at most 300)
+    FAIL  slack        35 of 36 items passed
+            fail setup/func/slow_1p08V_125C: -0.10691 ns (at least 0), station_enable[2]$_DFFE_PN0P_/Q to u_cfg_bus.g_station_bus[2].u_station_gate.enable$_DFF_PN0_/D
+    PASS  drc          3 of 3 items passed, 4131 s
+    FAIL  levels       0 of 1 items passed
+    SIGNOFF FAIL navsari_msa (not signed off): 27 passed; failed: slack, electrical, levels
+
+Hold is met in both modes (+0.006 ns, fast), and DRC (0), LVS, routing,
+antennas, clocks (clock-pin slew 60 ps), IR (1.02%), power (81.87 mW),
+mutants (26 of 30, 17 of 20) and coverage (99.00%, 98.65%) pass. The levels
+check fails because the station's own run fails.
 
 The setup miss and both electrical misses share one cause. After antenna
 repair, diodes raise some nets to nine loads, and the ECO's repair (33 fanout

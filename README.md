@@ -51,8 +51,8 @@ every run.
 | Top slew, load, fanout | within limits | a fanout buffer drives 421.2 fF and nine pins see 2.709 ns of slew (open) | r14 |
 | Top clock-pin slew, typical | at most 150 ps | met | r14 |
 | Top routing, LVS, antennas | clean | pass | r14 |
-| Top DRC | clean | TOP_DRC | r14 |
-| Top static IR drop | at most 1.5% | TOP_IR | r14 |
+| Top DRC | clean | 0 (4,131 s) | r14 |
+| Top static IR drop | at most 1.5% | 1.02% | r14 |
 | Flat timing, func | no negative slack | setup -0.107 ns (slow, the same top path), +2.529 ns (fast); hold +0.020 ns (slow), +0.006 ns (fast) | r14 |
 | Flat timing, shift | no negative slack | setup and hold met at slow and fast; no recovery or removal check, since the tester holds the resets high | r14 |
 | Station port budgets in flat timing | met at every port of every instance | func slow: 28 bits outside (14 `cfg_rdata` of stations 2 and 3, 7 `scan_in` of station 0, 7 scan ports of station 3); shift slow: 14 `cfg_rdata`; both fast corners: 0 | r14 |
@@ -62,9 +62,9 @@ every run.
 | Hold cells | under 10% of cell area | station 5.39%, top 4.98% | r14 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | r14 |
 | Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r14 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | TOP_MUTANTS | r14 |
-| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); TOP_COVERAGE (top) | r14 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF FAIL on electrical alone, 29 checks pass, with and without the release bars; top TOP_VERDICT | r14 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | r14 |
+| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); 99.00% and 98.65% (top) | r14 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF FAIL on electrical alone, 29 checks pass, with and without the release bars; top SIGNOFF FAIL on setup, electrical and levels, 27 checks pass (release bars not run on the top) | r14 |
 
 ## Closed and open
 
