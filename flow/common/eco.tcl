@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+set ::annotate_budgets 1
 source flow/common/report.tcl
 source flow/common/report_clock.tcl
 source flow/common/hold_patch.tcl
@@ -24,6 +25,7 @@ close $file
 # design again. A buffer that the first round added for fanout was legalized far from its loads and
 # drove 394 fF once routed (run r13), so a later round judges the new routes, and the rounds stop
 # when nothing is left to mend.
+set judged 0
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   # EXTRACTED TIMING
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -88,6 +90,13 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     set_case_analysis $value $port
   }
 
+  # SETUP
+  # Each new detailed route moves untouched paths by up to 0.15 ns (trial run r15 at the top), so a
+  # setup miss on the extraction is mended here as well, judged by the next round's extraction
+  if {[worst_slack -max] < 0} {
+    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+  }
+
   # NOTHING TO MEND
   set changed [expr {[llength $chosen] > 0 || [llength [$block getInsts]] != [dict size $masters]}]
   foreach inst [$block getInsts] {
@@ -98,6 +107,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   }
   if {!$changed} {
     puts "eco round $round: nothing to mend"
+    set judged 1
     global_route -end_incremental
     filler_placement $::env(FILL_CELLS)
     global_connect
@@ -145,6 +155,21 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   # FILL
   filler_placement $::env(FILL_CELLS)
   global_connect
+}
+
+# LAST ROUTES
+# When the last round mended something, its routes are extracted once more and what is left is
+# written down: the last round of r14's station left a 352.7 fF load that no round had judged.
+if {!$judged} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $stage/6_4_eco_last.spef
+  read_corner_spefs $stage/6_4_eco_last.spef
+  refresh_budgets $::env(SDC_FUNC)
+  report_hold_summary $stage/reports/6_4_eco_hold_last.txt
+  report_worst_slack -max
+  report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/reports/6_4_eco_electrical_last.txt
+  puts "eco: the last round's routes are judged in 6_4_eco_hold_last.txt and 6_4_eco_electrical_last.txt"
+  puts [read [open $stage/reports/6_4_eco_electrical_last.txt]]
 }
 check_placement -verbose
 

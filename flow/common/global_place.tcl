@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+set ::annotate_budgets 1
 set stage $::env(STAGE_DIR)
 load_stage $stage/3_pdn.odb
 read_constraints $::env(SDC_FUNC)

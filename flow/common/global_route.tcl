@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+set ::annotate_budgets 1
 source flow/common/report.tcl
 source flow/common/report_clock.tcl
 source flow/common/bank_column.tcl

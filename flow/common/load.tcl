@@ -108,6 +108,27 @@ proc read_constraints {sdc} {
   if {[llength $misses]} {
     error "$sdc names objects that do not exist:\n[join $misses \n]"
   }
+  if {[info exists ::annotate_budgets] && $::annotate_budgets} {
+    annotate_station_budgets
+  }
+}
+
+# STATION BUDGETS
+# At the top, a stage that repairs timing sets ::annotate_budgets, and each station output then
+# leaves at the latest time its budget allows at the slow corner (flow/scripts/budget_sdf.py), so
+# that the top meets the budgets and not the stations' present arcs. Only the late delay is
+# annotated. Reports that are compared with sign-off, and every check, time the real arcs.
+proc annotate_station_budgets {} {
+  if {![info exists ::env(STATION_BUDGET_SDF)] || $::env(STATION_BUDGET_SDF) eq ""} {
+    return
+  }
+  if {![file exists $::env(STATION_BUDGET_SDF)]} {
+    error "no station budget file $::env(STATION_BUDGET_SDF)"
+  }
+  tee -variable messages -quiet [list read_sdf -scene slow $::env(STATION_BUDGET_SDF)]
+  if {[regexp {STA-[0-9]+} $messages]} {
+    error "station budget annotation: $messages"
+  }
 }
 
 # Routed nets come out longer than their estimates, so repair keeps a margin on slew and load. A

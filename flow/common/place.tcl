@@ -1,4 +1,5 @@
 source flow/common/load.tcl
+set ::annotate_budgets 1
 source flow/common/report.tcl
 set stage $::env(STAGE_DIR)
 load_stage $stage/4_3_stitch.odb

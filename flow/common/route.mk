@@ -9,8 +9,8 @@ ROUTE_OPENROAD = openroad -no_splash -exit -threads $(ROUTE_THREADS)
 
 route: $(B)/6_2_route.odb
 
-$(B)/stamps/6_1_grt: $(B)/5_cts.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/global_route.tcl flow/common/load.tcl flow/common/report.tcl \
+$(B)/stamps/6_1_grt: $(B)/5_cts.odb $(BUDGET_FILES) FORCE
+	@$(STAMP) $@ --files $< $(SDC_FUNC) $(BUDGET_FILES) flow/common/global_route.tcl flow/common/load.tcl flow/common/report.tcl \
 	  flow/common/report_clock.tcl flow/common/bank_column.tcl flow/common/hold_patch.tcl \
 	  --settings $(call settings,$(GRT_SETTINGS))
 
@@ -40,13 +40,13 @@ $(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
 # The last hold and load misses on the extracted routes, in both modes, each mended by a cell of its
 # own, then a new detailed route. A session in shift lists its hold pins first, and the functional
 # session patches them with the rest. With nothing to mend the database goes on unchanged.
-ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET ECO_ROUNDS \
+ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET ECO_ROUNDS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS
 
 eco: $(B)/6_4_eco.odb
 
-$(B)/stamps/6_4_eco: $(B)/6_3_fill.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) $(SDC_SHIFT) flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/hold_patch.tcl \
+$(B)/stamps/6_4_eco: $(B)/6_3_fill.odb $(BUDGET_FILES) FORCE
+	@$(STAMP) $@ --files $< $(SDC_FUNC) $(BUDGET_FILES) $(SDC_SHIFT) flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/hold_patch.tcl \
 	  flow/common/load.tcl flow/common/report_clock.tcl flow/common/report.tcl --settings $(call settings,$(ECO_SETTINGS))
 
 $(B)/6_4_eco.odb: $(B)/stamps/6_4_eco
@@ -54,7 +54,7 @@ $(B)/6_4_eco.odb: $(B)/stamps/6_4_eco
 	@grep -E 'shift hold pins' $(B)/logs/6_4_eco_shift.log
 	$(call step,6_4_eco,$(ROUTE_OPENROAD) flow/common/eco.tcl)
 	@cat $(B)/reports/6_4_eco_hold_0.txt
-	@grep -E 'eco round|eco_hold round|DRT-0199' $(B)/logs/6_4_eco.log | tail -n 6
+	@grep -E 'eco round|eco_hold round|eco:|DRT-0199' $(B)/logs/6_4_eco.log | tail -n 8
 
 # FINAL
 # The database, DEF, netlist and extracted timing, then the GDS from the DEF with the kit's cell and

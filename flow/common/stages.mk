@@ -8,6 +8,8 @@ SIGNOFF_THREADS = 8
 BUILD_DIR ?= build/$(DESIGN)
 B = $(BUILD_DIR)
 export STAGE_DIR = $(B)
+# The station's stages read no budget annotation; the root make exports the top's
+export STATION_BUDGET_SDF =
 export RTL_FILES ?= $(shell $(PYTHON) flow/scripts/design_files.py designs/$(DESIGN).json)
 
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)

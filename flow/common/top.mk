@@ -64,6 +64,18 @@ $(VIEWS)/$(STATION)_fast.lib: $(B)/stamps/0_views
 	$(call step,0_views_fast,env VIEW=fast FAST_LIBS="$(KIT_FAST_LIBS)" STATION_ODB=$(STATION_ODB) STATION_SPEF="$(STATION_SPEF)" VIEWS=$(VIEWS) \
 	  $(OPENROAD) flow/common/abstract.tcl)
 
+# STATION BUDGETS
+# The stages that repair the top's timing read the station outputs' budgets as late arcs at the
+# slow corner (flow/scripts/budget_sdf.py): r14's top met its configuration read paths on the
+# stations' own arcs and missed the budget by up to 0.435 ns, which only flat timing showed.
+BUDGET_FILES = $(B)/station_budgets.sdf
+export STATION_BUDGET_SDF = $(B)/station_budgets.sdf
+
+# The mean latency file comes with the slow view from the same step
+$(B)/station_budgets.sdf: signoff/$(STATION).toml $(VIEWS)/$(STATION)_slow.lib $(SDC_FUNC) $(B)/1_synth.v flow/scripts/budget_sdf.py
+	$(PYTHON) flow/scripts/budget_sdf.py signoff/$(STATION).toml func $(VIEWS)/$(STATION)_slow.lib $(VIEWS)/$(STATION)_slow_clock.txt \
+	  $(SDC_FUNC) $(B)/1_synth.v $(STATION) $@
+
 # SYNTHESIS
 SYNTH_SETTINGS = DESIGN RTL_FILES SLOW_LIBS DONT_USE_CELLS ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
@@ -140,8 +152,8 @@ PLACE_SETTINGS = SDC_FUNC DONT_USE_CELLS PORT_BUFFER_CELL SLEW_MARGIN CAP_MARGIN
 
 place: $(B)/4_place.odb
 
-$(B)/stamps/4_1_global: $(B)/3_pdn.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/global_place.tcl flow/common/load.tcl \
+$(B)/stamps/4_1_global: $(B)/3_pdn.odb $(BUDGET_FILES) FORCE
+	@$(STAMP) $@ --files $< $(SDC_FUNC) $(BUDGET_FILES) flow/common/global_place.tcl flow/common/load.tcl \
 	  --settings $(call settings,$(GLOBAL_SETTINGS))
 
 $(B)/4_1_global.odb: $(B)/stamps/4_1_global
@@ -159,19 +171,20 @@ $(B)/stamps/4_3_stitch: $(B)/4_2_ties.odb FORCE
 $(B)/4_3_stitch.odb: $(B)/stamps/4_3_stitch
 	$(call step,4_3_stitch,$(OPENROAD_PYTHON) flow/scripts/top_stitch_scan.py $(B)/4_2_ties.odb $@)
 
-$(B)/stamps/4_4_place: $(B)/4_3_stitch.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/place.tcl flow/common/load.tcl flow/common/report.tcl \
+$(B)/stamps/4_4_place: $(B)/4_3_stitch.odb $(BUDGET_FILES) FORCE
+	@$(STAMP) $@ --files $< $(SDC_FUNC) $(BUDGET_FILES) flow/common/place.tcl flow/common/load.tcl flow/common/report.tcl \
 	  --settings $(call settings,$(PLACE_SETTINGS))
 
 $(B)/4_place.odb: $(B)/stamps/4_4_place
 	$(call step,4_4_place,$(OPENROAD) flow/common/place.tcl)
 
 # CLOCK TREE
-TRUNK_SETTINGS = STATION SRAM CLOCK_PORT CLOCK_GATE_CELL TRUNK_BUFFER TRUNK_BUFFER_DISTANCE
+TRUNK_SETTINGS = STATION SRAM CLOCK_PORT CLOCK_GATE_CELL CLOCK_GATE_CLOCK CLOCK_GATE_OUTPUT TRUNK_BUFFER TRUNK_BUFFER_DISTANCE \
+  GATE_GROUP_GAP GATE_GROUP_SPAN
 CTS_SETTINGS = SDC_FUNC DONT_USE_CELLS STATION SRAM CLOCK_PORT FABRIC_CLOCK_PORT CLOCK_GATE_CELL CLOCK_GATE_CLOCK \
   CLOCK_GATE_OUTPUT CTS_ROOT_BUFFER CTS_BUFFERS CTS_CLUSTER_SIZE CTS_CLUSTER_DIAMETER CTS_BUFFER_DISTANCE \
   CLOCK_PAD_CELL CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS BANK_CLOCK_LEAD TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN
-CTS_FILES = $(SDC_FUNC) $(VIEWS)/$(STATION)_slow.lib $(VIEWS)/$(STATION)_fast.lib $(VIEWS)/$(STATION)_slow_clock.txt \
+CTS_FILES = $(SDC_FUNC) $(BUDGET_FILES) $(VIEWS)/$(STATION)_slow.lib $(VIEWS)/$(STATION)_fast.lib $(VIEWS)/$(STATION)_slow_clock.txt \
   $(VIEWS)/$(STATION)_fast_clock.txt flow/common/top_cts.tcl \
   flow/common/top_clock.tcl flow/common/load.tcl flow/common/report.tcl flow/common/report_clock.tcl
 

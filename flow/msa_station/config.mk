@@ -90,8 +90,11 @@ export HOLD_PATCH_TARGET = 0.04
 # The ECO mends fast-corner hold on the extraction up to this slack. Its session loads both corners,
 # which read fast hold 0.02 ns better than a session with the fast corner alone (run r12).
 export ECO_HOLD_TARGET = 0.04
-# Rounds of the ECO at most, each with a new extraction and a new detailed route
-export ECO_ROUNDS = 2
+# Rounds of the ECO at most, each with a new extraction and a new detailed route; the routes of the
+# last round are judged on one more extraction
+export ECO_ROUNDS = 3
+# Setup margin in ns of the ECO's repair on the extraction, where it reads a miss
+export ECO_SETUP_MARGIN = 0.05
 # Slew and load margins in percent of the ECO's repair on the extraction
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5

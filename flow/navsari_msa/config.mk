@@ -125,6 +125,11 @@ export TRUNK_LAYERS = Metal5 TopMetal1
 # The router holds to these only the clock nets that drive no register
 export CLOCK_LAYERS = $(TRUNK_LAYERS)
 
+# A clock gate whose registers span more than GATE_GROUP_SPAN um along the strip gets a copy for each
+# group of them, split at gaps over GATE_GROUP_GAP um
+export GATE_GROUP_GAP = 300
+export GATE_GROUP_SPAN = 1200
+
 # LEAF TREES
 # The kit's fanout limit of 8 holds on clock nets too, so clusters take eight sinks at most
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
@@ -160,8 +165,11 @@ export HOLD_PATCH_TARGET = 0.08
 # The ECO mends fast-corner hold on the extraction up to this slack. Its session loads both corners,
 # which read fast hold 0.02 ns better than a session with the fast corner alone (run r12).
 export ECO_HOLD_TARGET = 0.04
-# Rounds of the ECO at most, each with a new extraction and a new detailed route
-export ECO_ROUNDS = 2
+# Rounds of the ECO at most, each with a new extraction and a new detailed route; the routes of the
+# last round are judged on one more extraction
+export ECO_ROUNDS = 3
+# Setup margin in ns of the ECO's repair on the extraction, where it reads a miss
+export ECO_SETUP_MARGIN = 0.05
 # Slew and load margins in percent of the ECO's repair on the extraction
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5

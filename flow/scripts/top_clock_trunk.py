@@ -173,6 +173,58 @@ for inst in run:
         box = inst.getBBox()
     others.append(inst)
 
+# GATE GROUPS
+# A clock gate whose registers lie far apart gets one copy for each group of them, beside the
+# group, with the gate's clock and enable. The top banks' data gate clocked registers beside all
+# four banks, 5.7 mm apart, from one tree of 2.1 ns at the slow corner; every other group was
+# padded up to it, which took the insertion across both levels to 5.81 ns against 5.1 (run r14).
+# A gate whose registers span more than GATE_GROUP_SPAN um along the strip is split: its registers,
+# sorted by x, start a new group after a gap over GATE_GROUP_GAP um or where the group would span
+# more than GATE_GROUP_SPAN um.
+gap = float(os.environ["GATE_GROUP_GAP"]) * dbu
+span = float(os.environ["GATE_GROUP_SPAN"]) * dbu
+gate_output = os.environ["CLOCK_GATE_OUTPUT"]
+gate_clock = os.environ["CLOCK_GATE_CLOCK"]
+gate_cell = db.findMaster(gate_master)
+for iterm in list(sinks):
+    gate = iterm.getInst()
+    if gate.getMaster().getName() != gate_master:
+        continue
+    loads = [load for load in gate.findITerm(gate_output).getNet().getITerms() if load.isInputSignal()]
+    loads.sort(key=lambda load: centre(load.getInst().getBBox())[0])
+    if len(loads) < 2 or centre(loads[-1].getInst().getBBox())[0] - centre(loads[0].getInst().getBBox())[0] <= span:
+        continue
+    groups_of_gate = []
+    for load in loads:
+        x = centre(load.getInst().getBBox())[0]
+        if groups_of_gate and x - groups_of_gate[-1][-1][0] <= gap and x - groups_of_gate[-1][0][0] <= span:
+            groups_of_gate[-1].append((x, load))
+        else:
+            groups_of_gate.append([(x, load)])
+    if len(groups_of_gate) < 2:
+        continue
+    for index, group in enumerate(groups_of_gate):
+        xs = [x for x, _ in group]
+        ys = [centre(load.getInst().getBBox())[1] for _, load in group]
+        if index == 0:
+            copy = gate
+        else:
+            name = f"{gate.getName()}_group{index}"
+            copy = odb.dbInst.create(block, gate_cell, name)
+            for pin in gate.getITerms():
+                if pin.isInputSignal() and pin.getNet() is not None and pin.getMTerm().getName() != gate_clock:
+                    copy.findITerm(pin.getMTerm().getName()).connect(pin.getNet())
+            net = odb.dbNet.create(block, f"{name}_clock")
+            net.setSigType("CLOCK")
+            copy.findITerm(gate_output).connect(net)
+            for _, load in group:
+                load.disconnect()
+                load.connect(net)
+            sinks.append(copy.findITerm(gate_clock))
+        copy.setLocation(sum(xs) // len(xs), sum(ys) // len(ys))
+        copy.setPlacementStatus("PLACED")
+        print(f"{copy.getName()}: {len(group)} registers from x {min(xs) / dbu:.0f} to {max(xs) / dbu:.0f} um")
+
 # TAPS
 # The top's own sinks hang from the centre and the two pair points, each from the nearest. Clock
 # gates, banks and registers get taps of their own, so that each kind can be delayed apart when
