@@ -295,6 +295,14 @@ pins, with equal wire on every branch. The top's own sinks hang from the
 centre and the pair points, balanced against the station insertion that the
 station's timing view gives.
 
+A clock gate whose registers lie more than 1.2 mm apart along the strip gets
+a copy beside each group of them (groups split at gaps over 300 um), each
+copy with the gate's clock and enable, and each fed from the trunk point
+nearest to it. The top banks' data gate clocks registers beside all four
+banks, 5.7 mm apart: from one gate its tree took 2.1 ns at the slow corner,
+and every other group of sinks was delayed to match it (r14). With the
+copies the latest group is the stations' own.
+
 We estimate about 5 mm of trunk to a station pin, 1.5 to 2 ns at the slow
 corner, and 1.2 to 1.5 ns inside the station, about 3.5 ns against the limit
 of 5.1 ns. Core skew stays within 0.8 ns over every flop and bank clock pin of
@@ -490,6 +498,16 @@ station's lockup latch half a period after the edge, and station 0's from the
 tester. The derivation script (flow/scripts/derive_budgets.py) reads the flat
 timing port tables and prints these figures. A negative minimum means that
 the station repairs hold at that input itself.
+
+The top is closed against these budgets, not against the stations' present
+arcs. In the stages that repair the top's timing (placement, clock tree,
+global route and the ECO), each station output with a budget leaves at the
+slow corner at the latest time its budget allows, written as late arcs in a
+delay file that the flow generates (flow/scripts/budget_sdf.py); the early
+arcs and the fast corner keep the view's figures. Without it the top met its
+configuration read paths from stations 2 and 3 on the stations' own arcs and
+left them up to 0.435 ns beyond the budget (flat timing, r14). Sign-off, the
+flow's final report and the hand-off views time the real arcs.
 
 Scan
 ----

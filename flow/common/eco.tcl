@@ -26,6 +26,7 @@ close $file
 # drove 394 fF once routed (run r13), so a later round judges the new routes, and the rounds stop
 # when nothing is left to mend.
 set judged 0
+set restored 0
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   # EXTRACTED TIMING
   extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -49,6 +50,10 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   lappend chosen {*}[choose_patch_cells $shift_pins]
   puts "eco round $round hold pins: [expr {[llength $chosen] / 2}], [llength $shift_pins] of them from shift"
 
+  # The database as the round finds it, which stands when the round finds nothing to mend: ending
+  # the incremental global route there cleared the detailed wires of every net whose pins the round
+  # had touched, the antenna diodes' nets among them, and left 93 nets open (run r16)
+  write_db $stage/6_4_eco_start.odb
   remove_fillers
   global_route -start_incremental
   set masters {}
@@ -90,6 +95,24 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     set_case_analysis $value $port
   }
 
+  # LOADS LEFT
+  # A driver that repair leaves over its load limit gets the next stronger cell of its kind: an
+  # sg13g2_inv_1 that fed the enables of three clock gate copies in different bank channels drove
+  # 351.8 fF, and repair found it in every round without mending it (run r16)
+  tee -variable found -quiet {report_check_types -max_capacitance -violators}
+  foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $found] {
+    set inst [$block findInst [file dirname $pin]]
+    if {$inst eq "NULL" || ![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> kind size]} continue
+    foreach stronger {2 4 8 16} {
+      set master [[ord::get_db] findMaster $kind$stronger]
+      if {$stronger > $size && $master ne "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) $kind$stronger] < 0} {
+        $inst swapMaster $master
+        puts "eco round $round: [$inst getName] $kind$size -> $kind$stronger for its load"
+        break
+      }
+    }
+  }
+
   # SETUP
   # Each new detailed route moves untouched paths by up to 0.15 ns (trial run r15 at the top), so a
   # setup miss on the extraction is mended here as well, judged by the next round's extraction
@@ -106,11 +129,9 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     }
   }
   if {!$changed} {
-    puts "eco round $round: nothing to mend"
+    puts "eco round $round: nothing to mend, the round's database stands"
     set judged 1
-    global_route -end_incremental
-    filler_placement $::env(FILL_CELLS)
-    global_connect
+    set restored 1
     break
   }
 
@@ -171,6 +192,10 @@ if {!$judged} {
   puts "eco: the last round's routes are judged in 6_4_eco_hold_last.txt and 6_4_eco_electrical_last.txt"
   puts [read [open $stage/reports/6_4_eco_electrical_last.txt]]
 }
-check_placement -verbose
-
-write_db $stage/6_4_eco.odb
+if {$restored} {
+  file copy -force $stage/6_4_eco_start.odb $stage/6_4_eco.odb
+  puts "eco: 6_4_eco.odb is the database as round $round found it"
+} else {
+  check_placement -verbose
+  write_db $stage/6_4_eco.odb
+}
