@@ -87,7 +87,12 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
       }
     }
   }
-  repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)
+  # Repair builds each net's tree from its global route, and a net that antenna repair gave a diode
+  # after the last global route can have none that reaches its pins: RSZ-0074 stopped the top's
+  # round 1 (run r16). Such a round goes on without this repair; the loads left are mended below.
+  if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)} message]} {
+    puts "eco round $round: electrical repair stopped: $message"
+  }
   foreach {iterm net} $diodes {
     $iterm connect $net
   }
@@ -117,7 +122,9 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   # Each new detailed route moves untouched paths by up to 0.15 ns (trial run r15 at the top), so a
   # setup miss on the extraction is mended here as well, judged by the next round's extraction
   if {[worst_slack -max] < 0} {
-    repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap
+    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap} message]} {
+      puts "eco round $round: setup repair stopped: $message"
+    }
   }
 
   # NOTHING TO MEND
