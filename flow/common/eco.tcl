@@ -28,6 +28,13 @@ close $file
 set judged 0
 set restored 0
 for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
+  # The database as the round finds it, which stands when the round finds nothing to mend: ending
+  # the incremental global route there cleared the detailed wires of every net whose pins the round
+  # had touched, the antenna diodes' nets among them, and left 93 nets open (run r16). It is written
+  # before the extraction, which rewrites each wire in its own order without the router's
+  # minimum-area patches: a database written after it read 7,730 Min_Area markers on Metal2 at
+  # sign-off (run r17).
+  write_db $stage/6_4_eco_start.odb
   # EXTRACTED TIMING
   extract_parasitics -ext_model_file $::env(RCX_RULES)
   write_spef $stage/6_4_eco_$round.spef
@@ -50,10 +57,6 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   lappend chosen {*}[choose_patch_cells $shift_pins]
   puts "eco round $round hold pins: [expr {[llength $chosen] / 2}], [llength $shift_pins] of them from shift"
 
-  # The database as the round finds it, which stands when the round finds nothing to mend: ending
-  # the incremental global route there cleared the detailed wires of every net whose pins the round
-  # had touched, the antenna diodes' nets among them, and left 93 nets open (run r16)
-  write_db $stage/6_4_eco_start.odb
   remove_fillers
   global_route -start_incremental
   set masters {}
@@ -185,6 +188,16 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   global_connect
 }
 
+# RESULT
+# Written before any further extraction, for the reason above
+if {$restored} {
+  file copy -force $stage/6_4_eco_start.odb $stage/6_4_eco.odb
+  puts "eco: 6_4_eco.odb is the database as round $round found it"
+} else {
+  check_placement -verbose
+  write_db $stage/6_4_eco.odb
+}
+
 # LAST ROUTES
 # When the last round mended something, its routes are extracted once more and what is left is
 # written down: the last round of r14's station left a 352.7 fF load that no round had judged.
@@ -198,11 +211,4 @@ if {!$judged} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/reports/6_4_eco_electrical_last.txt
   puts "eco: the last round's routes are judged in 6_4_eco_hold_last.txt and 6_4_eco_electrical_last.txt"
   puts [read [open $stage/reports/6_4_eco_electrical_last.txt]]
-}
-if {$restored} {
-  file copy -force $stage/6_4_eco_start.odb $stage/6_4_eco.odb
-  puts "eco: 6_4_eco.odb is the database as round $round found it"
-} else {
-  check_placement -verbose
-  write_db $stage/6_4_eco.odb
 }
