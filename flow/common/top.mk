@@ -18,7 +18,10 @@ export STAGE_DIR = $(B)
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON = openroad -no_splash -exit -threads $(THREADS) -python
 STAMP = $(PYTHON) flow/scripts/stamp.py
-settings = $(foreach name,$(1),$(name)=$($(name)))
+# Each setting is one quoted word for the stamp: unquoted, the shell expanded the $_ in
+# SCAN_NOT_LAST to its last argument, which differs with the command that started make, and a later
+# make rebuilt the station's stitch stage and all after it (run r18)
+settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
 .PHONY: views synth floorplan pdn place cts congestion route fill eco final gds signoff image cts-image final-image early clean FORCE
