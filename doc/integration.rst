@@ -155,19 +155,19 @@ views.
      - Measured
    * - Core insertion delay across both levels
      - 5.1 ns
-     - 5.810 ns slow (over), 2.689 ns fast (check-clock, r14)
+     - 4.005 ns slow, 1.840 ns fast (check-clock, r18)
    * - Core skew across both levels
      - 0.8 ns
-     - 0.914 ns slow (over), 0.513 ns fast (check-clock, r14)
+     - 0.592 ns slow, 0.309 ns fast (check-clock, r18)
    * - Station alone, slow
      - 5.1 ns
-     - 2.182 ns insertion, 0.538 ns skew (check-clock, r14)
+     - 2.173 ns insertion, 0.553 ns skew (check-clock, r18)
    * - Top bank clock lead on the register mean, slow
      - 0.3 ns
-     - 0.19 to 0.37 ns, bank 3 over (check-clock, r14)
+     - 0.09 to 0.22 ns (check-clock, r18)
    * - Top clock-pin slew, typical
      - 150 ps
-     - met (sign-off, r14)
+     - met (sign-off, r18)
 
 .. list-table::
    :header-rows: 1
@@ -211,10 +211,10 @@ add.
      - Measured
    * - ``msa_station``
      - 1.5%
-     - 0.28% (r14)
+     - 0.28% (r18)
    * - ``navsari_msa``
      - 1.5%
-     - 1.02% (r14)
+     - 1.02% (r18)
 
 The chip grid must deliver the supply at the strap ends within its own
 budget.
@@ -264,10 +264,10 @@ next segment takes its data half a period after the edge.
      - Run
    * - Station, 8 chains
      - 319 to 328
-     - check-scan-station, r14
+     - check-scan-station, r18
    * - Top, 9 chains with the stations
      - 102 to 1,560
-     - check-scan-top, r14
+     - check-scan-top, r18
 
 The tester must hold ``core_rst_n`` and ``fab_rst_n`` high through every
 shift and assert a reset only while both clocks are stopped, because with
@@ -278,20 +278,19 @@ on them.
 Sign-off state
 --------------
 
-The block is not signed off. Release 1.0 is commit ``c82edb4``, built from a
-clean checkout with ``make signoff`` (run r14), and the targets table of the
-README (*Navsari-MSA*, Targets and results) gives every target against its
-measured figure. Each miss stands in the pending list of the sign-off
-configuration (signoff/pending) with its figure and cause. At r14:
+Release 1.1 is commit ``b849747``. Run r18 built both levels from a clean
+checkout of commit ``7741d61`` with ``make signoff``, and the sign-off
+command judged each level on that build with the release bars. The targets
+table of the README (*Navsari-MSA*, Targets and results) gives every target
+against its measured figure, and signoff/pending lists nothing.
 
-* The station passes every sign-off check but one load: a gate drives
-  352.7 fF against 300. Setup (+0.127 ns) and hold (+0.076 ns) are met in
-  both modes.
-* The top's hold is met in both modes. One setup path misses by 0.107 ns,
-  and one buffer's load and nine pins' slew are over their limits, all from
-  buffers that the ECO added for fanout that antenna diodes caused.
-* Across both levels the slow corner's insertion (5.810 ns), skew (0.914 ns)
-  and top bank 3's lead (0.366 ns) are over their limits.
-* Flat timing misses only at the slow corner: the one setup path above, and
-  the top's side of ``cfg_rdata`` from stations 2 and 3 by up to 0.435 ns
-  against the final budgets. The flat reports are part of the hand-off.
+* ``msa_station``: SIGNOFF PASS with the release bars (30 checks): setup
+  +0.138 ns and hold +0.060 ns in both modes, DRC 0, LVS, IR drop 0.28%.
+* ``navsari_msa``: SIGNOFF PASS with the release bars (31 checks): setup
+  +0.150 ns and hold +0.044 ns in both modes, electrical limits met, DRC 0,
+  LVS, IR drop 1.02%, the levels check on the routed station.
+* Across both levels (check-clock): insertion 4.005 ns and skew 0.592 ns at
+  the slow corner, bank leads at most 0.222 ns.
+* Flat timing meets every target in both modes at the slow and fast corners,
+  and every station port of every instance lies within the final budgets.
+  The flat reports are part of the hand-off.

@@ -309,8 +309,10 @@ of 5.1 ns. Core skew stays within 0.8 ns over every flop and bank clock pin of
 both levels. Bank clock pins may lead their registers by up to 0.3 ns to ease
 the banks' hold and read paths, counted against the same 0.8 ns.
 
-The release run (r14) measured the tree with each corner's capacitance as
-sign-off scales it (check-clock):
+The release run (r18) measured the tree with each corner's capacitance as
+sign-off scales it (check-clock). The clock tree stage balanced every group
+of sinks to 3.409 ns at the slow corner with 348 pad buffers; before the gate
+copies the target was 4.811 ns with 673 (r14).
 
 .. list-table::
    :header-rows: 1
@@ -321,29 +323,28 @@ sign-off scales it (check-clock):
      - Fast
    * - Station alone, insertion and skew
      - 5.1 and 0.8 ns
-     - 2.182 and 0.538 ns
-     - 0.992 and 0.257 ns
+     - 2.173 and 0.553 ns
+     - 0.988 and 0.268 ns
    * - Both levels, insertion
      - 5.1 ns
-     - 5.810 ns
-     - 2.689 ns
+     - 4.005 ns
+     - 1.840 ns
    * - Both levels, skew
      - 0.8 ns
-     - 0.914 ns
-     - 0.513 ns
+     - 0.592 ns
+     - 0.309 ns
    * - Station bank lead
      - 0.3 ns
-     - 0.03 to 0.19 ns
+     - 0.06 to 0.20 ns
      - 0.03 to 0.10 ns
    * - Top bank lead
      - 0.3 ns
-     - 0.19 to 0.37 ns
-     - 0.16 to 0.23 ns
+     - 0.09 to 0.22 ns
+     - 0.04 to 0.11 ns
 
-The slow corner misses its insertion, skew and one bank lead limit, all at
-the top's bank data registers. The estimate above left out the 12% of extra
-capacitance that sign-off gives the slow corner, and the r11 figures (4.841 ns
-and 0.675 ns) were read without it.
+Insertion counts the late arrival, with the 5% derate of sign-off's timing.
+The estimate above left out the 12% of extra capacitance that sign-off gives
+the slow corner; the trunk to a station pin takes about 1.85 ns there.
 
 Port budgets
 ------------

@@ -174,5 +174,49 @@ before the clock tree.
      - 0 (station); top in the r14 record
      - 19,524 (station)
      - 350,466 (station), 286,757 (top)
+   * - r15
+     - ``51da2d5``
+     - top, ECO trial on r14's filled database
+     - ECO (diodes off their nets during repair), extraction
+     - -0.078
+     - not recorded
+     - -0.007 (fast), -0.012 (slow)
+     - 0
+     - not run
+     - not recorded
+     - not recorded
+   * - r16
+     - ``d58a8c4``
+     - both, ``make signoff`` from a clean checkout, stopped
+     - station routed and signed off (93 opens from the ECO); top to its ECO (stopped by RSZ-0074)
+     - +0.006 (top, global route, with the budget arcs)
+     - 0
+     - +0.016 (station, global route), -0.040 (top, global route), fast
+     - 0
+     - not run
+     - 19,524 (station)
+     - not recorded
+   * - r17
+     - ``91caa17``
+     - both, ``make signoff`` from a clean checkout, stopped
+     - station signed off (7,730 Min_Area markers from the ECO's write after extraction); top to global route
+     - +0.137 (station, flow's final report)
+     - 0
+     - not recorded
+     - 0
+     - not run
+     - 19,524 (station)
+     - not recorded
+   * - r18
+     - ``7741d61``, sign-off with the release bars on ``b849747``
+     - both, ``make signoff`` from a clean checkout, release 1.1
+     - routed, GDS, sign-off with the record and with the release bars at both levels, own checks
+     - +0.138 (station), +0.150 (top)
+     - 0
+     - +0.060 (station), +0.044 (top), fast
+     - 0
+     - 0 (station), 0 (top)
+     - 19,524 (station)
+     - 350,460 (station), 275,284 (top)
 
 Each run that decided something has a short record beside this table, named by its run number.

@@ -1,31 +1,31 @@
 name,figure,value
 msa_station,bench_cycles_per_crossing,3
 msa_station,bench_latency_cycles,15
-msa_station,cell_area_um2,350466
+msa_station,cell_area_um2,350460
 msa_station,core_area_um2,1.29007e+06
 msa_station,die_area_um2,1.34305e+06
 msa_station,excepted_endpoints,6
 msa_station,exceptions,7
-msa_station,hold_slack_ns,0.075936
+msa_station,hold_slack_ns,0.059741
 msa_station,max_delays_ns,7.5188
 msa_station,period_ns,7.5188
-msa_station,power_mw,15.8113
-msa_station,setup_slack_ns,0.126598
+msa_station,power_mw,15.8071
+msa_station,setup_slack_ns,0.137524
 msa_station,synth_cells,16401
 msa_station,timed_endpoints,11712
-msa_station,wire_length_um,1.33047e+06
+msa_station,wire_length_um,1.32826e+06
 navsari_msa,bench_cycles_per_crossing,3
 navsari_msa,bench_latency_cycles,15
-navsari_msa,cell_area_um2,286757
+navsari_msa,cell_area_um2,275284
 navsari_msa,core_area_um2,8.44739e+06
 navsari_msa,die_area_um2,8.51706e+06
 navsari_msa,excepted_endpoints,411
 navsari_msa,exceptions,18
-navsari_msa,hold_slack_ns,0.00605
+navsari_msa,hold_slack_ns,0.043999
 navsari_msa,max_delays_ns,67.5188
 navsari_msa,period_ns,7.5188
-navsari_msa,power_mw,81.8659
-navsari_msa,setup_slack_ns,-0.106907
+navsari_msa,power_mw,80.5377
+navsari_msa,setup_slack_ns,0.150243
 navsari_msa,synth_cells,10281
-navsari_msa,timed_endpoints,11154
-navsari_msa,wire_length_um,2.38354e+06
+navsari_msa,timed_endpoints,11166
+navsari_msa,wire_length_um,2.3329e+06
