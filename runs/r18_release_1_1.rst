@@ -137,16 +137,24 @@ Flat timing (make flat-timing in the same run), from its four summaries::
     FLAT SLACK (shift, fast)      setup +18.405 ns, hold +0.045 ns
     1180 port bits over 4 instances: 0 outside budget, 0 without a budget or a station net (each of the four)
 
-Not run in r18
---------------
+Hand-off and pictures
+---------------------
 
-* ``make handoff``: it last ran on r14's build (release clone). On r18's
-  build a ``make pictures`` started rebuilding the station from its stitch
-  stage, because the stamps let the shell expand the ``$_`` in
-  ``SCAN_NOT_LAST`` (fixed in commit ``2681d78``); it was stopped before it
-  reached any file that sign-off read (only ``4_3_stitch.odb`` was rewritten,
-  after the station's sign-off), and the routed pictures in runs/ were drawn
-  from the final databases with the flow's image script directly.
+``make handoff`` in the same clone, after the sign-off runs, built every view
+of both levels from r18's databases (GDS, LEF, Liberty at slow, typical and
+fast with the mean register latency files, netlists with and without
+physical cells, SPEF of each corner, SDC of both modes, the station's budget
+table) and the four flat reports, and exited 0 ("make handoff: views and flat
+reports in build/handoff").
+
+An earlier ``make pictures`` on the same build started rebuilding the
+station from its stitch stage, because the stamps let the shell expand the
+``$_`` in ``SCAN_NOT_LAST`` to the last argument of whatever started make
+(fixed in commit ``2681d78``). It was stopped while it was still checking
+stamps; only ``4_3_stitch.odb`` had been rewritten, after the station's
+sign-off runs, and nothing that sign-off reads. The routed pictures in runs/
+were drawn from the final databases with the flow's image script directly;
+the placed pictures there are r14's.
 
 Compared with the README line by line: every figure of its targets table
 for r18 is taken from the reports above.

@@ -99,7 +99,7 @@ from flat timing; top hold and shift-mode removal; timing correlation with
 sign-off (r12, r13); the hold and load ECO in the chain; top mutants 26 of 30
 (review R1); top bank positions and strap pitch derived from the placed
 stations (review R3); hand-off views and the flat timing report
-(`make handoff`, r14).
+(`make handoff`, r14, and again on r18's build).
 
 Open:
 
@@ -118,8 +118,7 @@ Open:
   with those wires cleared it did not converge (r16). In the top's round 1,
   electrical repair stopped with RSZ-0074 and the round went on without it;
   sign-off's electrical check passes.
-* `make handoff` last ran on r14's build; it was not rerun on r18's, and the
-  placed pictures in runs/ are r14's.
+* The placed pictures in runs/ are r14's; the routed ones are r18's.
 
 ## Own checks
 
