@@ -146,7 +146,7 @@ set removed 1
 while {$removed} {
   set removed 0
   foreach inst [$block getInsts] {
-    if {![string match $::env(BUFFER_PATTERN) [[$inst getMaster] getName]]} {
+    if {![string match $::env(BUFFER_PATTERN) [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
       continue
     }
     set output [[$inst findITerm X] getNet]

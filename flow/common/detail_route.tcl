@@ -4,6 +4,11 @@ load_stage $stage/6_1_grt.odb
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
+# DECAP FILL
+# The kit's decap cells go in every gap that takes one before the detailed route, so that the router
+# sees their Metal1. Put in after routing they broke Metal1 spacing (M1.b) beside some cells.
+place_decap_fill
+
 # DETAILED ROUTE
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock [lindex $::env(CLOCK_LAYERS) 0]-[lindex $::env(CLOCK_LAYERS) end]
@@ -14,9 +19,12 @@ detailed_route {*}$arguments
 
 # ANTENNAS
 # Long routes into the bank channels can still break the ratio. Each round inserts diodes there
-# and routes again.
+# and routes again. The diodes need free sites, so the fill comes out first and goes back ahead of
+# the route.
 for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
+  remove_fillers
   repair_antennas $::env(ANTENNA_CELL)
+  place_decap_fill
   detailed_route {*}$arguments
 }
 check_antennas -report_file $stage/reports/6_2_antennas.txt

@@ -164,6 +164,7 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+  place_decap_fill
 
   # ROUTES
   # The patched nets get new guides. A detailed route of those nets alone stopped without a message
@@ -178,7 +179,9 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   set arguments [list -output_drc $stage/reports/6_4_eco_drc_$round.rpt -verbose 1]
   detailed_route {*}$arguments
   for {set antenna_round 0} {$antenna_round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr antenna_round} {
+    remove_fillers
     repair_antennas $::env(ANTENNA_CELL)
+    place_decap_fill
     detailed_route {*}$arguments
   }
   check_antennas -report_file $stage/reports/6_4_eco_antennas.txt

@@ -3,7 +3,7 @@ set stage $::env(STAGE_DIR)
 load_stage $stage/6_2_route.odb
 
 # FILL
-# Plain fill cells only: the kit's decap cells break Metal1 spacing (M1.b) beside some cells
+# The routing stages filled every gap, so this finds none unless a stage left one
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 

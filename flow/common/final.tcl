@@ -15,13 +15,20 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_connect
+# The spare gates and their ties take dont_touch again, for later fixes. The spare flops stay free.
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  if {[string match spare_* $name] && ![string match spare_*_flop* $name]} {
+    $inst setDoNotTouch 1
+  }
+}
 check_power_grid -net VDD
 check_power_grid -net VSS
 
 # VIEWS
 write_db $stage/6_final.odb
 write_def $stage/6_final.def
-write_verilog -remove_cells $::env(FILL_CELLS) $stage/6_final.v
+write_verilog -remove_cells [concat $::env(FILL_CELLS) $::env(DECAP_CELLS)] $stage/6_final.v
 
 # EXTRACTED TIMING
 # One extraction from the kit's rules, its capacitance scaled for each corner

@@ -173,3 +173,20 @@ proc check_constraints {} {
   }
 }
 
+
+# DECAP FILL
+# The kit's decap cells go into every gap that takes one, and plain fill cells narrower than the
+# narrowest decap into what is left, since the filler placement stops on a gap that its cells
+# cannot fill. The placement fills each gap with the widest cells first.
+proc place_decap_fill {} {
+  set db [ord::get_db]
+  set narrowest [tcl::mathfunc::min {*}[lmap name $::env(DECAP_CELLS) {[$db findMaster $name] getWidth}]]
+  set cells $::env(DECAP_CELLS)
+  foreach name $::env(FILL_CELLS) {
+    if {[[$db findMaster $name] getWidth] < $narrowest} {
+      lappend cells $name
+    }
+  }
+  filler_placement $cells
+  global_connect
+}

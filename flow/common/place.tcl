@@ -2,7 +2,7 @@ source flow/common/load.tcl
 set ::annotate_budgets 1
 source flow/common/report.tcl
 set stage $::env(STAGE_DIR)
-load_stage $stage/4_3_stitch.odb
+load_stage $stage/4_3_spares.odb
 read_constraints $::env(SDC_FUNC)
 check_constraints
 set_dont_use $::env(DONT_USE_CELLS)

@@ -4,7 +4,7 @@ GRT_SETTINGS = SDC_FUNC DONT_USE_CELLS SLEW_MARGIN CAP_MARGIN REPAIR_MAX_SLEW MI
   LAYER_ADJUSTMENT BANK_ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_PATCH_CELLS HOLD_PATCH_ROUNDS HOLD_PATCH_TARGET HOLD_LOAD_REACH HOLD_WIRE_BUFFER \
   BANK_INPUT_BUFFER BANK_INPUT_REACH SRAM \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
-DRT_SETTINGS = SDC_FUNC MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS
+DRT_SETTINGS = SDC_FUNC DECAP_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS
 ROUTE_OPENROAD = openroad -no_splash -exit -threads $(ROUTE_THREADS)
 
 route: $(B)/6_2_route.odb
@@ -41,7 +41,7 @@ $(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
 # own, then a new detailed route. A session in shift lists its hold pins first, and the functional
 # session patches them with the rest. With nothing to mend the database goes on unchanged.
 ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET ECO_ROUNDS \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS FILL_CELLS
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DECAP_CELLS FILL_CELLS
 
 eco: $(B)/6_4_eco.odb
 
@@ -66,7 +66,7 @@ final: $(B)/6_final.odb $(B)/6_final.gds
 
 $(B)/stamps/6_final: $(B)/6_4_eco.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/final.tcl flow/common/load.tcl flow/common/report.tcl \
-	  flow/common/report_clock.tcl --settings $(call settings,FILL_CELLS RCX_RULES)
+	  flow/common/report_clock.tcl --settings $(call settings,FILL_CELLS DECAP_CELLS RCX_RULES)
 
 $(B)/6_final.odb $(B)/6_final.def: $(B)/stamps/6_final
 	$(call step,6_final,$(OPENROAD) flow/common/final.tcl)

@@ -21,7 +21,7 @@ STAMP = $(PYTHON) flow/scripts/stamp.py
 settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: synth floorplan pdn place cts route fill eco final gds signoff final-image check constraints congestion image early FORCE
+.PHONY: synth floorplan pdn place cts route fill eco final gds signoff final-image spares-image check constraints congestion image early FORCE
 
 # Runs one step with its log and its time in seconds; the log's tail is shown when it fails
 define step
@@ -99,6 +99,7 @@ $(B)/3_pdn.odb: $(B)/stamps/3_pdn
 TIE_SETTINGS = TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
 GLOBAL_SETTINGS = SDC_FUNC DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENT
 STITCH_SETTINGS = SCAN_FLOP_PATTERN SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_NOT_LAST TIEHI_CELL_AND_PORT
+SPARE_SETTINGS = SPARE_MIX SPARE_REGIONS SPARE_ISLAND_WIDTH CLOCK_PORT TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
 PLACE_SETTINGS = SDC_FUNC DONT_USE_CELLS PORT_BUFFER_CELL SLEW_MARGIN CAP_MARGIN
 
 place: $(B)/4_place.odb
@@ -122,7 +123,16 @@ $(B)/stamps/4_3_stitch: $(B)/4_2_ties.odb FORCE
 $(B)/4_3_stitch.odb: $(B)/stamps/4_3_stitch
 	$(call step,4_3_stitch,$(OPENROAD_PYTHON) flow/scripts/stitch_scan.py $(B)/4_2_ties.odb $@)
 
-$(B)/stamps/4_4_place: $(B)/4_3_stitch.odb FORCE
+# SPARES
+# Islands of spare gates and flops on a grid over the logic, after the chains are stitched so that
+# no spare joins one
+$(B)/stamps/4_3_spares: $(B)/4_3_stitch.odb FORCE
+	@$(STAMP) $@ --files $< flow/scripts/place_spares.py --settings $(call settings,$(SPARE_SETTINGS))
+
+$(B)/4_3_spares.odb: $(B)/stamps/4_3_spares
+	$(call step,4_3_spares,$(OPENROAD_PYTHON) flow/scripts/place_spares.py $(B)/4_3_stitch.odb $@)
+
+$(B)/stamps/4_4_place: $(B)/4_3_spares.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/place.tcl flow/common/load.tcl flow/common/report.tcl \
 	  --settings $(call settings,$(PLACE_SETTINGS))
 
@@ -181,3 +191,15 @@ $(B)/$(DESIGN)_placed.png: $(B)/4_place.odb flow/common/image.tcl
 $(B)/$(DESIGN)_routed.png: $(B)/6_final.odb flow/common/image.tcl
 	$(call step,routed_image,QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_ROUTES=1 \
 	  $(OPENROAD) flow/common/image.tcl)
+
+# KLayout draws the spare islands and the decap cells over the other cells, dimmed, and leaves out
+# the plain fill
+spares-image: $(B)/$(DESIGN)_spares.png
+
+$(B)/$(DESIGN)_final.def: $(B)/6_final.odb
+	$(call step,final_def,printf 'read_db $<\nwrite_def $@\n' | $(OPENROAD))
+
+$(B)/$(DESIGN)_spares.png: $(B)/$(DESIGN)_final.def flow/scripts/spare_decap_image.py
+	$(call step,spares_image,klayout -zz -r flow/scripts/spare_decap_image.py -rd def_file=$< -rd image=$@ \
+	  -rd width=3000 -rd decaps="$(DECAP_CELLS)" -rd fills="$(FILL_CELLS)" \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))")

@@ -24,7 +24,7 @@ STAMP = $(PYTHON) flow/scripts/stamp.py
 settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: views synth floorplan pdn place cts congestion route fill eco final gds signoff image cts-image final-image early clean FORCE
+.PHONY: views synth floorplan pdn place cts congestion route fill eco final gds signoff image cts-image final-image spares-image early clean FORCE
 
 # Runs one step with its log and its time in seconds; the log's tail is shown when it fails
 define step
@@ -151,6 +151,7 @@ GLOBAL_SETTINGS = SDC_FUNC DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_RO
 TIE_SETTINGS = TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
 STITCH_SETTINGS = MIN_BUF_CELL_AND_PORTS SCAN_FLOP_PATTERN SCAN_CHAINS SCAN_BAND SCAN_CORE_CLOCK SCAN_FABRIC_CLOCK \
   SCAN_NOT_LAST
+SPARE_SETTINGS = SPARE_MIX SPARE_REGIONS SPARE_ISLAND_WIDTH CLOCK_PORT TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
 PLACE_SETTINGS = SDC_FUNC DONT_USE_CELLS PORT_BUFFER_CELL SLEW_MARGIN CAP_MARGIN
 
 place: $(B)/4_place.odb
@@ -174,7 +175,16 @@ $(B)/stamps/4_3_stitch: $(B)/4_2_ties.odb FORCE
 $(B)/4_3_stitch.odb: $(B)/stamps/4_3_stitch
 	$(call step,4_3_stitch,$(OPENROAD_PYTHON) flow/scripts/top_stitch_scan.py $(B)/4_2_ties.odb $@)
 
-$(B)/stamps/4_4_place: $(B)/4_3_stitch.odb $(BUDGET_FILES) FORCE
+# SPARES
+# Islands of spare gates and flops on a grid over the logic, after the chains are stitched so that
+# no spare joins one
+$(B)/stamps/4_3_spares: $(B)/4_3_stitch.odb FORCE
+	@$(STAMP) $@ --files $< flow/scripts/place_spares.py --settings $(call settings,$(SPARE_SETTINGS))
+
+$(B)/4_3_spares.odb: $(B)/stamps/4_3_spares
+	$(call step,4_3_spares,$(OPENROAD_PYTHON) flow/scripts/place_spares.py $(B)/4_3_stitch.odb $@)
+
+$(B)/stamps/4_4_place: $(B)/4_3_spares.odb $(BUDGET_FILES) FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) $(BUDGET_FILES) flow/common/place.tcl flow/common/load.tcl flow/common/report.tcl \
 	  --settings $(call settings,$(PLACE_SETTINGS))
 
@@ -262,6 +272,17 @@ final-image: $(B)/$(DESIGN)_routed.png
 $(B)/$(DESIGN)_routed.png: $(B)/6_final.odb flow/common/image.tcl
 	$(call step,routed_image,QT_QPA_PLATFORM=offscreen IMAGE_DB=$< IMAGE_FILE=$@ IMAGE_ROUTES=1 \
 	  IMAGE_RESOLUTION=4.0 $(OPENROAD) flow/common/image.tcl)
+
+# As for the station: spare islands and decap cells over the dimmed cells, without the plain fill
+spares-image: $(B)/$(DESIGN)_spares.png
+
+$(B)/$(DESIGN)_final.def: $(B)/6_final.odb
+	$(call step,final_def,printf 'read_db $<\nwrite_def $@\n' | $(OPENROAD))
+
+$(B)/$(DESIGN)_spares.png: $(B)/$(DESIGN)_final.def flow/scripts/spare_decap_image.py
+	$(call step,spares_image,klayout -zz -r flow/scripts/spare_decap_image.py -rd def_file=$< -rd image=$@ \
+	  -rd width=4000 -rd decaps="$(DECAP_CELLS)" -rd fills="$(FILL_CELLS)" \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))")
 
 clean:
 	rm -rf $(B) $(VIEWS)

@@ -65,6 +65,15 @@ export LAYER_ADJUSTMENT = Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15
 export BANK_ROUTING_ADJUSTMENT =
 export CLOCK_LAYERS = Metal2 Metal5
 
+# SPARES
+# Every island holds the same mix, as kind:cell:count, in rows of at most SPARE_ISLAND_WIDTH um. The
+# specification's Spare cells section derives the number of islands.
+export SPARE_MIX = nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 inv:sg13g2_inv_1:2 aoi21:sg13g2_a21oi_1:1 \
+  oai21:sg13g2_o21ai_1:1 mux2:sg13g2_mux2_1:1 xor2:sg13g2_xor2_1:1 buf:sg13g2_buf_2:2 flop:sg13g2_sdfrbpq_1:2
+export SPARE_ISLAND_WIDTH = 27
+# Regions as x0:y0:x1:y1:columns:rows in um: the logic east of the banks, and the strip south of them
+export SPARE_REGIONS = 815:15:1400:930:3:5 15:15:795:180:4:1
+
 # CLOCK TREE
 export CLOCK_PORT = core_clk
 export CLOCK_GATE_CELL = sg13g2_slgcp_1
@@ -118,6 +127,7 @@ export ANTENNA_MARGIN = 30
 export DETAIL_ROUTE_ITERATIONS = 64
 
 # FILL AND FINAL
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 

@@ -113,6 +113,16 @@ export LAYER_ADJUSTMENT = Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 
 # leave no track across it, and Metal5 kept at half beside the bank stripes
 export BANK_ROUTING_ADJUSTMENT = Metal4 1.0 Metal5 0.5
 
+# SPARES
+# Every island holds the same mix, as kind:cell:count, in rows of at most SPARE_ISLAND_WIDTH um. The
+# specification's Spare cells section derives the number of islands.
+export SPARE_MIX = nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 inv:sg13g2_inv_1:2 aoi21:sg13g2_a21oi_1:1 \
+  oai21:sg13g2_o21ai_1:1 mux2:sg13g2_mux2_1:1 xor2:sg13g2_xor2_1:1 buf:sg13g2_buf_2:2 flop:sg13g2_sdfrbpq_1:2
+export SPARE_ISLAND_WIDTH = 27
+# One region as x0:y0:x1:y1:columns:rows in um: the south strip under the correlator, trigger builder,
+# selector and configuration registers, below the bank channels
+export SPARE_REGIONS = 1800:10:4400:200:6:2
+
 # CLOCK TRUNK
 # The trunk runs east from the port on Metal5 along the top of the strip, at double width and
 # spacing, with TopMetal1 for its vertical runs. A buffer every 500 um keeps each stage's Metal5
@@ -193,5 +203,6 @@ export ANTENNA_MARGIN = 30
 export DETAIL_ROUTE_ITERATIONS = 30
 
 # FILL AND FINAL
+export DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 export RCX_RULES = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules

@@ -13,6 +13,8 @@ parser.add_argument("--wrapper", required=True, help="scan_dut module around the
 arguments = parser.parse_args()
 
 FLOP = "sg13g2_*df*"
+# Spare flops stand outside every chain
+SPARE = "spare_*"
 LATCH = "sg13g2_dl*"
 BUFFER = ("sg13g2_buf_*", "sg13g2_dlygate*")
 INVERTER = "sg13g2_inv_*"
@@ -254,14 +256,20 @@ for index, out_port in enumerate(top.ports["scan_out"][1][::-1]):
           f"{', inverted' if inverted else ''}, {flops[-1]} to {flops[0]}")
 
 # COVERAGE
-every_flop = all_flops(top, "")
+found = all_flops(top, "")
+spares = [flop for flop in found if fnmatch.fnmatchcase(flop.split("/")[-1], SPARE)]
+every_flop = [flop for flop in found if flop not in spares]
 on_chains = [flop for flops, _, _ in chains for flop in flops]
 if len(set(on_chains)) != len(on_chains):
     fail("a flop lies on two chains")
+chained_spares = sorted(set(spares) & set(on_chains))
+if chained_spares:
+    fail(f"{len(chained_spares)} spare flops lie on a chain, {chained_spares[0]} first")
 missing = sorted(set(every_flop) - set(on_chains))
 if missing:
     fail(f"{len(missing)} of {len(every_flop)} flops are on no chain, {missing[0]} first")
-print(f"{len(on_chains)} flops on {len(chains)} chains, every flop of {arguments.top}")
+print(f"{len(on_chains)} flops on {len(chains)} chains, every flop of {arguments.top} but its "
+      f"{len(spares)} spare flops, which lie on none")
 
 # TESTBENCH FILES
 # Icarus takes no unpacked array parameters, so the lengths come as case functions
