@@ -164,6 +164,11 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
   foreach inst $locked {
     $inst setPlacementStatus PLACED
   }
+
+  # FILL
+  # Decap and plain fill go into every gap ahead of the route, as in the first detailed route. A
+  # second fill after the route, in the same session, took no account of the first and put 45,032
+  # cells over it.
   place_decap_fill
 
   # ROUTES
@@ -185,10 +190,6 @@ for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
     detailed_route {*}$arguments
   }
   check_antennas -report_file $stage/reports/6_4_eco_antennas.txt
-
-  # FILL
-  filler_placement $::env(FILL_CELLS)
-  global_connect
 }
 
 # RESULT

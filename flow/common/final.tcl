@@ -3,6 +3,7 @@ source flow/common/report.tcl
 source flow/common/report_clock.tcl
 set stage $::env(STAGE_DIR)
 load_stage $stage/6_4_eco.odb
+check_placement -verbose
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 
