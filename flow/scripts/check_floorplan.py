@@ -182,10 +182,20 @@ for index in range(int(os.environ["SCAN_CHAINS"])):
     last = chain[-1].getName() if chain else ""
     check(chain and not any(fnmatch.fnmatchcase(last, pattern) for pattern in os.environ["SCAN_NOT_LAST"].split()),
           f"chain {index} does not end on a synchroniser's first stage", last)
-check(stitched == scan_flops, "every scan flop on a chain", f"{len(stitched)} of {len(scan_flops)}")
+# Spare flops stand outside the chains with their scan enable tied low
+spare_flops = {name for name in scan_flops if fnmatch.fnmatchcase(name, "spare_*")}
+chained_flops = scan_flops - spare_flops
+check(stitched == chained_flops, "every scan flop but the spares on a chain",
+      f"{len(stitched & chained_flops)} of {len(chained_flops)}")
+check(not stitched & spare_flops, "no spare flop on a chain", " ".join(sorted(stitched & spare_flops)[:5]))
 scan_enable = block.findBTerm("scan_en").getNet()
-unenabled = [name for name in scan_flops if source(block.findInst(name).findITerm("SCE").getNet()) != scan_enable]
+unenabled = [name for name in chained_flops if source(block.findInst(name).findITerm("SCE").getNet()) != scan_enable]
 check(not unenabled, "every scan enable from scan_en", " ".join(unenabled[:5]))
+low_cell = os.environ["TIELO_CELL_AND_PORT"].split()[0]
+untied = [name for name in spare_flops
+          if not isinstance(driver := source(block.findInst(name).findITerm("SCE").getNet()), odb.dbITerm)
+          or driver.getInst().getMaster().getName() != low_cell]
+check(not untied, "every spare flop's scan enable tied low", " ".join(sorted(untied)[:5]))
 
 # TIE CELLS
 def library_fanout(cell):
