@@ -91,6 +91,26 @@ check-tm2-spacing:
 	@$(call check_step,TM2_LAYER=TopMetal2 TM2_WIDE=$(TM2_WIDE) TM2_RUN=$(TM2_RUN) TM2_SPACING=$(TM2_SPACING) \
 	  TM2_REPORT_REACH=$(TM2_REPORT_REACH) $(CHECK_PYTHON) flow/checks/tm2_spacing.py $(TOP_CHECK_DB),tm2_spacing)
 
+# SPARE MAPS
+# Every spare cell and tie of each level's final database into runs/, with a summary of each island
+.PHONY: spare-maps decap-capacitance
+
+SPARE_PYTHON = openroad -no_splash -exit -threads 2 -python
+
+spare-maps:
+	@mkdir -p $(CHECK_DIR)
+	@$(call check_step,$(SPARE_PYTHON) flow/scripts/spare_map.py $(STATION_CHECK_DB) runs/msa_station_spares.csv \
+	  runs/msa_station_spare_islands.csv,spare_map_station); station=$$?; \
+	$(call check_step,$(SPARE_PYTHON) flow/scripts/spare_map.py $(TOP_CHECK_DB) runs/navsari_msa_spares.csv \
+	  runs/navsari_msa_spare_islands.csv,spare_map_top); top=$$?; \
+	[ $$station -eq 0 ] && [ $$top -eq 0 ]
+
+# DECAP CAPACITANCE
+# Supply capacitance and leakage of the kit's decap cells, simulated with the kit's models
+decap-capacitance:
+	@mkdir -p $(CHECK_DIR)
+	@python3 flow/scripts/decap_capacitance.py --out $(CHECK_DIR)/decap_capacitance.txt
+
 ifdef DESIGN_CONFIG
 
 PYTHON ?= python3
