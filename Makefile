@@ -20,12 +20,17 @@ clean-station:
 	rm -rf build/msa_station/[0-9]* build/msa_station/stamps build/msa_station/logs build/msa_station/reports
 
 # PICTURES
-# The routed pictures of both levels go into runs/, with a small copy of the top's for the README
+# The placed, routed, and spare and decap pictures of both levels go into runs/, with a small copy
+# of the top's routed picture for the README
 pictures:
-	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk final-image
-	$(TOP_LEVEL) final-image
+	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk image final-image spares-image
+	$(TOP_LEVEL) image final-image spares-image
+	cp build/msa_station/msa_station_placed.png runs/msa_station_placed.png
+	cp build/navsari_msa/navsari_msa_placed.png runs/navsari_msa_placed.png
 	cp build/msa_station/msa_station_routed.png runs/msa_station_routed.png
+	cp build/msa_station/msa_station_spares.png runs/msa_station_spares.png
 	cp build/navsari_msa/navsari_msa_routed.png runs/navsari_msa_routed.png
+	cp build/navsari_msa/navsari_msa_spares.png runs/navsari_msa_spares.png
 	convert build/navsari_msa/navsari_msa_routed.png -resize 960x runs/navsari_msa_routed_small.png
 
 # SIGN-OFF
@@ -57,3 +62,4 @@ signoff:
 include flow/common/checks.mk
 include flow/common/flat.mk
 include flow/common/handoff.mk
+include flow/common/fix.mk

@@ -1,0 +1,100 @@
+# The root Makefile includes this file for the targets below; the stage itself runs as its own make
+# with a DESIGN_CONFIG
+FIX_LEVEL = $(MAKE) --no-print-directory -f flow/common/fix.mk
+
+# FIX_ROOT names another build folder with the same layout, the station's views included
+FIX_ROOT ?= build
+
+.PHONY: station-fix top-fix fix-trial
+
+station-fix:
+	$(FIX_LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk FIX_ROOT=$(FIX_ROOT) fix
+
+top-fix:
+	$(FIX_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk FIX_ROOT=$(FIX_ROOT) VIEWS=$(FIX_ROOT)/msa_station_views fix
+
+# TRIAL
+# Both levels' trial edits on their release databases, each judged by the checks that a metal-only
+# change must pass. A failing part does not stop the rest; make fails at the end if any part failed.
+FIX_CHECKS = frozen,routing,antenna,drc
+
+fix-trial:
+	@mkdir -p $(FIX_ROOT)/signoff; status=0; \
+	for level in msa_station navsari_msa; do \
+	  $(FIX_LEVEL) DESIGN_CONFIG=flow/$$level/config.mk FIX_ROOT=$(FIX_ROOT) VIEWS=$(FIX_ROOT)/msa_station_views fix \
+	    || { status=1; continue; }; \
+	  signoff run signoff/$${level}_fix.toml -D build=$(FIX_ROOT) --only $(FIX_CHECKS) \
+	    --out $(FIX_ROOT)/signoff/$${level}_fix_trial -j 4 || status=1; \
+	done; \
+	exit $$status
+
+ifdef DESIGN_CONFIG
+
+PYTHON ?= python3
+include flow/common/platform.mk
+include $(DESIGN_CONFIG)
+
+THREADS = 4
+OPENROAD = openroad -no_splash -exit -threads $(THREADS)
+OPENROAD_PYTHON = openroad -no_splash -exit -threads $(THREADS) -python
+STAMP = $(PYTHON) flow/scripts/stamp.py
+settings = $(foreach name,$(1),'$(name)=$($(name))')
+
+# METAL FIX
+# The start is the level's release database, read as it stands: it is no target here, so that a
+# later change of the flow cannot rebuild it under the fix. The new routes keep to Metal2 to Metal4,
+# so that Metal5 and everything above stay as released.
+export FIX_START ?= $(FIX_ROOT)/$(DESIGN)/6_final.odb
+export FIX_EDITS ?= flow/$(DESIGN)/fix_trial.edits
+export FIX_DIR ?= $(FIX_ROOT)/$(DESIGN)_fix
+export FIX_ROUTING_LAYERS ?= Metal2 Metal4
+# Passes of the detailed router at most: a spare pin that a kept wire covers is never reached, and
+# the router then spent half an hour on its last two violations
+export FIX_ROUTE_ITERATIONS ?= 10
+export FIX_REMOVE_CELLS = $(FILL_CELLS) $(DECAP_CELLS)
+FIX_SETTINGS = FIX_ROUTING_LAYERS FIX_ROUTE_ITERATIONS FIX_REMOVE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
+F = $(FIX_DIR)
+
+.DELETE_ON_ERROR:
+.PHONY: fix FORCE
+
+define step
+	@mkdir -p $(F)/logs $(F)/scratch
+	@echo "[$(DESIGN) fix] $(1)"
+	@if ! $(2) > $(F)/logs/$(1).log 2>&1; then tail -n 40 $(F)/logs/$(1).log; exit 1; fi
+endef
+
+fix: $(F)/6_final.odb $(F)/6_final.gds
+
+$(F)/stamps/fix: FORCE
+	@test -f $(FIX_START) || { echo "no release database $(FIX_START)"; exit 1; }
+	@$(STAMP) $@ --files $(FIX_START) $(FIX_EDITS) $(MACRO_LEFS) flow/scripts/metal_fix_edit.py flow/scripts/metal_fix_route.py \
+	  flow/common/metal_fix.tcl flow/common/load.tcl --settings $(call settings,$(FIX_SETTINGS))
+
+# The DEF and the netlist come with the database
+$(F)/6_final.odb: $(F)/stamps/fix
+	$(call step,1_edit,$(OPENROAD_PYTHON) flow/scripts/metal_fix_edit.py $(FIX_START) $(FIX_EDITS) $(F)/1_edit.odb \
+	  $(F)/scratch/1_edit.def $(F)/1_nets.txt)
+	$(call step,2_route,$(OPENROAD_PYTHON) flow/scripts/metal_fix_route.py $(F)/scratch/1_edit.def $(F)/1_nets.txt \
+	  $(F)/1_edit.odb $(F)/2_route.odb $(F)/metal_fix.rpt)
+	$(call step,3_views,$(OPENROAD) flow/common/metal_fix.tcl)
+	@cat $(F)/metal_fix.rpt
+
+# GDS
+# As for the release, with the KLayout technology written into the fix's own folder, since it names
+# its LEF files relative to the DEF's folder. The top merges the released station's layout.
+STATION_GDS ?= $(FIX_ROOT)/$(STATION)/6_final.gds
+FIX_GDS_FILES = $(if $(STATION),$(STATION_GDS)) $(KIT_REF)/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+  $(KIT_REF)/sg13g2_sram/gds/$(SRAM).gds
+
+$(F)/klayout.lyt: $(PLATFORM_DIR)/sg13g2.lyt
+	@mkdir -p $(F)
+	$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $< --output $@ \
+	  --lef-files $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS) --reference-dir $(F) --map-files $(PLATFORM_DIR)/sg13g2.map
+
+$(F)/6_final.gds: $(F)/6_final.odb $(F)/klayout.lyt $(FIX_GDS_FILES)
+	$(call step,4_gds,klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(F)/6_final.def \
+	  -rd in_files="$(FIX_GDS_FILES)" -rd seal_file="" -rd out_file=$@ -rd tech_file=$(F)/klayout.lyt \
+	  -rd layer_map=$(PLATFORM_DIR)/sg13g2.map -r $(FLOW_HOME)/util/def2stream.py)
+
+endif
