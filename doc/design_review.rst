@@ -288,3 +288,56 @@ carries the quality of its newest crossing.
        and sets one bank at each end and two at the centre between the
        spans, and stops when a bank would stand under a span.
      - Top floorplans on the frozen outline (runs r13 and r14)
+
+Review of release 1.1
+---------------------
+
+Release 1.1 was read for how its figures were made and for what a late fix
+would need. The rows below are the faults that the reading showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The figures of release 1.1 came from reruns of the sign-off command on
+       one build. Run r18's own ``make signoff`` ended SIGNOFF FAIL, on
+       stale pending rows and on a levels check that read the station's
+       folder while a release-bar run of the station was rewriting it. A
+       later ``make signoff`` from a clean checkout of commit ``0593272``
+       with an empty build folder (run r19) ended SIGNOFF PASS at both
+       levels with exit 0, so the design held, but the release procedure
+       did not give that by itself.
+     - Medium
+     - A release records its figures on the candidate first, and its figures
+       then come from one ``make signoff`` of the release commit from a clean
+       checkout with an empty build folder, which must end SIGNOFF PASS at
+       both levels with exit 0. ``make signoff`` starts the top's sign-off
+       only after the station's has ended, and a release-bar run of a level
+       writes into a folder of its own, never into the folder that the top's
+       levels check reads.
+     - Run r19 (release 1.1). The release run of 1.2 is still to be made.
+   * - S2
+     - The placed pictures in runs/ were r14's, older than the release they
+       stood beside.
+     - Low
+     - ``make pictures`` draws the placed and routed pictures of both levels
+       from one build, and one more of each level with the spare islands and
+       the decap fill.
+     - The station's pictures of run r20; the top's are still r18's
+   * - S3
+     - The closure ECO reroutes the whole design in each round (run r16), so
+       a fix after a release would move wires that it did not touch, and no
+       cell was set aside for one. The fill held no decap cells.
+     - Medium
+     - Spare islands and decap fill in the base layers of both levels (the
+       specification's Spare cells and Decoupling sections), and a late-fix
+       stage that takes a list of edits, rewires spares and routes only the
+       changed nets. The closure ECO stays a build stage.
+     - Station metal-only trial of run r20, judged by the ``frozen`` check
+       with the base layers kept; the top's trial is still to be judged

@@ -254,7 +254,8 @@ The block has nine chains. Top chain i (0 to 7) runs from ``scan_in[i]``
 through chain i of stations 0 to 3 in order, then the top's core segment i,
 to ``scan_out[i]``. Chain 8 holds the fabric-domain flops. Each station chain
 ends in a negative-level lockup latch in front of its ``scan_out``, so the
-next segment takes its data half a period after the edge.
+next segment takes its data half a period after the edge. The spare flops are
+on no chain, so scan does not test them until a fix puts one to use.
 
 .. list-table::
    :header-rows: 1
@@ -275,14 +276,63 @@ shift and assert a reset only while both clocks are stopped, because with
 holds both resets at 1 by case analysis and has no recovery or removal check
 on them.
 
+Spare cells and late fixes
+--------------------------
+
+Both levels carry islands of spare gates and flops in their base layers,
+with decap cells in the fill (specification, Spare cells and Decoupling). A
+late fix rewires spares in the metal layers, so the masks below Metal1 stay
+as released. A fix to the station changes all four instances at once, since
+they are one hardened block.
+
+``make spare-maps`` writes the map of each level from its final database into
+runs/: every spare and tie cell with its island, kind, cell, place,
+orientation and input nets, and a summary of each island. A spare gate's
+inputs sit on the island's tie nets, and its output is open. A spare flop is
+a scan flop whose clock is already on ``core_clk``'s tree, with its data and
+scan inputs tied low and its reset tied high, and it is on no scan chain.
+
+A fix is written as a list of edits, one a line:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Edit
+     - Meaning
+   * - ``use SPARE``
+     - Takes a spare: its inputs leave the tie nets
+   * - ``new_net NAME``
+     - Makes a new net
+   * - ``connect INSTANCE/PIN NET``
+     - Puts a pin on a net
+   * - ``disconnect INSTANCE/PIN``
+     - Takes a pin off its net
+
+``make station-fix FIX_EDITS=FILE`` (or ``top-fix``) applies the list to the
+level's release database, refuses any edit that would add, remove, move or
+resize a cell, routes only the nets that the list changed, on Metal2 to
+Metal4, and writes the database, DEF, netlist and GDS into
+``build/LEVEL_fix``. Every other wire is held as it was released. The fix is
+then judged with ``signoff run signoff/LEVEL_fix.toml``, whose ``frozen``
+check compares it with the release database and keeps the base layers, the
+ports, the pins, the outline and the layers from Via4 up. A functional fix
+also needs its RTL change, its resynthesised netlist as the equivalence
+reference, and the testbench.
+
 Sign-off state
 --------------
 
 Release 1.1 is commit ``b849747``. Run r18 built both levels from a clean
 checkout of commit ``7741d61`` with ``make signoff``, and the sign-off
-command judged each level on that build with the release bars. The targets
-table of the README (*Navsari-MSA*, Targets and results) gives every target
-against its measured figure, and signoff/pending lists nothing.
+command judged each level on that build with the release bars. A later
+``make signoff`` from a clean checkout of commit ``0593272`` with an empty
+build folder (run r19) ended SIGNOFF PASS at both levels with exit 0. The
+figures below are release 1.1's. Release 1.2, which adds the spares and the
+decap fill, is not yet signed off: its candidate's station passes (run r20),
+and its top and its release run are still to come. The targets table of the
+README (*Navsari-MSA*, Targets and results) gives every target against its
+measured figure, and signoff/pending lists nothing.
 
 * ``msa_station``: SIGNOFF PASS with the release bars (30 checks): setup
   +0.138 ns and hold +0.060 ns in both modes, DRC 0, LVS, IR drop 0.28%.

@@ -527,6 +527,148 @@ latch to the next segment opens half a period after the edge. In ``func``
 ``scan_en`` holds every ``SCE`` low, so the top bounds these hops to one
 period from the latch instead, and mode ``shift`` times them in full.
 
+Spare cells
+-----------
+
+Both levels carry spare cells in their base layers, so that a late fix can be
+made in the metal layers alone. The spares stand in islands, and every island
+holds the same mix:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Count
+   * - Two-input NAND
+     - ``sg13g2_nand2_1``
+     - 2
+   * - Two-input NOR
+     - ``sg13g2_nor2_1``
+     - 2
+   * - Inverter
+     - ``sg13g2_inv_1``
+     - 2
+   * - AND-OR-invert 2-1
+     - ``sg13g2_a21oi_1``
+     - 1
+   * - OR-AND-invert 2-1
+     - ``sg13g2_o21ai_1``
+     - 1
+   * - Two-input multiplexer
+     - ``sg13g2_mux2_1``
+     - 1
+   * - Two-input XOR
+     - ``sg13g2_xor2_1``
+     - 1
+   * - Buffer
+     - ``sg13g2_buf_2``
+     - 2
+   * - Scan flop with reset
+     - ``sg13g2_sdfrbpq_1``
+     - 2
+
+We size an island for the kind of fix that this design is likely to need: a
+new configuration bit that gates or selects a path. The bit takes a flop and
+a multiplexer that holds it between writes, its write decode takes a NAND and
+a NOR on the existing register selects, and one comparator stage takes an
+XOR and an AND-OR-invert or OR-AND-invert, with an inverter for the polarity
+and a buffer where the new wire is long. One island holds that fix with a
+gate of each kind to spare, and a larger fix, such as a comparator of a few
+bits, takes two or three neighbouring islands.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Islands
+     - Spare cells
+     - Share of logic cells
+     - Region
+   * - ``msa_station``
+     - 19
+     - 266
+     - 1.77% of 15,001
+     - a 3 x 5 grid over the logic east of the banks, and 4 islands in the
+       strip south of them
+   * - ``navsari_msa``
+     - 12
+     - 168
+     - 1.78% of 9,434
+     - a 6 x 2 grid over the south strip under the correlator, builder,
+       selector and configuration registers
+
+The logic-cell counts are those of the synthesized netlists (run r18). With
+one island every 190 um or so at the station and every 430 um along the top's
+strip, a fix finds its cells within about 130 um and 250 um of any logic
+cell.
+
+* Islands are placed after global placement and after the scan chains are
+  stitched, at the centre of each grid cell, and move by whole rows or island
+  widths to the nearest spot clear of macros, bank halos, bank channels and
+  fixed cells. They are fixed, and the legalizer moves the logic around them.
+* Each input is tied low through tie cells of the island, at most eight
+  inputs to a tie. A flop's reset is tied high and its clock is on
+  ``core_clk`` ahead of the tree, so the tree builder treats the spare flops
+  as sinks. Outputs are left open.
+* The gates and ties are marked dont_touch, so no repair stage resizes,
+  buffers or removes them. The flops are left free, because the tree builder
+  stops on a dont_touch sink.
+* No spare is in a scan chain, and the scan check requires that.
+* The spares have no ports, so the station's pins and timing arcs stay as
+  they were. The abstract of run r20 differs from r18's only in the antenna
+  gate area of ``cfg_we``, whose input buffer changed, and in the west edge
+  of the obstructions, both from the new route.
+
+Decoupling
+----------
+
+The fill puts the kit's decap cells (``sg13g2_decap_8``, then
+``sg13g2_decap_4``) into every gap that takes one, and plain fill cells into
+the rest. The decap cells are placed before the detailed route, so that the
+router sees their Metal1. Placed after routing, they broke the Metal1
+spacing rule M1.b beside some cells.
+
+We size the decoupling from the charge that one core cycle draws at the
+workload's power. We keep the supply's droop within 60 mV (5% of 1.20 V):
+with the 3% static budget that stays inside the 10% between the nominal
+supply and the slow corner's 1.08 V, and leaves 2% for the chip's supply. If
+the decap alone delivered a whole cycle's charge, a level would need
+C = P x T / (V x 60 mV), with T = 7.519 ns and V = 1.20 V.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power
+     - Charge per cycle
+     - Capacitance for a whole cycle
+     - Decap cells
+     - Decap capacitance
+   * - ``msa_station``
+     - 16.28 mW (run r20)
+     - 102 pC
+     - 1.70 nF
+     - 36,431 ``decap_8`` and 2,924 ``decap_4``
+     - 1.34 nF
+   * - ``navsari_msa``, own logic
+     - 17.31 mW (run r18)
+     - 108 pC
+     - 1.81 nF
+     - 151,917 ``decap_8`` and 3,543 ``decap_4`` (run r20, before the
+       first detailed route)
+     - 5.45 nF
+
+The station's figure is its power alone. The top's is the record run's
+figure without the stations, which carry their own decap. A ``decap_8`` gives
+35.5 fF and a ``decap_4`` 17.9 fF between the rails at 1.20 V and 25 C in the
+kit's typical models (``make decap-capacitance``), about 2.8 fF per um2 of
+cell, and leaks 0.67 nA and 0.33 nA. The station's fill holds 79% of a whole
+cycle's charge, and the grid supplies the rest within the cycle. The top's
+strip is mostly empty, so its fill holds three times a cycle's charge. The
+intrinsic capacitance of the cells that do not switch in a cycle adds to the
+decap and is not counted. No dynamic drop analysis has been run.
+
 RTL freeze
 ----------
 

@@ -218,5 +218,27 @@ before the clock tree.
      - 0 (station), 0 (top)
      - 19,524 (station)
      - 350,460 (station), 275,284 (top)
+   * - r19
+     - ``0593272``
+     - both, ``make signoff`` from a clean checkout, check of release 1.1
+     - routed, GDS, sign-off at both levels (SIGNOFF PASS, exit 0), own checks
+     - as r18
+     - 0
+     - as r18
+     - 0
+     - 0 (station), 0 (top)
+     - as r18
+     - as r18
+   * - r20
+     - ``0e056ad`` (working build)
+     - both, release 1.2 candidate with spares and decap fill
+     - station routed, GDS, sign-off with the record (SIGNOFF PASS) and metal-only trial; top to the ECO's third round (not ended)
+     - +0.091 (station), +0.111 (top, global route)
+     - 0
+     - +0.070 (station), +0.048 (top, global route), fast
+     - 0
+     - 0 (station), not run (top)
+     - 19,975 (station), 15,060 (top, first detailed route)
+     - 357,584 (station), 276,883 (top, first detailed route)
 
 Each run that decided something has a short record beside this table, named by its run number.

@@ -1,19 +1,19 @@
 name,figure,value
 msa_station,bench_cycles_per_crossing,3
 msa_station,bench_latency_cycles,15
-msa_station,cell_area_um2,350460
+msa_station,cell_area_um2,357584
 msa_station,core_area_um2,1.29007e+06
 msa_station,die_area_um2,1.34305e+06
 msa_station,excepted_endpoints,6
 msa_station,exceptions,7
-msa_station,hold_slack_ns,0.059741
+msa_station,hold_slack_ns,0.069892
 msa_station,max_delays_ns,7.5188
 msa_station,period_ns,7.5188
-msa_station,power_mw,15.8071
-msa_station,setup_slack_ns,0.137524
+msa_station,power_mw,16.2761
+msa_station,setup_slack_ns,0.090534
 msa_station,synth_cells,16401
 msa_station,timed_endpoints,11712
-msa_station,wire_length_um,1.32826e+06
+msa_station,wire_length_um,1.34092e+06
 navsari_msa,bench_cycles_per_crossing,3
 navsari_msa,bench_latency_cycles,15
 navsari_msa,cell_area_um2,275284

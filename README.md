@@ -13,16 +13,17 @@ the 50 MHz fabric clock.
 
 ![Routed top level: four stations along the north edge, top logic and banks in the south strip](runs/navsari_msa_routed_small.png)
 
-Release 1.1 describes commit `b849747`. Run r18 built both levels from a clean
-checkout of commit `7741d61` with `make signoff` and an empty build folder,
-and judged them with the sign-off command on the same build; the two later
-commits before the release change only signoff/pending, which no build stage
-reads, and leave it empty. Both levels are signed off: SIGNOFF PASS with the
-release bars at `msa_station` (30 checks) and at `navsari_msa` (31 checks, its
-levels check on the routed station). Later commits quote the settings in the
-stage stamps (commit `2681d78`, which changes what the stamps hash, not what a
-stage does) and add the records and documents. Release 1.0 (commit `c82edb4`,
-run r14) was not signed off; runs/ keeps its record.
+Release 1.1 is commit `b849747`, signed off at both levels: run r18 built it,
+and a later `make signoff` from a clean checkout of commit `0593272` with an
+empty build folder (run r19) ended SIGNOFF PASS at both levels with exit 0.
+
+Release 1.2 adds spare-cell islands and decap fill to the base layers of both
+levels, and a stage for late fixes in metal only. Its candidate is built
+(run r20, commit `0e056ad`): the station is SIGNOFF PASS with its figures
+recorded in runs/signoff.csv, and the top had reached the last round of its
+ECO when this was written. The top's final stages, its recorded sign-off and
+the release run itself, one `make signoff` of the release commit from a
+clean checkout, have not been run yet, so release 1.2 is not signed off.
 
 ## RTL freeze
 
@@ -34,24 +35,30 @@ utilization as placed), and the layouts from r13 on are built on it.
 
 ## Targets and results
 
-Figures come from run r18 unless the last column says otherwise:
-`make signoff SIGNOFF_ARGS=--record` from a clean checkout of commit
-`7741d61` with an empty build folder (8,343 s on 15 cores), then
-`signoff run --release` on each level on the same build at commit `b849747`
-(the command refuses `--record` together with `--release`). runs/runs.rst
-gives the commit of every run.
+Station figures come from run r20, the release 1.2 candidate: the flow on
+commit `0e056ad` and `signoff run --record` on its build. Top figures
+come from run r18 (release 1.1) unless the row names r20, since the top of
+r20 has not yet been through its final stages and the sign-off command.
+runs/runs.rst gives the commit of every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r18 |
 | Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r18 |
-| Station cells as placed | about 16,000 | 19,524 (15,001 logic cells) | r18 |
-| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 51.9% | r18 |
-| Station setup and hold, sign-off | no negative slack | +0.138 ns (slow), +0.060 ns (fast), both modes | r18 |
-| Station slew, load, fanout | within limits | met | r18 |
-| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r18 |
-| Station static IR drop | at most 1.5% | 0.28% | r18 |
-| Station power, workload | | 15.81 mW | r18 |
+| Station cells as placed | about 16,000 | 19,975 (15,001 logic cells, 361 spare and tie cells) | r20 |
+| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um | r20 |
+| Station setup and hold, sign-off | no negative slack | +0.091 ns (slow), +0.070 ns (fast), both modes | r20 |
+| Station slew, load, fanout | within limits | met | r20 |
+| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r20 |
+| Station static IR drop | at most 1.5% | 0.28% | r20 |
+| Station power, workload | | 16.28 mW | r20 |
+| Station spare cells | 1.5 to 2% of logic cells | 266 in 19 islands, 1.77% of 15,001, with 95 ties | r20 |
+| Station utilization | | 56.61% with spares, 56.21% without (cells and banks over the core) | r20 |
+| Station decap | the specification's Decoupling section | 36,431 `decap_8` and 2,924 `decap_4`, 1.34 nF | r20 |
+| Station metal-only trial | frozen check with the base layers kept | pass: 0 cells added or moved, 5 nets rerouted, changes on Metal1 to Metal3 only; routing, antennas and DRC clean | r20 trial |
+| Top spare cells | 1.5 to 2% of logic cells | 168 in 12 islands, 1.78% of 9,434, with 60 ties | r20 |
+| Top utilization | | 71.29% with spares, 71.25% without (cells, banks and stations over the core, before the first detailed route) | r20 |
+| Top decap | the specification's Decoupling section | 151,917 `decap_8` and 3,543 `decap_4`, 5.45 nF (before the first detailed route) | r20 |
 | Top setup, sign-off | no negative slack | +0.150 ns (slow), both modes | r18 |
 | Top hold, sign-off | no negative slack | +0.044 ns (fast), both modes | r18 |
 | Top slew, load, fanout | within limits | met | r18 |
@@ -68,57 +75,52 @@ gives the commit of every run.
 | Bank clock lead | at most 0.3 ns | station banks 0.03 to 0.20 ns, top banks 0.09 to 0.22 ns (slow) | check-clock, r18 |
 | Hold cells | under 10% of cell area | station 5.39%, top 2.60% | r18 |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | r18 |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r18 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r20 |
 | Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | r18 |
 | RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); 99.00% and 98.65% (top) | r18 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF PASS with the release bars (30 checks pass); top SIGNOFF PASS with the release bars (31 checks pass) | r18 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF PASS (29 checks pass, record written) | r20 |
+| Sign-off of release 1.1 | SIGNOFF PASS | both levels SIGNOFF PASS in one `make signoff`, exit 0 | r19 |
 
 ## Closed and open
 
-Closed in r18 (issue 9's classes, each with its run record in runs/):
+Closed for release 1.2 so far (run r20 and its trial):
 
-* Station: every sign-off check passes with the release bars. The ECO's last
-  round is judged, a round with nothing to mend keeps its database, and a
-  driver that repair leaves over its load gets a stronger cell (r16, r17).
-* Top: setup and the electrical limits met; the levels check reads the
-  station's passing run.
-* Clock across both levels: a clock gate whose registers span more than
-  1.2 mm gets a copy beside each group. The top banks' data gate had fed
-  registers beside all four banks from one 2.1 ns tree, and every other
-  group was delayed to match it; insertion fell from 5.810 to 4.005 ns at
-  the slow corner, skew from 0.914 to 0.592 ns, and the top banks' largest
-  lead from 0.366 to 0.222 ns (r16, r18).
-* Flat timing: the top's repair stages read each station output's budget as
-  a late arc at the slow corner, so the top meets the final budgets and not
-  the stations' present arcs; no port bit is outside its budget in either
-  mode at either corner (r18).
-* signoff/pending is empty.
-
-Earlier: the station on the frozen outline with the budgets revised once
-from flat timing; top hold and shift-mode removal; timing correlation with
-sign-off (r12, r13); the hold and load ECO in the chain; top mutants 26 of 30
-(review R1); top bank positions and strap pitch derived from the placed
-stations (review R3); hand-off views and the flat timing report
-(`make handoff`, r14, and again on r18's build).
+* Spare islands at both levels: 19 islands of 14 spares at the station (266,
+  1.77% of its logic cells) and 12 at the top (168, 1.78%), placed fixed
+  after the scan stitch, inputs tied, gates under dont_touch, flops on the
+  clock tree and on no chain. The station's map and pictures in runs/ show
+  its islands and decap fill.
+* Decap fill at both levels, placed before each detailed route (the first
+  route and every ECO round), with plain fill in the gaps it leaves.
+* A late-fix stage in metal only (`make station-fix`, `make top-fix`): the
+  station trial passed the sign-off command's frozen check with the base
+  layers, ports, pins, outline and the layers from Via4 up kept, and its
+  routing, antenna and DRC checks, with no cell added and five nets rerouted.
+* The station is SIGNOFF PASS on the candidate and its figures are recorded.
+* Review rows S1 to S3 are in the review table; run r19 is recorded as the
+  check of release 1.1.
 
 Open:
 
-* The `make signoff` run itself ended SIGNOFF FAIL at both levels, on
-  pending rows from r14 that nothing failed under any more, and at the top
-  also on its levels check, which read the station's folder while the
-  station's release-bar run was rewriting it (r18 record). The same build,
-  with signoff/pending emptied, passes with the release bars at both levels.
-  The record run's top power left out the stations (17.31 mW), since its
-  levels check found no station run, and was written again with
-  `signoff run --only levels,power --record` (80.54 mW) before the top's
-  last release-bar run. A whole `make signoff` from a clean checkout of the
-  final commit has not been run since.
-* The ECO routes the whole design along its guides in each round: routing
-  the changed nets alone stopped on the router's reading of kept wires, and
-  with those wires cleared it did not converge (r16). In the top's round 1,
-  electrical repair stopped with RSZ-0074 and the round went on without it;
-  sign-off's electrical check passes.
-* The placed pictures in runs/ are r14's; the routed ones are r18's.
+* The top of r20 had not finished its ECO at this commit, so it has no final
+  report, no sign-off run and no recorded figures (runs/signoff.csv keeps
+  r18's top rows). The top's metal-only trial has not been run; a top DRC of
+  a fix took over 100 minutes on a loaded machine.
+* The own checks have not been run on the candidate; the table below gives
+  r18's.
+* The station's pictures and spare map in runs/ are r20's; the top's pictures
+  are still r18's, and its spare map is not written yet.
+* The release run, one `make signoff` of the release commit from a clean
+  checkout with an empty build folder, has not been run.
+* The decap fill makes detailed routing slower: the station's first route
+  took 1,480 s against 885 s in r18, and the top's 2,930 s against 472 s, on
+  a machine shared with other runs. Each ECO round routes again, so a whole
+  `make signoff` is expected to take about four hours.
+* The ECO still routes the whole design in each round (r16); the late-fix
+  stage is for changes after a release. In ECO round 1 at both levels,
+  electrical repair stopped with RSZ-0074 and the round went on without it.
+* The spare islands follow a fixed grid, so a few stand where little logic is
+  (the station's north-east and south-west corners).
 
 ## Own checks
 
@@ -143,16 +145,25 @@ bad input. Results are from r18.
     make top-gds          # top: station views, synthesis to GDS under build/navsari_msa
     make signoff          # both levels from a clean checkout, the sign-off command and every own check
     make flat-timing      # both levels flat with extracted parasitics, both modes, slow and fast
-    make pictures         # routed pictures of both levels into runs/
+    make pictures         # routed pictures and spare and decap pictures of both levels into runs/
+    make spare-maps       # spare cells and islands of both levels' final databases into runs/
+    make decap-capacitance  # supply capacitance of the decap cells into build/checks
+    make station-fix      # late fix in metal only: FIX_EDITS on the station's release database, into build/msa_station_fix
+    make top-fix          # the same for the top, into build/navsari_msa_fix
+    make fix-trial        # both levels' trial edits, each judged by the frozen, routing, antenna and DRC checks
     make handoff          # hand-off views of both levels and the flat timing reports under build/handoff
 
 Every stage writes its database under build/ and reruns only when the content
 of its inputs changes. `make signoff` ran end to end from a clean checkout in
-r18 (139 minutes on 15 cores); it exits non-zero while any part fails.
-`SIGNOFF_ARGS=--record` renews runs/signoff.csv after a change that moves its
-figures. The command refuses `--record` and `--release` in one run, so a
-release run records each level first and then runs
-`signoff run signoff/LEVEL.toml --release` on the same build.
+r19 (1 h 51 min on 15 cores, before the decap fill); it exits non-zero while
+any part fails, and it starts the top's sign-off only after the station's
+has ended, since the top's levels check reads the station's run.
+`SIGNOFF_ARGS=--record` renews runs/signoff.csv after a change that moves
+its figures. A release records its figures on the candidate first and commits
+them; its figures then come from one `make signoff` of the release commit
+from a clean checkout with an empty build folder. A run with the release bars
+(`signoff run signoff/LEVEL.toml --release`) is given its own `--out`, so
+that it never rewrites the folder that the top's levels check reads.
 
 ## Test command
 
@@ -168,4 +179,5 @@ and station scan checks, and `signoff run --early` on both levels.
 The project needs the installed `signoff` command, which is its sign-off:
 only a `SIGNOFF PASS` verdict counts as signed off. It also uses Yosys (with
 `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3
-with pytest, and the IHP SG13G2 kit in `$PDK_ROOT/ihp-sg13g2`.
+with pytest, ngspice (for the decap capacitance), and the IHP SG13G2 kit in
+`$PDK_ROOT/ihp-sg13g2`.
