@@ -1,17 +1,23 @@
+# One round of the closure ECO, on the database that the round is given (flow/scripts/eco_rounds.py
+# runs the rounds). The round reads the extraction of that database, which a session of its own
+# wrote (flow/common/eco_extract.tcl): the extraction rewrites each wire in its own order without
+# the router's minimum-area patches, and a database written after it read 7,730 Min_Area markers on
+# Metal2 at sign-off (run r17), so no session that writes a database extracts.
 source flow/common/load.tcl
 set ::annotate_budgets 1
 source flow/common/report.tcl
 source flow/common/report_clock.tcl
 source flow/common/hold_patch.tcl
+source flow/common/eco_nets.tcl
 set stage $::env(STAGE_DIR)
-load_stage $stage/6_3_fill.odb
+set round $::env(ECO_ROUND)
+load_stage $::env(ECO_IN)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock [lindex $::env(CLOCK_LAYERS) 0]-[lindex $::env(CLOCK_LAYERS) end]
-define_process_corner -ext_model_index 0 typical
 
 # SHIFT HOLD PINS
 # The shift session lists the pins under the target in that mode, and each gets its cell here,
@@ -20,199 +26,154 @@ set file [open $stage/reports/6_4_eco_shift_pins.txt]
 set shift_names [lsearch -all -inline -not -exact [split [string trim [read $file]] \n] ""]
 close $file
 
-# ROUNDS
-# Each round mends the hold and load misses of the extraction with a cell of its own and routes the
-# design again. A buffer that the first round added for fanout was legalized far from its loads and
-# drove 394 fF once routed (run r13), so a later round judges the new routes, and the rounds stop
-# when nothing is left to mend.
-set judged 0
-set restored 0
-for {set round 0} {$round < $::env(ECO_ROUNDS)} {incr round} {
-  # The database as the round finds it, which stands when the round finds nothing to mend: ending
-  # the incremental global route there cleared the detailed wires of every net whose pins the round
-  # had touched, the antenna diodes' nets among them, and left 93 nets open (run r16). It is written
-  # before the extraction, which rewrites each wire in its own order without the router's
-  # minimum-area patches: a database written after it read 7,730 Min_Area markers on Metal2 at
-  # sign-off (run r17).
-  write_db $stage/6_4_eco_start.odb
-  # EXTRACTED TIMING
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $stage/6_4_eco_$round.spef
-  read_corner_spefs $stage/6_4_eco_$round.spef
-  refresh_budgets $::env(SDC_FUNC)
-  report_hold_summary $stage/reports/6_4_eco_hold_$round.txt
+# EXTRACTED TIMING
+read_corner_spefs $::env(ECO_SPEF)
+refresh_budgets $::env(SDC_FUNC)
+report_hold_summary $stage/reports/6_4_eco_hold_$round.txt
 
-  # HOLD PINS
-  set chosen [hold_patch_candidates $::env(ECO_HOLD_TARGET)]
-  set known [lmap {pin cell} $chosen {get_full_name $pin}]
-  set shift_pins {}
-  if {$round == 0} {
-    foreach name $shift_names {
-      set pin [sta::find_pin $name]
-      if {$pin ne "NULL" && $name ni $known} {
-        lappend shift_pins $pin
-      }
-    }
-  }
-  lappend chosen {*}[choose_patch_cells $shift_pins]
-  puts "eco round $round hold pins: [expr {[llength $chosen] / 2}], [llength $shift_pins] of them from shift"
-
-  remove_fillers
-  global_route -start_incremental
-  set masters {}
-  foreach inst [$block getInsts] {
-    dict set masters [$inst getName] [[$inst getMaster] getName]
-  }
-
-  # ELECTRICAL REPAIR
-  # On the extraction the margins are small: with the global route's, each round found nets over
-  # 80% of a limit on the new routes and routed the design again (run r13). The inputs held by
-  # case analysis are freed while repair runs, as at global route.
-  set held {}
-  foreach port [all_inputs] {
-    set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
-    if {$value in {0 1}} {
-      lappend held $port $value
-      unset_case_analysis $port
-    }
-  }
-  # Antenna diodes stay off their nets while repair runs, since sign-off does not count them in
-  # the fanout limit of 8. Counted, they made 33 fanout misses at the top, whose sg13g2_buf_1
-  # buffers drove up to 421 fF once routed and cost a setup path 0.3 ns (run r14).
-  set diodes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::env(ANTENNA_CELL)} continue
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        lappend diodes $iterm $net
-        $iterm disconnect
-      }
-    }
-  }
-  # Repair builds each net's tree from its global route, and a net that antenna repair gave a diode
-  # after the last global route can have none that reaches its pins: RSZ-0074 stopped the top's
-  # round 1 (run r16). Such a round goes on without this repair; the loads left are mended below.
-  if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)} message]} {
-    puts "eco round $round: electrical repair stopped: $message"
-  }
-  foreach {iterm net} $diodes {
-    $iterm connect $net
-  }
-  foreach {port value} $held {
-    set_case_analysis $value $port
-  }
-
-  # LOADS LEFT
-  # A driver that repair leaves over its load limit gets the next stronger cell of its kind: an
-  # sg13g2_inv_1 that fed the enables of three clock gate copies in different bank channels drove
-  # 351.8 fF, and repair found it in every round without mending it (run r16)
-  tee -variable found -quiet {report_check_types -max_capacitance -violators}
-  foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $found] {
-    set inst [$block findInst [file dirname $pin]]
-    if {$inst eq "NULL" || ![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> kind size]} continue
-    foreach stronger {2 4 8 16} {
-      set master [[ord::get_db] findMaster $kind$stronger]
-      if {$stronger > $size && $master ne "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) $kind$stronger] < 0} {
-        $inst swapMaster $master
-        puts "eco round $round: [$inst getName] $kind$size -> $kind$stronger for its load"
-        break
-      }
-    }
-  }
-
-  # SETUP
-  # Each new detailed route moves untouched paths by up to 0.15 ns (trial run r15 at the top), so a
-  # setup miss on the extraction is mended here as well, judged by the next round's extraction
-  if {[worst_slack -max] < 0} {
-    if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap} message]} {
-      puts "eco round $round: setup repair stopped: $message"
-    }
-  }
-
-  # NOTHING TO MEND
-  set changed [expr {[llength $chosen] > 0 || [llength [$block getInsts]] != [dict size $masters]}]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
-      set changed 1
-    }
-  }
-  if {!$changed} {
-    puts "eco round $round: nothing to mend, the round's database stands"
-    set judged 1
-    set restored 1
-    break
-  }
-
-  # HOLD PATCHES
-  set patches [insert_hold_patches eco_hold_$round $chosen]
-  puts "eco_hold round $round: [llength $patches] cells"
-
-  # LEGALIZATION
-  # Only new and resized cells move
-  set locked {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-        && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-      $inst setPlacementStatus LOCKED
-      lappend locked $inst
-    }
-  }
-  detailed_placement
-  foreach inst $locked {
-    $inst setPlacementStatus PLACED
-  }
-
-  # FILL
-  # Decap and plain fill go into every gap ahead of the route, as in the first detailed route. A
-  # second fill after the route, in the same session, took no account of the first and put 45,032
-  # cells over it.
-  place_decap_fill
-
-  # ROUTES
-  # The patched nets get new guides. A detailed route of those nets alone stopped without a message
-  # at a fifth of its first pass, after DRT-1010 on untouched nets, so every signal wire is cleared
-  # and the whole design is routed again along its guides.
-  global_route -end_incremental
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  set arguments [list -output_drc $stage/reports/6_4_eco_drc_$round.rpt -verbose 1]
-  detailed_route {*}$arguments
-  for {set antenna_round 0} {$antenna_round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr antenna_round} {
-    remove_fillers
-    repair_antennas $::env(ANTENNA_CELL)
-    place_decap_fill
-    detailed_route {*}$arguments
-  }
-  check_antennas -report_file $stage/reports/6_4_eco_antennas.txt
-}
-
-# RESULT
-# Written before any further extraction, for the reason above
-if {$restored} {
-  file copy -force $stage/6_4_eco_start.odb $stage/6_4_eco.odb
-  puts "eco: 6_4_eco.odb is the database as round $round found it"
-} else {
-  check_placement -verbose
-  write_db $stage/6_4_eco.odb
-}
-
-# LAST ROUTES
-# When the last round mended something, its routes are extracted once more and what is left is
+# JUDGEMENT ONLY
+# After a last round that mended something, its routes are judged once more and what is left is
 # written down: the last round of r14's station left a 352.7 fF load that no round had judged.
-if {!$judged} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $stage/6_4_eco_last.spef
-  read_corner_spefs $stage/6_4_eco_last.spef
-  refresh_budgets $::env(SDC_FUNC)
-  report_hold_summary $stage/reports/6_4_eco_hold_last.txt
+if {[info exists ::env(ECO_JUDGE)] && $::env(ECO_JUDGE)} {
   report_worst_slack -max
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/reports/6_4_eco_electrical_last.txt
-  puts "eco: the last round's routes are judged in 6_4_eco_hold_last.txt and 6_4_eco_electrical_last.txt"
   puts [read [open $stage/reports/6_4_eco_electrical_last.txt]]
+  eco_state judged
+  exit
 }
+
+# HOLD PINS
+set chosen [hold_patch_candidates $::env(ECO_HOLD_TARGET)]
+set known [lmap {pin cell} $chosen {get_full_name $pin}]
+set shift_pins {}
+if {$round == 0} {
+  foreach name $shift_names {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $name ni $known} {
+      lappend shift_pins $pin
+    }
+  }
+}
+lappend chosen {*}[choose_patch_cells $shift_pins]
+puts "eco round $round hold pins: [expr {[llength $chosen] / 2}], [llength $shift_pins] of them from shift"
+
+set fill [eco_fill_cells]
+remove_fillers
+set before [eco_snapshot]
+set masters [dict map {name record} [dict get $before insts] {lindex $record 0}]
+
+# Antenna diodes stay off their nets while repair runs, since sign-off does not count them in the
+# fanout limit of 8. Counted, they made 33 fanout misses at the top, whose sg13g2_buf_1 buffers
+# drove up to 421 fF once routed and cost a setup path 0.3 ns (run r14). They are taken off before
+# the incremental global route starts and put back after it ends, so that it takes their nets for
+# unchanged and keeps their wires.
+set diodes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $::env(ANTENNA_CELL)} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend diodes $iterm $net
+      $iterm disconnect
+    }
+  }
+}
+global_route -start_incremental
+
+# ELECTRICAL REPAIR
+# On the extraction the margins are small: with the global route's, each round found nets over
+# 80% of a limit on the new routes and routed the design again (run r13). The inputs held by
+# case analysis are freed while repair runs, as at global route.
+set held {}
+foreach port [all_inputs] {
+  set value [sta::pin_sim_logic_value [sta::get_port_pin $port]]
+  if {$value in {0 1}} {
+    lappend held $port $value
+    unset_case_analysis $port
+  }
+}
+# Repair builds each net's tree from its global route, and a net that antenna repair gave a diode
+# after the last global route can have none that reaches its pins: RSZ-0074 stopped the top's
+# round 1 (run r16). Such a round goes on without this repair; the loads left are mended below.
+if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)} message]} {
+  puts "eco round $round: electrical repair stopped: $message"
+}
+foreach {port value} $held {
+  set_case_analysis $value $port
+}
+
+# LOADS LEFT
+# A driver that repair leaves over its load limit gets the next stronger cell of its kind: an
+# sg13g2_inv_1 that fed the enables of three clock gate copies in different bank channels drove
+# 351.8 fF, and repair found it in every round without mending it (run r16)
+tee -variable found -quiet {report_check_types -max_capacitance -violators}
+foreach {- pin} [regexp -all -inline -line {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $found] {
+  set inst [$block findInst [file dirname $pin]]
+  if {$inst eq "NULL" || ![regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> kind size]} continue
+  foreach stronger {2 4 8 16} {
+    set master [[ord::get_db] findMaster $kind$stronger]
+    if {$stronger > $size && $master ne "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) $kind$stronger] < 0} {
+      $inst swapMaster $master
+      puts "eco round $round: [$inst getName] $kind$size -> $kind$stronger for its load"
+      break
+    }
+  }
+}
+
+# SETUP
+# Each new detailed route moves untouched paths by up to 0.15 ns (trial run r15 at the top), so a
+# setup miss on the extraction is mended here as well, judged by the next round's extraction
+if {[worst_slack -max] < 0} {
+  if {[catch {repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_pin_swap} message]} {
+    puts "eco round $round: setup repair stopped: $message"
+  }
+}
+
+# NOTHING TO MEND
+# The round's database then stands as it was given, and the driver ends the rounds
+set changed [expr {[llength $chosen] > 0 || [llength [$block getInsts]] != [dict size $masters]}]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    set changed 1
+  }
+}
+if {!$changed} {
+  puts "eco round $round: nothing to mend, the round's database stands"
+  eco_state unchanged
+  exit
+}
+
+# HOLD PATCHES
+set patches [insert_hold_patches eco_hold_$round $chosen]
+puts "eco_hold round $round: [llength $patches] cells"
+
+# LEGALIZATION
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+global_route -end_incremental
+foreach {iterm net} $diodes {
+  $iterm connect $net
+}
+
+# FILL
+# Decap and plain fill go into every gap ahead of the route, as in the first detailed route
+place_decap_fill
+eco_report_fill $fill
+
+# ROUTES
+# Only the changed nets are routed again, around every other wire as it stands
+eco_write_edit [eco_changed_nets $before] $::env(ECO_OUT) $::env(ECO_DEF) $::env(ECO_NETS)
+eco_state edited

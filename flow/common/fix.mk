@@ -68,7 +68,7 @@ fix: $(F)/6_final.odb $(F)/6_final.gds
 
 $(F)/stamps/fix: FORCE
 	@test -f $(FIX_START) || { echo "no release database $(FIX_START)"; exit 1; }
-	@$(STAMP) $@ --files $(FIX_START) $(FIX_EDITS) $(MACRO_LEFS) flow/scripts/metal_fix_edit.py flow/scripts/metal_fix_route.py \
+	@$(STAMP) $@ --files $(FIX_START) $(FIX_EDITS) $(MACRO_LEFS) flow/scripts/metal_fix_edit.py flow/scripts/metal_fix_route.py flow/scripts/route_held.py \
 	  flow/common/metal_fix.tcl flow/common/load.tcl --settings $(call settings,$(FIX_SETTINGS))
 
 # The DEF and the netlist come with the database

@@ -38,23 +38,31 @@ $(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
 
 # HOLD ECO
 # The last hold and load misses on the extracted routes, in both modes, each mended by a cell of its
-# own, then a new detailed route. A session in shift lists its hold pins first, and the functional
-# session patches them with the rest. With nothing to mend the database goes on unchanged.
+# own. A session in shift lists its hold pins first, and the functional rounds patch them with the
+# rest. Each round routes only the nets that it changed, around every other wire as it stands
+# (flow/scripts/eco_rounds.py). With nothing to mend the database goes on unchanged.
+# Passes of the detailed router at most for a step's changed nets, and attempts at most, each
+# routing again the kept nets that the last left violations against (flow/scripts/eco_route.py)
+export ECO_ROUTE_ITERATIONS ?= 10
+export ECO_ROUTE_ATTEMPTS ?= 5
 ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET ECO_ROUNDS \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DECAP_CELLS FILL_CELLS
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DECAP_CELLS FILL_CELLS ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS \
+  TECH_LEF CELL_LEF MACRO_LEFS
+ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/eco_extract.tcl flow/common/eco_antenna.tcl \
+  flow/common/eco_nets.tcl flow/common/hold_patch.tcl flow/common/load.tcl flow/common/report_clock.tcl flow/common/report.tcl \
+  flow/scripts/eco_rounds.py flow/scripts/eco_route.py flow/scripts/route_held.py
 
 eco: $(B)/6_4_eco.odb
 
 $(B)/stamps/6_4_eco: $(B)/6_3_fill.odb $(BUDGET_FILES) FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) $(BUDGET_FILES) $(SDC_SHIFT) flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/hold_patch.tcl \
-	  flow/common/load.tcl flow/common/report_clock.tcl flow/common/report.tcl --settings $(call settings,$(ECO_SETTINGS))
+	@$(STAMP) $@ --files $< $(SDC_FUNC) $(BUDGET_FILES) $(SDC_SHIFT) $(ECO_SCRIPTS) --settings $(call settings,$(ECO_SETTINGS))
 
 $(B)/6_4_eco.odb: $(B)/stamps/6_4_eco
 	$(call step,6_4_eco_shift,$(OPENROAD) flow/common/eco_shift.tcl)
 	@grep -E 'shift hold pins' $(B)/logs/6_4_eco_shift.log
-	$(call step,6_4_eco,$(ROUTE_OPENROAD) flow/common/eco.tcl)
+	$(call step,6_4_eco,env ECO_OPENROAD="$(ROUTE_OPENROAD)" $(PYTHON) flow/scripts/eco_rounds.py)
 	@cat $(B)/reports/6_4_eco_hold_0.txt
-	@grep -E 'eco round|eco_hold round|eco:|DRT-0199' $(B)/logs/6_4_eco.log | tail -n 8
+	@grep -hE 'eco round|eco_hold round|eco:|eco route:|eco antennas' $(B)/logs/6_4_eco*.log | tail -n 20
 
 # FINAL
 # The database, DEF, netlist and extracted timing, then the GDS from the DEF with the kit's cell and
