@@ -329,7 +329,7 @@ would need. The rows below are the faults that the reading showed.
      - ``make pictures`` draws the placed and routed pictures of both levels
        from one build, and one more of each level with the spare islands and
        the decap fill.
-     - The station's pictures of run r20; the top's are still r18's
+     - The pictures of both levels in runs/, all from run r21's build
    * - S3
      - The closure ECO reroutes the whole design in each round (run r16), so
        a fix after a release would move wires that it did not touch, and no
@@ -338,6 +338,7 @@ would need. The rows below are the faults that the reading showed.
      - Spare islands and decap fill in the base layers of both levels (the
        specification's Spare cells and Decoupling sections), and a late-fix
        stage that takes a list of edits, rewires spares and routes only the
-       changed nets. The closure ECO stays a build stage.
-     - Station metal-only trial of run r20, judged by the ``frozen`` check
-       with the base layers kept; the top's trial is still to be judged
+       changed nets. The closure ECO stays a build stage; from run r21 its
+       rounds also route only the nets that they change.
+     - Metal-only trials of run r21 at both levels, judged by the ``frozen``
+       check with the base layers kept (runs/, run r21)

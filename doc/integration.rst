@@ -320,6 +320,17 @@ ports, the pins, the outline and the layers from Via4 up. A functional fix
 also needs its RTL change, its resynthesised netlist as the equivalence
 reference, and the testbench.
 
+Two things stop a fix that the stage cannot route as a metal-only change,
+and it then refuses the fix rather than move a kept wire or add a cell. A
+spare's pin can lie under a kept Metal2 wire, which the router cannot pass
+(run r21: the output of the top's spare inverter ``spare_s08_inv_1``); take
+another spare of the island. And every net whose pins change is routed again
+from nothing, so a net that spans the level can come back with a long
+Metal3 run that breaks an antenna rule, which only a diode, a new cell,
+would mend (run r21: bit 3 of the live lag, 878 um); rewire a load near the
+island, or drive the far loads from a spare buffer. The trial edit lists in
+flow/LEVEL/fix_trial.edits are worked examples.
+
 Sign-off state
 --------------
 
@@ -329,8 +340,10 @@ command judged each level on that build with the release bars. A later
 ``make signoff`` from a clean checkout of commit ``0593272`` with an empty
 build folder (run r19) ended SIGNOFF PASS at both levels with exit 0. The
 figures below are release 1.1's. Release 1.2, which adds the spares and the
-decap fill, is not yet signed off: its candidate's station passes (run r20),
-and its top and its release run are still to come. The targets table of the
+decap fill, is not yet signed off: its candidate (run r21, commit
+``13bca8c``) is SIGNOFF PASS at both levels with its figures recorded, with
+every own check passing in the same ``make signoff``, and its release run is
+still to come. The targets table of the
 README (*Navsari-MSA*, Targets and results) gives every target against its
 measured figure, and signoff/pending lists nothing.
 

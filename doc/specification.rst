@@ -646,17 +646,16 @@ C = P x T / (V x 60 mV), with T = 7.519 ns and V = 1.20 V.
      - Decap cells
      - Decap capacitance
    * - ``msa_station``
-     - 16.28 mW (run r20)
+     - 16.28 mW (run r21)
      - 102 pC
      - 1.70 nF
-     - 36,431 ``decap_8`` and 2,924 ``decap_4``
+     - 36,427 ``decap_8`` and 2,927 ``decap_4`` (run r21)
      - 1.34 nF
    * - ``navsari_msa``, own logic
-     - 17.31 mW (run r18)
-     - 108 pC
-     - 1.81 nF
-     - 151,917 ``decap_8`` and 3,543 ``decap_4`` (run r20, before the
-       first detailed route)
+     - 17.56 mW (run r21)
+     - 110 pC
+     - 1.83 nF
+     - 151,926 ``decap_8`` and 3,597 ``decap_4`` (run r21)
      - 5.45 nF
 
 The station's figure is its power alone. The top's is the record run's

@@ -155,6 +155,18 @@ NAND2 and inverter of island s08) has passed only the edit step, on the top's
 global-route database, and a top DRC of a fix on the release 1.1 copy took
 over 100 minutes on the shared machine.
 
+End of the run
+--------------
+
+The next session restarted the top's ECO from its routed database. Its
+round 0 patched 9 hold pins, round 1 patched 2, and round 2 patched 5 and
+stopped its electrical repair with RSZ-0074; at about 40 minutes a round,
+with the whole top routed again each time, a release run was expected to
+take about six hours. The run was stopped in round 2 once the ECO that
+routes only the changed nets (run r21) was tried on the same routed
+database. r20 has no top final report, top sign-off or top trial, and its
+top rows were never recorded.
+
 Not run
 -------
 

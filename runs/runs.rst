@@ -232,7 +232,7 @@ before the clock tree.
    * - r20
      - ``0e056ad`` (working build)
      - both, release 1.2 candidate with spares and decap fill
-     - station routed, GDS, sign-off with the record (SIGNOFF PASS) and metal-only trial; top to the ECO's third round (not ended)
+     - station routed, GDS, sign-off with the record (SIGNOFF PASS) and metal-only trial; top stopped in the ECO's third round, superseded by r21
      - +0.091 (station), +0.111 (top, global route)
      - 0
      - +0.070 (station), +0.048 (top, global route), fast
@@ -240,5 +240,16 @@ before the clock tree.
      - 0 (station), not run (top)
      - 19,975 (station), 15,060 (top, first detailed route)
      - 357,584 (station), 276,883 (top, first detailed route)
+   * - r21
+     - ``13bca8c`` (working build)
+     - both, release 1.2 candidate, ECO of changed nets only
+     - both levels routed, GDS, ``make signoff`` with the record (SIGNOFF PASS at both levels), every own check, metal-only trials
+     - +0.087 (station), +0.590 (top)
+     - 0
+     - +0.066 (station), +0.037 (top), fast
+     - 0
+     - 0 (station), 0 (top)
+     - 19,979 (station), 15,039 (top)
+     - 357,606 (station), 276,251 (top)
 
 Each run that decided something has a short record beside this table, named by its run number.

@@ -18,12 +18,13 @@ and a later `make signoff` from a clean checkout of commit `0593272` with an
 empty build folder (run r19) ended SIGNOFF PASS at both levels with exit 0.
 
 Release 1.2 adds spare-cell islands and decap fill to the base layers of both
-levels, and a stage for late fixes in metal only. Its candidate is built
-(run r20, commit `0e056ad`): the station is SIGNOFF PASS with its figures
-recorded in runs/signoff.csv, and the top had reached the last round of its
-ECO when this was written. The top's final stages, its recorded sign-off and
-the release run itself, one `make signoff` of the release commit from a
-clean checkout, have not been run yet, so release 1.2 is not signed off.
+levels, a stage for late fixes in metal only, and an ECO whose rounds route
+only the nets that they change. Its candidate is run r21 (commit `13bca8c`):
+`make signoff SIGNOFF_ARGS=--record` in the working build ended SIGNOFF PASS at both levels,
+every own check passed, and runs/signoff.csv holds its figures. The release
+run itself, one `make signoff` of the release commit from a clean checkout
+with an empty build folder, has not been run yet, so release 1.2 is not
+signed off.
 
 ## RTL freeze
 
@@ -35,106 +36,117 @@ utilization as placed), and the layouts from r13 on are built on it.
 
 ## Targets and results
 
-Station figures come from run r20, the release 1.2 candidate: the flow on
-commit `0e056ad` and `signoff run --record` on its build. Top figures
-come from run r18 (release 1.1) unless the row names r20, since the top of
-r20 has not yet been through its final stages and the sign-off command.
-runs/runs.rst gives the commit of every run.
+Figures come from run r21, the release 1.2 candidate: the flow of commit
+`13bca8c`, `make signoff SIGNOFF_ARGS=--record` on its build, and the own
+checks in that run, unless the row names another run. runs/runs.rst gives the
+commit of every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r18 |
-| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r18 |
-| Station cells as placed | about 16,000 | 19,975 (15,001 logic cells, 361 spare and tie cells) | r20 |
-| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um | r20 |
-| Station setup and hold, sign-off | no negative slack | +0.091 ns (slow), +0.070 ns (fast), both modes | r20 |
-| Station slew, load, fanout | within limits | met | r20 |
-| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r20 |
-| Station static IR drop | at most 1.5% | 0.28% | r20 |
-| Station power, workload | | 16.28 mW | r20 |
-| Station spare cells | 1.5 to 2% of logic cells | 266 in 19 islands, 1.77% of 15,001, with 95 ties | r20 |
-| Station utilization | | 56.61% with spares, 56.21% without (cells and banks over the core) | r20 |
-| Station decap | the specification's Decoupling section | 36,431 `decap_8` and 2,924 `decap_4`, 1.34 nF | r20 |
-| Station metal-only trial | frozen check with the base layers kept | pass: 0 cells added or moved, 5 nets rerouted, changes on Metal1 to Metal3 only; routing, antennas and DRC clean | r20 trial |
-| Top spare cells | 1.5 to 2% of logic cells | 168 in 12 islands, 1.78% of 9,434, with 60 ties | r20 |
-| Top utilization | | 71.29% with spares, 71.25% without (cells, banks and stations over the core, before the first detailed route) | r20 |
-| Top decap | the specification's Decoupling section | 151,917 `decap_8` and 3,543 `decap_4`, 5.45 nF (before the first detailed route) | r20 |
-| Top setup, sign-off | no negative slack | +0.150 ns (slow), both modes | r18 |
-| Top hold, sign-off | no negative slack | +0.044 ns (fast), both modes | r18 |
-| Top slew, load, fanout | within limits | met | r18 |
-| Top clock-pin slew, typical | at most 150 ps | met | r18 |
-| Top routing, LVS, antennas | clean | pass, pass, 0 | r18 |
-| Top DRC | clean | 0 | r18 |
-| Top static IR drop | at most 1.5% | 1.02% | r18 |
-| Top power, workload | | 80.54 mW | r18 |
-| Flat timing, func | no negative slack | setup +0.150 ns (slow), +2.607 ns (fast); hold +0.076 ns (slow), +0.045 ns (fast) | flat-timing, r18 |
-| Flat timing, shift | no negative slack | setup +16.637 ns (slow), +18.405 ns (fast); hold +0.076 ns (slow), +0.045 ns (fast); no recovery or removal check, since the tester holds the resets high | flat-timing, r18 |
-| Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | flat-timing, r18 |
-| Core insertion across both levels | at most 5.1 ns | 4.005 ns (slow), 1.840 ns (fast) | check-clock, r18 |
-| Core skew across both levels | at most 0.8 ns | 0.592 ns (slow), 0.309 ns (fast) | check-clock, r18 |
-| Bank clock lead | at most 0.3 ns | station banks 0.03 to 0.20 ns, top banks 0.09 to 0.22 ns (slow) | check-clock, r18 |
-| Hold cells | under 10% of cell area | station 5.39%, top 2.60% | r18 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | r18 |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r20 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | r18 |
-| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); 99.00% and 98.65% (top) | r18 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | station SIGNOFF PASS (29 checks pass, record written) | r20 |
+| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r21 |
+| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r21 |
+| Station cells as placed | about 16,000 | 19,979 (15,001 logic cells, 361 spare and tie cells) | r21 |
+| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um | r21 |
+| Station setup and hold, sign-off | no negative slack | +0.087 ns (slow), +0.066 ns (fast), both modes | r21 |
+| Station slew, load, fanout | within limits | met | r21 |
+| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r21 |
+| Station static IR drop | at most 1.5% | 0.27% | r21 |
+| Station power, workload | | 16.28 mW | r21 |
+| Station spare cells | 1.5 to 2% of logic cells | 266 in 19 islands, 1.77% of 15,001, with 95 ties | r21 |
+| Station utilization | | 56.61% with spares, 56.21% without (cells and banks over the core) | r21 |
+| Station decap | the specification's Decoupling section | 36,427 `decap_8` and 2,927 `decap_4`, 1.34 nF | r21 |
+| Station metal-only trial | frozen check with the base layers kept | pass: 0 cells added, removed, resized or moved, 5 nets rerouted (212 um on Metal2 and Metal3), nothing changed from Via4 up; routing, antennas and DRC clean | r21 trial |
+| Top spare cells | 1.5 to 2% of logic cells | 168 in 12 islands, 1.78% of 9,434, with 60 ties | r21 |
+| Top utilization | | 71.28% with spares, 71.24% without (cells, banks and stations over the core) | r21 |
+| Top decap | the specification's Decoupling section | 151,926 `decap_8` and 3,597 `decap_4`, 5.45 nF | r21 |
+| Top metal-only trial | frozen check with the base layers kept | frozen pass: 0 cells added, removed, resized or moved, 5 nets rerouted (119 um on Metal2 and Metal3), nothing changed from Via4 up; routing and antennas clean; DRC see below | r21 trial |
+| Top setup, sign-off | no negative slack | +0.590 ns (slow), both modes | r21 |
+| Top hold, sign-off | no negative slack | +0.037 ns (fast), both modes | r21 |
+| Top slew, load, fanout | within limits | met | r21 |
+| Top routing, LVS, antennas | clean | pass, pass, 0 | r21 |
+| Top DRC | clean | 0 | r21 |
+| Top static IR drop | at most 1.5% | 1.13% | r21 |
+| Top power, workload | | 82.68 mW | r21 |
+| Flat timing, func | no negative slack | setup +0.191 ns (slow), +2.557 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast) | flat-timing, r21 |
+| Flat timing, shift | no negative slack | setup +16.811 ns (slow), +18.463 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast); no recovery or removal check, since the tester holds the resets high | flat-timing, r21 |
+| Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | flat-timing, r21 |
+| Core insertion across both levels | at most 5.1 ns | 4.214 ns (slow), 1.966 ns (fast) | check-clock, r21 |
+| Core skew across both levels | at most 0.8 ns | 0.542 ns (slow), 0.282 ns (fast) | check-clock, r21 |
+| Bank clock lead | at most 0.3 ns | station banks -0.02 to 0.16 ns, top banks 0.08 to 0.24 ns (slow) | check-clock, r21 |
+| Hold cells | under 10% of cell area | station 5.71%, top 1.91% | check-hold-buffers, r21 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | check-tm2-spacing, r21 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r21 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | r21 |
+| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); 99.00% and 98.65% (top) | r21 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | both levels SIGNOFF PASS in one `make signoff` with the record (station 29 checks, top 30) | r21 |
 | Sign-off of release 1.1 | SIGNOFF PASS | both levels SIGNOFF PASS in one `make signoff`, exit 0 | r19 |
 
 ## Closed and open
 
-Closed for release 1.2 so far (run r20 and its trial):
+Closed for release 1.2 on its candidate (run r21):
 
 * Spare islands at both levels: 19 islands of 14 spares at the station (266,
   1.77% of its logic cells) and 12 at the top (168, 1.78%), placed fixed
   after the scan stitch, inputs tied, gates under dont_touch, flops on the
-  clock tree and on no chain. The station's map and pictures in runs/ show
-  its islands and decap fill.
-* Decap fill at both levels, placed before each detailed route (the first
-  route and every ECO round), with plain fill in the gaps it leaves.
-* A late-fix stage in metal only (`make station-fix`, `make top-fix`): the
-  station trial passed the sign-off command's frozen check with the base
-  layers, ports, pins, outline and the layers from Via4 up kept, and its
-  routing, antenna and DRC checks, with no cell added and five nets rerouted.
-* The station is SIGNOFF PASS on the candidate and its figures are recorded.
+  clock tree and on no chain. runs/ holds both levels' spare maps
+  (`make spare-maps`) and their placed, routed and spare pictures
+  (`make pictures`), all from r21's build.
+* Decap fill at both levels, placed before each detailed route, with plain
+  fill in the gaps it leaves.
+* A late-fix stage in metal only (`make station-fix`, `make top-fix`), and
+  its trial on r21's databases: at both levels the sign-off command's frozen
+  check passed with the base layers, ports, pins, outline and every layer
+  from Via4 up kept, no cell added, removed, resized or moved, and five nets
+  rerouted; routing and antennas passed at both levels, and DRC at the
+  station.
+* The ECO's rounds route only the nets that they change, around every other
+  wire as it stands. On r21's top the ECO took about 5 minutes (one round of
+  4 hold patches, then a round with nothing to mend), where r20's took about
+  40 minutes a round.
+* Both levels are SIGNOFF PASS on the candidate with their figures
+  recorded, and every own check passed in the same `make signoff`.
 * Review rows S1 to S3 are in the review table; run r19 is recorded as the
   check of release 1.1.
 
 Open:
 
-* The top of r20 had not finished its ECO at this commit, so it has no final
-  report, no sign-off run and no recorded figures (runs/signoff.csv keeps
-  r18's top rows). The top's metal-only trial has not been run; a top DRC of
-  a fix took over 100 minutes on a loaded machine.
-* The own checks have not been run on the candidate; the table below gives
-  r18's.
-* The station's pictures and spare map in runs/ are r20's; the top's pictures
-  are still r18's, and its spare map is not written yet.
-* The release run, one `make signoff` of the release commit from a clean
-  checkout with an empty build folder, has not been run.
-* The decap fill makes detailed routing slower: the station's first route
-  took 1,480 s against 885 s in r18, and the top's 2,930 s against 472 s, on
-  a machine shared with other runs. Each ECO round routes again, so a whole
-  `make signoff` is expected to take about four hours.
-* The ECO still routes the whole design in each round (r16); the late-fix
-  stage is for changes after a release. In ECO round 1 at both levels,
-  electrical repair stopped with RSZ-0074 and the round went on without it.
+* The release run: one `make signoff` of the release commit from a clean
+  checkout with an empty build folder, which must end SIGNOFF PASS at both
+  levels with exit 0. From r21's stage times it should take about three and
+  a half hours on this machine: the station to GDS in about 50 minutes, the
+  top in about 90 (70 of them its first detailed route with its antenna
+  rounds), and the top's sign-off in about 55 (50 of them its DRC).
+* The DRC of the top's trial was started after the record run and is
+  reported in runs/r21_release_1_2_candidate.rst only if it ended before
+  this commit; the top trial's first edit list failed in the stage (a spare
+  pin under a kept wire, then an antenna break on a rerouted long net) and
+  was replaced by one on a local net (integration notes, Spare cells and
+  late fixes).
+* The first detailed route's antenna rounds still route the whole level
+  again each time (two rounds at r21's top); the ECO's way of routing only
+  the changed nets would serve them too, but that changes the flow and needs
+  a new candidate.
+* An ECO step refills more than the gaps that it changes: at r21's top
+  the 4 hold patches changed 1,123 of 164,336 fill cells, all in the four
+  rows that hold them, and in two of those rows from the patch to the row's
+  east end. The wires there stay as they were, and DRC judges the result;
+  keeping every fill cell that a step does not displace would be cleaner.
 * The spare islands follow a fixed grid, so a few stand where little logic is
   (the station's north-east and south-west corners).
 
 ## Own checks
 
 These cover what `signoff` does not measure. Each was seen to fail once on a
-bad input. Results are from r18.
+bad input. Results are from the own checks in r21's `make signoff`.
 
 | Check | Make target | Result |
 |---|---|---|
 | Scan shift through every chain, station | `check-scan-station` | pass: 8 chains of 319 to 328 flops |
 | Scan shift through every chain, top | `check-scan-top` | pass: 9 chains of 102 to 1,560 flops |
 | No unknown control output after reset (Icarus, four-state) | `check-fourstate` | pass: 20 control bits |
-| Core insertion (5.1 ns) and skew (0.8 ns) across both levels, bank lead (0.3 ns) | `check-clock` | pass: station alone 2.173 ns and 0.553 ns (slow); both levels 4.005 ns and 0.592 ns (slow), 1.840 ns and 0.309 ns (fast); bank leads at most 0.222 ns |
-| Hold buffer area under 10% | `check-hold-buffers` | pass: 5.39% station, 2.60% top |
-| Station outline and utilization | `check-outline` | pass: 1.4997:1, 51.9% |
+| Core insertion (5.1 ns) and skew (0.8 ns) across both levels, bank lead (0.3 ns) | `check-clock` | pass: station alone 2.159 ns and 0.521 ns (slow); both levels 4.214 ns and 0.542 ns (slow), 1.966 ns and 0.282 ns (fast); bank leads at most 0.238 ns |
+| Hold buffer area under 10% | `check-hold-buffers` | pass: 5.71% station, 1.91% top |
+| Station outline and utilization | `check-outline` | pass: 1.4997:1, 52.3% as placed, spares included |
 | TopMetal2 spacing (TM2.bR) | `check-tm2-spacing` | pass: closest pair 27.8 um |
 | Flat timing and arrival against budget at every station port | `flat-timing` | pass in both modes at the slow and fast corners |
 | 17-cycle bound | testbench `latency` run | 15 cycles; failed at 18 with three stages added in a scratch copy |
@@ -158,6 +170,8 @@ of its inputs changes. `make signoff` ran end to end from a clean checkout in
 r19 (1 h 51 min on 15 cores, before the decap fill); it exits non-zero while
 any part fails, and it starts the top's sign-off only after the station's
 has ended, since the top's levels check reads the station's run.
+The ECO stage's rounds (flow/scripts/eco_rounds.py) route only the nets that
+they change, in a scratch session that holds every other wire as it stands.
 `SIGNOFF_ARGS=--record` renews runs/signoff.csv after a change that moves
 its figures. A release records its figures on the candidate first and commits
 them; its figures then come from one `make signoff` of the release commit
