@@ -239,8 +239,11 @@ NOR4 ``_09394_`` through that island's NAND2 and inverter::
 with cells added, removed, resized and moved all 0, nets rerouted 5, and no
 change on the base layers, ports, pins, outline or any layer from Via4 up.
 The top trial's DRC was not run beside the record run's top DRC, since the
-scratch top DRC above had grown to about 30 GB of the machine's 48; it was
-started once the record run had ended, and had not ended at this commit.
+scratch top DRC above had grown to about 30 GB of the machine's 48. Once the
+record run had ended, ``signoff run signoff/navsari_msa_fix.toml --only drc``
+ran in a folder of its own::
+
+    PASS  drc          3 of 3 items passed, 2545 s
 
 Not run
 -------

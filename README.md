@@ -59,7 +59,7 @@ commit of every run.
 | Top spare cells | 1.5 to 2% of logic cells | 168 in 12 islands, 1.78% of 9,434, with 60 ties | r21 |
 | Top utilization | | 71.28% with spares, 71.24% without (cells, banks and stations over the core) | r21 |
 | Top decap | the specification's Decoupling section | 151,926 `decap_8` and 3,597 `decap_4`, 5.45 nF | r21 |
-| Top metal-only trial | frozen check with the base layers kept | frozen pass: 0 cells added, removed, resized or moved, 5 nets rerouted (119 um on Metal2 and Metal3), nothing changed from Via4 up; routing and antennas clean; DRC see below | r21 trial |
+| Top metal-only trial | frozen check with the base layers kept | frozen pass: 0 cells added, removed, resized or moved, 5 nets rerouted (119 um on Metal2 and Metal3), nothing changed from Via4 up; routing, antennas and DRC clean | r21 trial |
 | Top setup, sign-off | no negative slack | +0.590 ns (slow), both modes | r21 |
 | Top hold, sign-off | no negative slack | +0.037 ns (fast), both modes | r21 |
 | Top slew, load, fanout | within limits | met | r21 |
@@ -97,8 +97,10 @@ Closed for release 1.2 on its candidate (run r21):
   its trial on r21's databases: at both levels the sign-off command's frozen
   check passed with the base layers, ports, pins, outline and every layer
   from Via4 up kept, no cell added, removed, resized or moved, and five nets
-  rerouted; routing and antennas passed at both levels, and DRC at the
-  station.
+  rerouted; routing, antennas and DRC passed at both levels. The top
+  trial's first edit list failed in the stage (a spare pin under a kept
+  wire, then an antenna break on a rerouted long net) and was replaced by
+  one on a local net (integration notes, Spare cells and late fixes).
 * The ECO's rounds route only the nets that they change, around every other
   wire as it stands. On r21's top the ECO took about 5 minutes (one round of
   4 hold patches, then a round with nothing to mend), where r20's took about
@@ -116,12 +118,9 @@ Open:
   a half hours on this machine: the station to GDS in about 50 minutes, the
   top in about 90 (70 of them its first detailed route with its antenna
   rounds), and the top's sign-off in about 55 (50 of them its DRC).
-* The DRC of the top's trial was started after the record run and is
-  reported in runs/r21_release_1_2_candidate.rst only if it ended before
-  this commit; the top trial's first edit list failed in the stage (a spare
-  pin under a kept wire, then an antenna break on a rerouted long net) and
-  was replaced by one on a local net (integration notes, Spare cells and
-  late fixes).
+* The late-fix stage refuses, and cannot yet work round, a spare pin that
+  a kept wire covers and a rerouted long net that breaks an antenna rule;
+  a fix then picks another spare or a load near the island.
 * The first detailed route's antenna rounds still route the whole level
   again each time (two rounds at r21's top); the ECO's way of routing only
   the changed nets would serve them too, but that changes the flow and needs
