@@ -311,25 +311,40 @@ A fix is written as a list of edits, one a line:
 
 ``make station-fix FIX_EDITS=FILE`` (or ``top-fix``) applies the list to the
 level's release database, refuses any edit that would add, remove, move or
-resize a cell, routes only the nets that the list changed, on Metal2 to
-Metal4, and writes the database, DEF, netlist and GDS into
-``build/LEVEL_fix``. Every other wire is held as it was released. The fix is
-then judged with ``signoff run signoff/LEVEL_fix.toml``, whose ``frozen``
-check compares it with the release database and keeps the base layers, the
-ports, the pins, the outline and the layers from Via4 up. A functional fix
-also needs its RTL change, its resynthesised netlist as the equivalence
+resize a cell, routes only the nets that the list changed, and writes the
+database, DEF, netlist and GDS into ``build/LEVEL_fix``. Every other wire is
+held as it was released. The routes are made in attempts
+(``FIX_ROUTING_ATTEMPTS``): first on Metal2 to Metal4, then on Metal2 to
+Metal3, and the first attempt that leaves no router violation and no antenna
+violation on the changed nets is taken; the report names it. The fix is then
+judged with ``signoff run signoff/LEVEL_fix.toml``, whose ``frozen`` check
+compares it with the release database and keeps the base layers, the ports,
+the pins, the outline and the layers from Via4 up. A functional fix also
+needs its RTL change, its resynthesised netlist as the equivalence
 reference, and the testbench.
 
-Two things stop a fix that the stage cannot route as a metal-only change,
-and it then refuses the fix rather than move a kept wire or add a cell. A
-spare's pin can lie under a kept Metal2 wire, which the router cannot pass
-(run r21: the output of the top's spare inverter ``spare_s08_inv_1``); take
-another spare of the island. And every net whose pins change is routed again
-from nothing, so a net that spans the level can come back with a long
-Metal3 run that breaks an antenna rule, which only a diode, a new cell,
-would mend (run r21: bit 3 of the live lag, 878 um); rewire a load near the
-island, or drive the far loads from a spare buffer. The trial edit lists in
-flow/LEVEL/fix_trial.edits are worked examples.
+Every net whose pins change is routed again from nothing. A long run that
+reaches a gate only through a hop to the layer above carries no driver's
+diffusion while it is etched, and can break an antenna rule: on the top, bit
+3 of the live lag came back on Metal2 to Metal4 with a 767 um Metal3 run
+joined to its driver through Metal4 (cumulative ratio 250 against 200, run
+r21's database). Without Metal4, each run joins its driver at or below its
+own layer, and the second attempt routed it clean (run r23). A diode would be
+a new cell, so a net that breaks the rule on every attempt stops the stage;
+rewire a load near the island, or drive the far loads from a spare buffer.
+
+A spare's pin can lie under a kept wire, which the router cannot pass. The
+stage then stops after the first attempt and names the pin, the covering net
+and the three nearest spares of the same cell that are still free (run r23:
+the output of the top's spare inverter ``spare_s08_inv_1`` lies under
+``entry_sum[41]`` on Metal2, and ``spare_s08_inv_0`` is offered); take one of
+those. The stage does not move the kept wire, since a late fix reroutes no
+net that it does not change.
+
+The trial edit lists in flow/LEVEL/fix_trial.edits are worked examples, and
+``make fix-cases`` runs the two cases above (tests/cases) on the top's
+release database and fails unless the first is refused with its covering
+net named and the second passes on its second attempt.
 
 Sign-off state
 --------------

@@ -251,5 +251,16 @@ before the clock tree.
      - 0 (station), 0 (top)
      - 19,979 (station), 15,039 (top)
      - 357,606 (station), 276,251 (top)
+   * - r23
+     - the commit that adds its record (late-fix stage only), on r21's databases
+     - both, late-fix stage with routing attempts
+     - trial lists and the two cases of ``make fix-cases``; frozen, routing and antennas of the trials
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - not run
+     - as r21, no cell added or removed
+     - as r21
 
 Each run that decided something has a short record beside this table, named by its run number.

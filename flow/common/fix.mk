@@ -5,7 +5,7 @@ FIX_LEVEL = $(MAKE) --no-print-directory -f flow/common/fix.mk
 # FIX_ROOT names another build folder with the same layout, the station's views included
 FIX_ROOT ?= build
 
-.PHONY: station-fix top-fix fix-trial
+.PHONY: station-fix top-fix fix-trial fix-cases
 
 station-fix:
 	$(FIX_LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk FIX_ROOT=$(FIX_ROOT) fix
@@ -28,6 +28,33 @@ fix-trial:
 	done; \
 	exit $$status
 
+# CASES
+# The stage's two ways out on the top's release database (tests/cases): a list whose spare pin lies
+# under a kept wire must be refused with the covering net named, and a list whose first route breaks
+# an antenna rule must pass on the next attempt's layers with no antenna violation
+FIX_CASES = $(FIX_ROOT)/fix_cases
+
+fix-cases:
+	@mkdir -p $(FIX_CASES); status=0; \
+	if $(FIX_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk FIX_ROOT=$(FIX_ROOT) VIEWS=$(FIX_ROOT)/msa_station_views \
+	  FIX_EDITS=tests/cases/fix_covered_pin.edits FIX_DIR=$(FIX_CASES)/covered_pin fix > $(FIX_CASES)/covered_pin.log 2>&1; then \
+	  echo "fix-cases: covered_pin: the stage took a list whose spare pin lies under a kept wire"; status=1; \
+	elif grep -q 'spare_s08_inv_1/Y on fix_live_lag3 lies under kept net' $(FIX_CASES)/covered_pin/logs/2_route.log; then \
+	  echo "fix-cases: covered_pin: refused, covering net named"; \
+	else \
+	  echo "fix-cases: covered_pin: failed without naming the covering net"; tail -n 5 $(FIX_CASES)/covered_pin.log; status=1; \
+	fi; \
+	if ! $(FIX_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk FIX_ROOT=$(FIX_ROOT) VIEWS=$(FIX_ROOT)/msa_station_views \
+	  FIX_EDITS=tests/cases/fix_antenna_attempts.edits FIX_DIR=$(FIX_CASES)/antenna_attempts fix > $(FIX_CASES)/antenna_attempts.log 2>&1; then \
+	  echo "fix-cases: antenna_attempts: the stage refused the list"; tail -n 5 $(FIX_CASES)/antenna_attempts.log; status=1; \
+	elif grep -q 'attempt 2 of' $(FIX_CASES)/antenna_attempts/metal_fix.rpt && \
+	  grep -q 'Antenna violations on the rerouted nets: 0$$' $(FIX_CASES)/antenna_attempts/metal_fix.rpt; then \
+	  echo "fix-cases: antenna_attempts: passed on the second attempt with no antenna violation"; \
+	else \
+	  echo "fix-cases: antenna_attempts: passed, but not on the second attempt"; status=1; \
+	fi; \
+	exit $$status
+
 ifdef DESIGN_CONFIG
 
 PYTHON ?= python3
@@ -47,12 +74,15 @@ settings = $(foreach name,$(1),'$(name)=$($(name))')
 export FIX_START ?= $(FIX_ROOT)/$(DESIGN)/6_final.odb
 export FIX_EDITS ?= flow/$(DESIGN)/fix_trial.edits
 export FIX_DIR ?= $(FIX_ROOT)/$(DESIGN)_fix
-export FIX_ROUTING_LAYERS ?= Metal2 Metal4
+# Each attempt names the layers that the new routes may use, and the first that routes the changed
+# nets with no router or antenna violation is taken (metal_fix_route.py): without Metal4, each long
+# run joins its driver at or below its own layer
+export FIX_ROUTING_ATTEMPTS ?= Metal2-Metal4 Metal2-Metal3
 # Passes of the detailed router at most: a spare pin that a kept wire covers is never reached, and
 # the router then spent half an hour on its last two violations
 export FIX_ROUTE_ITERATIONS ?= 10
 export FIX_REMOVE_CELLS = $(FILL_CELLS) $(DECAP_CELLS)
-FIX_SETTINGS = FIX_ROUTING_LAYERS FIX_ROUTE_ITERATIONS FIX_REMOVE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
+FIX_SETTINGS = FIX_ROUTING_ATTEMPTS FIX_ROUTE_ITERATIONS FIX_REMOVE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
 F = $(FIX_DIR)
 
 .DELETE_ON_ERROR:

@@ -109,6 +109,13 @@ Closed for release 1.2 on its candidate (run r21):
   recorded, and every own check passed in the same `make signoff`.
 * Review rows S1 to S3 are in the review table; run r19 is recorded as the
   check of release 1.1.
+* After the candidate, the late-fix stage routes in attempts, Metal2 to
+  Metal4 and then Metal2 to Metal3, and takes the first with no router or
+  antenna violation on the changed nets: the list that broke an antenna
+  rule in r21's top trial passes on its second attempt, and a spare pin
+  under a kept wire is refused with the covering net and the nearest free
+  spares named (run r23, `make fix-cases`). The stage is not part of
+  `make signoff`, so the release's figures do not depend on it.
 
 Open:
 
@@ -118,9 +125,12 @@ Open:
   a half hours on this machine: the station to GDS in about 50 minutes, the
   top in about 90 (70 of them its first detailed route with its antenna
   rounds), and the top's sign-off in about 55 (50 of them its DRC).
-* The late-fix stage refuses, and cannot yet work round, a spare pin that
-  a kept wire covers and a rerouted long net that breaks an antenna rule;
-  a fix then picks another spare or a load near the island.
+* The late-fix stage still refuses a spare pin that a kept wire covers,
+  since it moves no kept wire: it now names the pin, the covering net and
+  the nearest free spares of that cell (run r23). A net that breaks an
+  antenna rule on every attempt stops it too, since a diode is a new cell.
+* The DRC of r23's trials with the stage of its commit was not run; r21's
+  trials, with the same wires, passed it.
 * The first detailed route's antenna rounds still route the whole level
   again each time (two rounds at r21's top); the ECO's way of routing only
   the changed nets would serve them too, but that changes the flow and needs
@@ -162,6 +172,7 @@ bad input. Results are from the own checks in r21's `make signoff`.
     make station-fix      # late fix in metal only: FIX_EDITS on the station's release database, into build/msa_station_fix
     make top-fix          # the same for the top, into build/navsari_msa_fix
     make fix-trial        # both levels' trial edits, each judged by the frozen, routing, antenna and DRC checks
+    make fix-cases        # the late-fix stage's two cases (tests/cases) on the top's release database
     make handoff          # hand-off views of both levels and the flat timing reports under build/handoff
 
 Every stage writes its database under build/ and reruns only when the content
