@@ -321,7 +321,11 @@ would need. The rows below are the faults that the reading showed.
        only after the station's has ended, and a release-bar run of a level
        writes into a folder of its own, never into the folder that the top's
        levels check reads.
-     - Run r19 (release 1.1). The release run of 1.2 is still to be made.
+     - Run r19 (release 1.1) and run r22 (release 1.2): one ``make signoff``
+       of commit ``90a557f`` from a clean checkout with an empty build folder
+       ended SIGNOFF PASS at both levels with exit 0, with every own check
+       passing and the record check within tolerance of the candidate's
+       figures
    * - S2
      - The placed pictures in runs/ were r14's, older than the release they
        stood beside.
@@ -329,7 +333,8 @@ would need. The rows below are the faults that the reading showed.
      - ``make pictures`` draws the placed and routed pictures of both levels
        from one build, and one more of each level with the spare islands and
        the decap fill.
-     - The pictures of both levels in runs/, all from run r21's build
+     - The pictures of both levels in runs/, from run r21's build; drawn
+       again from run r22's build they were the same
    * - S3
      - The closure ECO reroutes the whole design in each round (run r16), so
        a fix after a release would move wires that it did not touch, and no

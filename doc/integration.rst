@@ -349,26 +349,24 @@ net named and the second passes on its second attempt.
 Sign-off state
 --------------
 
-Release 1.1 is commit ``b849747``. Run r18 built both levels from a clean
-checkout of commit ``7741d61`` with ``make signoff``, and the sign-off
-command judged each level on that build with the release bars. A later
-``make signoff`` from a clean checkout of commit ``0593272`` with an empty
-build folder (run r19) ended SIGNOFF PASS at both levels with exit 0. The
-figures below are release 1.1's. Release 1.2, which adds the spares and the
-decap fill, is not yet signed off: its candidate (run r21, commit
-``13bca8c``) is SIGNOFF PASS at both levels with its figures recorded, with
-every own check passing in the same ``make signoff``, and its release run is
-still to come. The targets table of the
-README (*Navsari-MSA*, Targets and results) gives every target against its
+Release 1.2 is commit ``90a557f``. One ``make signoff`` of that commit from
+a clean checkout with an empty build folder (run r22) ended SIGNOFF PASS at
+both levels with exit 0, with every own check passing and every recorded
+figure within tolerance of the candidate's (run r21). The sign-off command
+then judged each level on that build with the release bars, each run in a
+folder of its own and the top's after the station's had ended: both SIGNOFF
+PASS. The figures below are release 1.2's, from r22. Release 1.1 was commit
+``b849747`` (runs r18 and r19). The targets table of the README
+(*Navsari-MSA*, Targets and results) gives every target against its
 measured figure, and signoff/pending lists nothing.
 
 * ``msa_station``: SIGNOFF PASS with the release bars (30 checks): setup
-  +0.138 ns and hold +0.060 ns in both modes, DRC 0, LVS, IR drop 0.28%.
+  +0.087 ns and hold +0.066 ns in both modes, DRC 0, LVS, IR drop 0.27%.
 * ``navsari_msa``: SIGNOFF PASS with the release bars (31 checks): setup
-  +0.150 ns and hold +0.044 ns in both modes, electrical limits met, DRC 0,
-  LVS, IR drop 1.02%, the levels check on the routed station.
-* Across both levels (check-clock): insertion 4.005 ns and skew 0.592 ns at
-  the slow corner, bank leads at most 0.222 ns.
+  +0.590 ns and hold +0.037 ns in both modes, electrical limits met, DRC 0,
+  LVS, IR drop 1.13%, the levels check on the station's release-bar run.
+* Across both levels (check-clock): insertion 4.214 ns and skew 0.542 ns at
+  the slow corner, bank leads at most 0.238 ns.
 * Flat timing meets every target in both modes at the slow and fast corners,
   and every station port of every instance lies within the final budgets.
   The flat reports are part of the hand-off.

@@ -659,7 +659,9 @@ C = P x T / (V x 60 mV), with T = 7.519 ns and V = 1.20 V.
      - 5.45 nF
 
 The station's figure is its power alone. The top's is the record run's
-figure without the stations, which carry their own decap. A ``decap_8`` gives
+figure without the stations, which carry their own decap. Run r22, the
+release run of 1.2, gave the same power figures and decap counts at both
+levels. A ``decap_8`` gives
 35.5 fF and a ``decap_4`` 17.9 fF between the rails at 1.20 V and 25 C in the
 kit's typical models (``make decap-capacitance``), about 2.8 fF per um2 of
 cell, and leaks 0.67 nA and 0.33 nA. The station's fill holds 79% of a whole

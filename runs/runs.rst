@@ -251,6 +251,17 @@ before the clock tree.
      - 0 (station), 0 (top)
      - 19,979 (station), 15,039 (top)
      - 357,606 (station), 276,251 (top)
+   * - r22
+     - ``90a557f``
+     - both, ``make signoff`` from a clean checkout with an empty build folder, release 1.2
+     - routed, GDS, sign-off at both levels (SIGNOFF PASS, exit 0, record within tolerance), every own check
+     - +0.087 (station), +0.590 (top)
+     - 0
+     - +0.066 (station), +0.037 (top), fast
+     - 0
+     - 0 (station), 0 (top)
+     - as r21
+     - 357,606 (station), 276,251 (top)
    * - r23
      - the commit that adds its record (late-fix stage only), on r21's databases
      - both, late-fix stage with routing attempts

@@ -13,18 +13,17 @@ the 50 MHz fabric clock.
 
 ![Routed top level: four stations along the north edge, top logic and banks in the south strip](runs/navsari_msa_routed_small.png)
 
-Release 1.1 is commit `b849747`, signed off at both levels: run r18 built it,
-and a later `make signoff` from a clean checkout of commit `0593272` with an
-empty build folder (run r19) ended SIGNOFF PASS at both levels with exit 0.
+Release 1.2 is commit `90a557f`, signed off at both levels: one `make
+signoff` of that commit from a clean checkout with an empty build folder
+(run r22) ended SIGNOFF PASS at `msa_station` and `navsari_msa` with exit 0
+in 2 h 21 min, with every own check passing. It adds spare-cell islands and
+decap fill to the base layers of both levels, a stage for late fixes in
+metal only, and an ECO whose rounds route only the nets that they change.
+Its figures were recorded on the candidate (run r21, commit `13bca8c`) and
+r22 reproduced every one of them. Later commits change documents and the
+late-fix stage only, which `make signoff` does not run.
 
-Release 1.2 adds spare-cell islands and decap fill to the base layers of both
-levels, a stage for late fixes in metal only, and an ECO whose rounds route
-only the nets that they change. Its candidate is run r21 (commit `13bca8c`):
-`make signoff SIGNOFF_ARGS=--record` in the working build ended SIGNOFF PASS at both levels,
-every own check passed, and runs/signoff.csv holds its figures. The release
-run itself, one `make signoff` of the release commit from a clean checkout
-with an empty build folder, has not been run yet, so release 1.2 is not
-signed off.
+Release 1.1 is commit `b849747` (runs r18 and r19).
 
 ## RTL freeze
 
@@ -36,61 +35,65 @@ utilization as placed), and the layouts from r13 on are built on it.
 
 ## Targets and results
 
-Figures come from run r21, the release 1.2 candidate: the flow of commit
-`13bca8c`, `make signoff SIGNOFF_ARGS=--record` on its build, and the own
-checks in that run, unless the row names another run. runs/runs.rst gives the
-commit of every run.
+Figures come from run r22, the release run of 1.2: `make signoff` of commit
+`90a557f` from a clean checkout with an empty build folder, and the own
+checks in that run, unless the row names another run. Run r21, the
+candidate, recorded the same figures in runs/signoff.csv. runs/runs.rst
+gives the commit of every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r21 |
-| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r21 |
-| Station cells as placed | about 16,000 | 19,979 (15,001 logic cells, 361 spare and tie cells) | r21 |
-| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um | r21 |
-| Station setup and hold, sign-off | no negative slack | +0.087 ns (slow), +0.066 ns (fast), both modes | r21 |
-| Station slew, load, fanout | within limits | met | r21 |
-| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r21 |
-| Station static IR drop | at most 1.5% | 0.27% | r21 |
-| Station power, workload | | 16.28 mW | r21 |
-| Station spare cells | 1.5 to 2% of logic cells | 266 in 19 islands, 1.77% of 15,001, with 95 ties | r21 |
-| Station utilization | | 56.61% with spares, 56.21% without (cells and banks over the core) | r21 |
-| Station decap | the specification's Decoupling section | 36,427 `decap_8` and 2,927 `decap_4`, 1.34 nF | r21 |
+| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r22 |
+| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r22 |
+| Station cells as placed | about 16,000 | 19,979 (15,001 logic cells, 361 spare and tie cells) | r22 |
+| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um | r22 |
+| Station setup and hold, sign-off | no negative slack | +0.087 ns (slow), +0.066 ns (fast), both modes | r22 |
+| Station slew, load, fanout | within limits | met | r22 |
+| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r22 |
+| Station static IR drop | at most 1.5% | 0.27% | r22 |
+| Station power, workload | | 16.28 mW | r22 |
+| Station spare cells | 1.5 to 2% of logic cells | 266 in 19 islands, 1.77% of 15,001, with 95 ties | r22 |
+| Station utilization | | 56.61% with spares, 56.21% without (cells and banks over the core) | r22 |
+| Station decap | the specification's Decoupling section | 36,427 `decap_8` and 2,927 `decap_4`, 1.34 nF | r22 |
 | Station metal-only trial | frozen check with the base layers kept | pass: 0 cells added, removed, resized or moved, 5 nets rerouted (212 um on Metal2 and Metal3), nothing changed from Via4 up; routing, antennas and DRC clean | r21 trial |
-| Top spare cells | 1.5 to 2% of logic cells | 168 in 12 islands, 1.78% of 9,434, with 60 ties | r21 |
-| Top utilization | | 71.28% with spares, 71.24% without (cells, banks and stations over the core) | r21 |
-| Top decap | the specification's Decoupling section | 151,926 `decap_8` and 3,597 `decap_4`, 5.45 nF | r21 |
+| Top spare cells | 1.5 to 2% of logic cells | 168 in 12 islands, 1.78% of 9,434, with 60 ties | r22 |
+| Top utilization | | 71.28% with spares, 71.24% without (cells, banks and stations over the core) | r22 |
+| Top decap | the specification's Decoupling section | 151,926 `decap_8` and 3,597 `decap_4`, 5.45 nF | r22 |
 | Top metal-only trial | frozen check with the base layers kept | frozen pass: 0 cells added, removed, resized or moved, 5 nets rerouted (119 um on Metal2 and Metal3), nothing changed from Via4 up; routing, antennas and DRC clean | r21 trial |
-| Top setup, sign-off | no negative slack | +0.590 ns (slow), both modes | r21 |
-| Top hold, sign-off | no negative slack | +0.037 ns (fast), both modes | r21 |
-| Top slew, load, fanout | within limits | met | r21 |
-| Top routing, LVS, antennas | clean | pass, pass, 0 | r21 |
-| Top DRC | clean | 0 | r21 |
-| Top static IR drop | at most 1.5% | 1.13% | r21 |
-| Top power, workload | | 82.68 mW | r21 |
-| Flat timing, func | no negative slack | setup +0.191 ns (slow), +2.557 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast) | flat-timing, r21 |
-| Flat timing, shift | no negative slack | setup +16.811 ns (slow), +18.463 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast); no recovery or removal check, since the tester holds the resets high | flat-timing, r21 |
-| Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | flat-timing, r21 |
-| Core insertion across both levels | at most 5.1 ns | 4.214 ns (slow), 1.966 ns (fast) | check-clock, r21 |
-| Core skew across both levels | at most 0.8 ns | 0.542 ns (slow), 0.282 ns (fast) | check-clock, r21 |
-| Bank clock lead | at most 0.3 ns | station banks -0.02 to 0.16 ns, top banks 0.08 to 0.24 ns (slow) | check-clock, r21 |
-| Hold cells | under 10% of cell area | station 5.71%, top 1.91% | check-hold-buffers, r21 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | check-tm2-spacing, r21 |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r21 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | r21 |
-| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); 99.00% and 98.65% (top) | r21 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | both levels SIGNOFF PASS in one `make signoff` with the record (station 29 checks, top 30) | r21 |
+| Top setup, sign-off | no negative slack | +0.590 ns (slow), both modes | r22 |
+| Top hold, sign-off | no negative slack | +0.037 ns (fast), both modes | r22 |
+| Top slew, load, fanout | within limits | met | r22 |
+| Top routing, LVS, antennas | clean | pass, pass, 0 | r22 |
+| Top DRC | clean | 0 | r22 |
+| Top static IR drop | at most 1.5% | 1.13% | r22 |
+| Top power, workload | | 82.68 mW | r22 |
+| Flat timing, func | no negative slack | setup +0.191 ns (slow), +2.557 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast) | flat-timing, r22 |
+| Flat timing, shift | no negative slack | setup +16.811 ns (slow), +18.463 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast); no recovery or removal check, since the tester holds the resets high | flat-timing, r22 |
+| Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | flat-timing, r22 |
+| Core insertion across both levels | at most 5.1 ns | 4.214 ns (slow), 1.966 ns (fast) | check-clock, r22 |
+| Core skew across both levels | at most 0.8 ns | 0.542 ns (slow), 0.282 ns (fast) | check-clock, r22 |
+| Bank clock lead | at most 0.3 ns | station banks -0.02 to 0.16 ns, top banks 0.08 to 0.24 ns (slow) | check-clock, r22 |
+| Hold cells | under 10% of cell area | station 5.71%, top 1.91% | check-hold-buffers, r22 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | check-tm2-spacing, r22 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r22 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | r22 |
+| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); 99.00% and 98.65% (top) | r22 |
+| Sign-off of release 1.2 (`make signoff`) | SIGNOFF PASS, exit 0 | both levels SIGNOFF PASS in one `make signoff` of the release commit from a clean checkout, exit 0 (station 30 checks, top 31, the record check within tolerance of r21's figures) | r22 |
+| Sign-off of release 1.2 with the release bars (`signoff run --release`) | SIGNOFF PASS | both levels SIGNOFF PASS on r22's build (station 30 checks, top 31) | r22 |
 | Sign-off of release 1.1 | SIGNOFF PASS | both levels SIGNOFF PASS in one `make signoff`, exit 0 | r19 |
 
 ## Closed and open
 
-Closed for release 1.2 on its candidate (run r21):
+Closed for release 1.2 (commit `90a557f`; figures recorded on the candidate, run r21, and
+reproduced by the release run, r22):
 
 * Spare islands at both levels: 19 islands of 14 spares at the station (266,
   1.77% of its logic cells) and 12 at the top (168, 1.78%), placed fixed
   after the scan stitch, inputs tied, gates under dont_touch, flops on the
   clock tree and on no chain. runs/ holds both levels' spare maps
   (`make spare-maps`) and their placed, routed and spare pictures
-  (`make pictures`), all from r21's build.
+  (`make pictures`), all from r21's build; drawn again from r22's build
+  they were the same.
 * Decap fill at both levels, placed before each detailed route, with plain
   fill in the gaps it leaves.
 * A late-fix stage in metal only (`make station-fix`, `make top-fix`), and
@@ -107,6 +110,11 @@ Closed for release 1.2 on its candidate (run r21):
   40 minutes a round.
 * Both levels are SIGNOFF PASS on the candidate with their figures
   recorded, and every own check passed in the same `make signoff`.
+* The release run (r22): one `make signoff` of commit `90a557f` from a
+  clean checkout with an empty build folder ended SIGNOFF PASS at both
+  levels with exit 0 in 2 h 21 min, every own check passed, the record
+  check found every figure within tolerance of r21's, and both levels'
+  final DEFs equal r21's.
 * Review rows S1 to S3 are in the review table; run r19 is recorded as the
   check of release 1.1.
 * After the candidate, the late-fix stage routes in attempts, Metal2 to
@@ -119,12 +127,6 @@ Closed for release 1.2 on its candidate (run r21):
 
 Open:
 
-* The release run: one `make signoff` of the release commit from a clean
-  checkout with an empty build folder, which must end SIGNOFF PASS at both
-  levels with exit 0. From r21's stage times it should take about three and
-  a half hours on this machine: the station to GDS in about 50 minutes, the
-  top in about 90 (70 of them its first detailed route with its antenna
-  rounds), and the top's sign-off in about 55 (50 of them its DRC).
 * The late-fix stage still refuses a spare pin that a kept wire covers,
   since it moves no kept wire: it now names the pin, the covering net and
   the nearest free spares of that cell (run r23). A net that breaks an
@@ -135,9 +137,9 @@ Open:
   again each time (two rounds at r21's top); the ECO's way of routing only
   the changed nets would serve them too, but that changes the flow and needs
   a new candidate.
-* An ECO step refills more than the gaps that it changes: at r21's top
-  the 4 hold patches changed 1,123 of 164,336 fill cells, all in the four
-  rows that hold them, and in two of those rows from the patch to the row's
+* An ECO step refills more than the gaps that it changes: at the top
+  (r21, and r22 with the same database) the 4 hold patches changed 1,123
+  of 164,336 fill cells, all in the four rows that hold them, and in two of those rows from the patch to the row's
   east end. The wires there stay as they were, and DRC judges the result;
   keeping every fill cell that a step does not displace would be cleaner.
 * The spare islands follow a fixed grid, so a few stand where little logic is
@@ -146,7 +148,8 @@ Open:
 ## Own checks
 
 These cover what `signoff` does not measure. Each was seen to fail once on a
-bad input. Results are from the own checks in r21's `make signoff`.
+bad input. Results are from the own checks in r22's `make signoff` (the
+same as r21's).
 
 | Check | Make target | Result |
 |---|---|---|
@@ -177,7 +180,8 @@ bad input. Results are from the own checks in r21's `make signoff`.
 
 Every stage writes its database under build/ and reruns only when the content
 of its inputs changes. `make signoff` ran end to end from a clean checkout in
-r19 (1 h 51 min on 15 cores, before the decap fill); it exits non-zero while
+r19 (1 h 51 min on 15 cores, before the decap fill) and in r22 (2 h 21 min,
+with the spares and the decap fill); it exits non-zero while
 any part fails, and it starts the top's sign-off only after the station's
 has ended, since the top's levels check reads the station's run.
 The ECO stage's rounds (flow/scripts/eco_rounds.py) route only the nets that
