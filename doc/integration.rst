@@ -370,3 +370,7 @@ measured figure, and signoff/pending lists nothing.
 * Flat timing meets every target in both modes at the slow and fast corners,
   and every station port of every instance lies within the final budgets.
   The flat reports are part of the hand-off.
+* The sign-off DRC notes at both levels that it checks no density rule,
+  and the top's reads the station and the banks as black boxes (the
+  station's own DRC passed). Metal and active fill to the density rules is
+  left to the chip.

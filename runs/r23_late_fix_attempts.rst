@@ -64,9 +64,11 @@ Results
        signoff/navsari_msa_fix.toml --only frozen,routing,antenna`` passed
        all three
 
-The DRC of these trials was not run in this record: the release run's top
-DRC needs about 30 GB, and two top DRCs do not fit the machine at once.
-r21's trials passed DRC with the same wires at both levels.
+``signoff run signoff/msa_station_fix.toml --only drc`` on the station's
+trial passed (545 s). ``signoff run
+signoff/navsari_msa_fix.toml --only drc`` on the top's trial, run after the
+release run's DRCs had ended, passed (1,608 s), the station and the banks
+read as black boxes as in the release's DRC.
 
 ``make fix-cases`` runs the two case lists on the top's release database and
 passed (7 min 42 s). It failed, as it must, on two bad stages: with

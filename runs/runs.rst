@@ -265,12 +265,12 @@ before the clock tree.
    * - r23
      - the commit that adds its record (late-fix stage only), on r21's databases
      - both, late-fix stage with routing attempts
-     - trial lists and the two cases of ``make fix-cases``; frozen, routing and antennas of the trials
+     - trial lists and the two cases of ``make fix-cases``; frozen, routing, antennas and DRC of the trials
      - not timed
      - not timed
      - not timed
      - 0
-     - not run
+     - 0 (station), 0 (top)
      - as r21, no cell added or removed
      - as r21
 

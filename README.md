@@ -122,17 +122,19 @@ reproduced by the release run, r22):
   antenna violation on the changed nets: the list that broke an antenna
   rule in r21's top trial passes on its second attempt, and a spare pin
   under a kept wire is refused with the covering net and the nearest free
-  spares named (run r23, `make fix-cases`). The stage is not part of
-  `make signoff`, so the release's figures do not depend on it.
+  spares named (run r23, `make fix-cases`). The trials with this stage
+  pass frozen, routing, antennas and DRC at both levels (r23). The stage
+  is not part of `make signoff`, so the release's figures do not depend on
+  it.
 
 Open:
 
+* The sign-off DRC checks no density rule (its note at both levels); fill
+  to the density rules is left to the chip.
 * The late-fix stage still refuses a spare pin that a kept wire covers,
   since it moves no kept wire: it now names the pin, the covering net and
   the nearest free spares of that cell (run r23). A net that breaks an
   antenna rule on every attempt stops it too, since a diode is a new cell.
-* The DRC of r23's trials with the stage of its commit was not run; r21's
-  trials, with the same wires, passed it.
 * The first detailed route's antenna rounds still route the whole level
   again each time (two rounds at r21's top); the ECO's way of routing only
   the changed nets would serve them too, but that changes the flow and needs
