@@ -34,12 +34,13 @@ pictures:
 	convert build/navsari_msa/navsari_msa_routed.png -resize 960x runs/navsari_msa_routed_small.png
 
 # SIGN-OFF
-# Every level to GDS, the sign-off command on each, and the project's own checks. A failing part
-# does not stop the rest; make fails at the end if any part failed. SIGNOFF_ARGS passes options to
-# each sign-off run, such as --record after a change that moves the recorded figures. The station's
-# sign-off runs beside the top's build, and the own checks beside the top's sign-off, each with its
-# log under build/; the thread counts keep each pair within the machine's cores.
-OWN_CHECKS = check-fourstate check-scan-station check-scan-top check-clock check-hold-buffers \
+# Every level to GDS, release 1.3's late fix on the rebuilt top, the sign-off command on each level
+# and the project's own checks. A failing part does not stop the rest; make fails at the end if any
+# part failed. SIGNOFF_ARGS passes options to each sign-off run, such as --record after a change that
+# moves the recorded figures. The station's sign-off runs beside the top's build, and the own checks
+# beside the top's sign-off, each with its log under build/; the thread counts keep each pair within
+# the machine's cores. The top's sign-off judges release 1.3, so it waits for the late fix.
+OWN_CHECKS = check-base-digest check-fourstate check-scan-station check-scan-top check-clock check-hold-buffers \
   check-outline check-tm2-spacing flat-timing
 
 signoff:
@@ -48,9 +49,10 @@ signoff:
 	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk signoff SIGNOFF_THREADS=6 > build/signoff_msa_station.log 2>&1 & \
 	station=$$!; \
 	$(TOP_LEVEL) gds || status=1; \
+	$(MAKE) --no-print-directory release-synth release-fix || status=1; \
 	wait $$station || status=1; \
 	cat build/signoff_msa_station.log; \
-	$(TOP_LEVEL) signoff > build/signoff_navsari_msa.log 2>&1 & \
+	$(MAKE) --no-print-directory release-signoff > build/signoff_navsari_msa.log 2>&1 & \
 	top=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "make signoff: $$check failed"; }; \
@@ -63,3 +65,4 @@ include flow/common/checks.mk
 include flow/common/flat.mk
 include flow/common/handoff.mk
 include flow/common/fix.mk
+include flow/common/release.mk

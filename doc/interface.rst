@@ -418,6 +418,14 @@ Correlator
   entry of count 1 is judged against its own crossing's mask alone, so a
   track from an earlier crossing does not hide a new shower.
 
+  With OWN_MASK_ONLY (TRIG_OPTIONS bit 0) set, every entry is judged against
+  its own crossing's mask alone, whatever its count: the masks of T - 1 to
+  T - (W - 1) are not searched. The count, trigger bit 6 and the candidates
+  are as with the bit clear. The setting is taken when the track mask enters
+  the stage after the track input register, so it applies to every track mask
+  whose ``trk_valid`` comes after the write's response; a mask already in the
+  pipeline when the register is written may be judged either way.
+
 Firing entries
   An entry *fires* when it is valid, its station is used, its newest flag is
   set, it is not matched and its window sum is at least TRIG_MIN_SUM. A
@@ -486,8 +494,9 @@ Top registers
    * - 0x00
      - ID
      - RO
-     - 0x4D534101
-     - Block identifier
+     - 0x4D534102
+     - Block identifier; ``[7:0]`` is the metal revision (0x01 release 1.2,
+       0x02 release 1.3)
    * - 0x01
      - STATION_ENABLE
      - RW
@@ -534,6 +543,12 @@ Top registers
      - RC
      - 0
      - ``[15:0]`` trigger words with a non-zero ``trig_bits``
+   * - 0x0A
+     - TRIG_OPTIONS
+     - RW
+     - 0
+     - ``[0]`` OWN_MASK_ONLY: every entry is judged against its own
+       crossing's mask alone (see Correlator); ``[31:1]`` read 0
 
 Station registers
 ~~~~~~~~~~~~~~~~~

@@ -677,6 +677,26 @@ The RTL is frozen from the first full pass onward, with the station outline
 above. A later RTL change needs a reason from a report, a review or a
 failing test.
 
+Release 1.3 makes one functional change to the top, in the metal layers on
+the 1.2 base: the register TRIG_OPTIONS at index 0x0A, whose bit
+OWN_MASK_ONLY turns off the search of the older masks, and the metal
+revision 0x02 in the low byte of ID (interface note, Top registers and
+Correlator). The older-mask search keeps a prompt shower that is spread over
+two crossings matched, so that its second crossing does not fire as a new
+shower. It rests on the masks of the two crossings before, and the switch
+lets operation turn it off if those masks prove unreliable, without a new
+base. The station does not change.
+
+* The RTL and the testbench of 1.2 stay in rtl/ and tb/ as released, since
+  the base layers are built from them. The 1.3 changes are patches in
+  eco/release_1_3, which ``make release-sources`` applies to a copy.
+* The RTL change is made at the register boundary of the metal fix, so that
+  the equivalence proof compares the two register by register: one new
+  register in the top registers, the select of each older mask in the track
+  input stage (a mask in flight at the write may be judged either way), the
+  read data of indexes 0x00 and 0x0A, and the top's index range in the
+  register decode.
+
 Sizing
 ------
 

@@ -18,7 +18,7 @@ COUNTER_LIMIT = 0xFFFF
 TRACK_RANGE_LOW = -64
 TRACK_RANGE_HIGH = 383
 WINDOW_SIZES = range(2, 6)
-BLOCK_ID = 0x4D534101
+BLOCK_ID = 0x4D534102
 
 # top register indices
 REG_ID = 0x00
@@ -31,6 +31,7 @@ REG_MISSING_WORDS = 0x06
 REG_STALE_TRACKS = 0x07
 REG_PACING_DROPS = 0x08
 REG_TRIGGER_WORDS = 0x09
+REG_TRIG_OPTIONS = 0x0A
 
 # station register indices
 REG_OFFSET0 = 0x00
@@ -387,6 +388,7 @@ class Sector:
         self.align_depth = 0
         self.live_lag = LIVE_LAG_RESET
         self.trig_config = TRIG_CONFIG_RESET
+        self.own_mask_only = False
 
         # counters
         self.missing_words = 0
@@ -558,7 +560,7 @@ class Sector:
         if not (entry.valid and entry.newest and entry.window_sum >= self.trig_min_sum):
             return False
         neighbourhood = ((0b111 << entry.phi_bin) >> 1) & ((1 << NUM_BINS) - 1)
-        searched = [mask] + (earlier if entry.count > 1 else [])
+        searched = [mask] + (earlier if entry.count > 1 and not self.own_mask_only else [])
         return not any(known & neighbourhood for known in searched)
 
     # configuration
@@ -592,6 +594,8 @@ class Sector:
             self.pacing_drops = 0
         elif index == REG_TRIGGER_WORDS:
             self.trigger_words = 0
+        elif index == REG_TRIG_OPTIONS:
+            self.own_mask_only = bool(value & 1)
         else:
             return False
         return True
@@ -617,6 +621,7 @@ class Sector:
             REG_STALE_TRACKS: self.stale_tracks,
             REG_PACING_DROPS: self.pacing_drops,
             REG_TRIGGER_WORDS: self.trigger_words,
+            REG_TRIG_OPTIONS: int(self.own_mask_only),
         }
         if index not in values:
             return False, 0

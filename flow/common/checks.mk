@@ -1,6 +1,6 @@
 # PROJECT CHECKS
 # Each prints one result line and fails the make on a miss
-.PHONY: check-fourstate check-scan-station check-scan-top
+.PHONY: check-fourstate check-scan-station check-scan-top scan-cases
 
 check-fourstate:
 	@tests/fourstate/run.sh
@@ -8,10 +8,25 @@ check-fourstate:
 check-scan-station: station-place
 	@tests/scan/run.sh station
 
-# The top's placement reads the station's views, so it waits for the station's own
+# The released top's chains are those of release 1.3's fixed netlist, whose used spare flop joins a
+# chain; the station's netlist comes from its placement
+SCAN_TOP_NETLIST ?= build/navsari_msa_1_3/6_final.v
+SCAN_TOP_EDITS ?= eco/release_1_3/navsari_msa.edits
+
 check-scan-top: station-place
-	@$(MAKE) --no-print-directory top-place
-	@tests/scan/run.sh top
+	@tests/scan/run.sh top $(SCAN_TOP_NETLIST) $(SCAN_TOP_EDITS)
+
+# The same netlist with an edit list that names no flop: the used spare is then an unused spare on
+# a chain, which the check must refuse
+scan-cases: station-place
+	@mkdir -p build/checks
+	@if tests/scan/run.sh top $(SCAN_TOP_NETLIST) tests/cases/scan_spare_unlisted.edits > build/checks/scan_case.log 2>&1; then \
+	  echo "scan-cases: the check passed a chain that holds an unlisted spare flop"; exit 1; \
+	elif grep -q 'spare flops lie on a chain' build/checks/scan_case.log; then \
+	  echo "scan-cases: refused, $$(grep -o '[0-9]* spare flops lie on a chain.*' build/checks/scan_case.log)"; \
+	else \
+	  echo "scan-cases: failed for another reason"; cat build/checks/scan_case.log; exit 1; \
+	fi
 
 # LAYOUT CHECKS
 # Design targets that signoff does not measure. Each reads a database that the flow
@@ -20,7 +35,8 @@ check-scan-top: station-place
 
 STATION_CHECK_DB ?= build/msa_station/6_final.odb
 STATION_PLACED_DB ?= build/msa_station/4_place.odb
-TOP_CHECK_DB ?= build/navsari_msa/6_final.odb
+# The released top is release 1.3's: the 1.2 base with the late fix
+TOP_CHECK_DB ?= build/navsari_msa_1_3/6_final.odb
 CHECK_DIR = build/checks
 CHECK_OPENROAD = openroad -no_splash -exit -threads 4
 CHECK_PYTHON = openroad -no_splash -exit -python

@@ -82,7 +82,8 @@ export FIX_ROUTING_ATTEMPTS ?= Metal2-Metal4 Metal2-Metal3
 # the router then spent half an hour on its last two violations
 export FIX_ROUTE_ITERATIONS ?= 10
 export FIX_REMOVE_CELLS = $(FILL_CELLS) $(DECAP_CELLS)
-FIX_SETTINGS = FIX_ROUTING_ATTEMPTS FIX_ROUTE_ITERATIONS FIX_REMOVE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS
+FIX_SETTINGS = FIX_ROUTING_ATTEMPTS FIX_ROUTE_ITERATIONS FIX_REMOVE_CELLS TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS \
+  RCX_RULES SDC_FUNC SDC_SHIFT
 F = $(FIX_DIR)
 
 .DELETE_ON_ERROR:
@@ -99,7 +100,7 @@ fix: $(F)/6_final.odb $(F)/6_final.gds
 $(F)/stamps/fix: FORCE
 	@test -f $(FIX_START) || { echo "no release database $(FIX_START)"; exit 1; }
 	@$(STAMP) $@ --files $(FIX_START) $(FIX_EDITS) $(MACRO_LEFS) flow/scripts/metal_fix_edit.py flow/scripts/metal_fix_route.py flow/scripts/route_held.py \
-	  flow/common/metal_fix.tcl flow/common/load.tcl --settings $(call settings,$(FIX_SETTINGS))
+	  flow/common/metal_fix.tcl flow/common/load.tcl flow/common/report.tcl $(SDC_FUNC) $(SDC_SHIFT) --settings $(call settings,$(FIX_SETTINGS))
 
 # The DEF and the netlist come with the database
 $(F)/6_final.odb: $(F)/stamps/fix

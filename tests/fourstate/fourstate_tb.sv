@@ -13,7 +13,7 @@ module fourstate_tb;
   localparam int LATE_TRACK_CYCLE = 400;        // after it
   localparam int FIRST_READ_CYCLE = 20;         // fab_clk cycles after release
   localparam int SECOND_READ_CYCLE = 60;
-  localparam logic [31:0] ID_VALUE = 32'h4D534101;
+  localparam logic [31:0] ID_VALUE = 32'h4D534102;
   localparam logic [31:0] GEOM_MASK_RESET = 32'h0000FFFF;
 
   logic         core_clk = 1'b0;

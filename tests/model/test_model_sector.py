@@ -8,7 +8,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parents[2]))
 from model.msa_model import (  # noqa: E402
     BLOCK_ID, REG_ALIGN_DEPTH, REG_FRAME_ERRORS, REG_ID, REG_LINK_STATUS, REG_LIVE_LAG, REG_MISSING_WORDS,
     REG_OFFSET0, REG_PACING_DROPS, REG_PACING_STATUS, REG_SEQUENCE_ERRORS, REG_STALE_TRACKS,
-    REG_STATION_ENABLE, REG_TRIG_CONFIG, REG_TRIGGER_WORDS, Entry, Record, Sector, TriggerWord,
+    REG_STATION_ENABLE, REG_TRIG_CONFIG, REG_TRIG_OPTIONS, REG_TRIGGER_WORDS, Entry, Record, Sector, TriggerWord,
     pack_candidate, pack_candidates, pack_record, register_address,
 )
 
@@ -272,6 +272,56 @@ def test_candidates_rank_by_quality():
     assert bench.words[411] == NO_TRIGGER
     assert bench.words[420] == TriggerWord(0x95, pack_candidates([pack_candidate(2, 20, 40), pack_candidate(0, 6, 40)]), 0)
     assert bench.words[421] == NO_TRIGGER
+
+
+@pytest.mark.parametrize("own_mask_only", [False, True])
+def test_own_mask_only_judges_every_entry_by_its_own_mask(own_mask_only):
+    bench = Bench()
+    bench.write(register_address(REG_TRIG_OPTIONS), int(own_mask_only))
+
+    # count 2 behind the mask of T-1
+    bench.shower(1, 300, 11, 50, quality=3)
+    bench.shower(1, 301, 11, 45, quality=4)
+    bench.track_mask(300, 11)
+
+    # counts 2 and 3 behind a neighbouring bin in the mask of T-2
+    for bx in range(306, 309):
+        bench.shower(2, bx, 20, 30, quality=7)
+    bench.track_mask(306, 21)
+
+    # count 2 matched by its own mask
+    bench.shower(0, 313, 5, 60, quality=1)
+    bench.shower(0, 314, 5, 70, quality=2)
+    bench.track_mask(314, 4)
+
+    # count 1 behind an older mask
+    bench.track_mask(319, 30)
+    bench.shower(3, 320, 30, 40, quality=9)
+
+    # three stations on one crossing, two of them behind older masks
+    bench.shower(0, 326, 8, 100, quality=6)
+    bench.shower(1, 326, 17, 20, quality=3)
+    bench.track_mask(326, 8, 16)
+    bench.shower(0, 327, 8, 100, quality=8)
+    bench.shower(1, 327, 17, 30, quality=5)
+    bench.shower(3, 327, 2, 50, quality=10)
+    bench.track_mask(327, 26)
+    bench.run_through_track(331)
+
+    expected = {313: TriggerWord(0x81, pack_candidate(0, 5, 60), 0),
+                320: TriggerWord(0x88, pack_candidate(3, 30, 40), 0)}
+    if own_mask_only:
+        expected[301] = TriggerWord(0xC2, pack_candidate(1, 11, 95), 0)
+        expected[307] = TriggerWord(0xC4, pack_candidate(2, 20, 60), 0)
+        expected[308] = TriggerWord(0xC4, pack_candidate(2, 20, 90), 0)
+        best = [pack_candidate(0, 8, 200), pack_candidate(3, 2, 50), pack_candidate(1, 17, 50)]
+        expected[327] = TriggerWord(0xFB, pack_candidates(best), 0)
+    else:
+        expected[327] = TriggerWord(0x88, pack_candidate(3, 2, 50), 0)
+    for bx in range(298, 332):
+        assert bench.words[bx] == expected.get(bx, NO_TRIGGER)
+    assert bench.read(REG_TRIGGER_WORDS) == len(expected)
+    assert bench.sector.top_banks[1][301 % 256].summary & 0xFFFFFF == Entry(1, 11, 95, 2, 1, 4).pack()
 
 
 # START-UP AND PACING
@@ -561,6 +611,8 @@ def test_e5_reprogram_and_enable_clears_window():
 def test_register_map_and_responses():
     sector = Sector()
     assert sector.read(register_address(REG_ID)) == (True, BLOCK_ID)
+    assert BLOCK_ID == 0x4D534102
+    assert sector.read(register_address(REG_TRIG_OPTIONS)) == (True, 0)
     assert sector.read(register_address(REG_LIVE_LAG)) == (True, 16)
     assert sector.read(register_address(REG_TRIG_CONFIG)) == (True, 0x00FF8001)
     assert sector.read(register_address(REG_PACING_STATUS)) == (True, 1 << 31)
@@ -570,7 +622,9 @@ def test_register_map_and_responses():
     # refused accesses
     assert sector.read(0x002) == (False, 0)
     assert sector.read(0x500) == (False, 0)
-    assert sector.read(register_address(0x0A)) == (False, 0)
+    assert sector.read(register_address(0x0B)) == (False, 0)
+    assert sector.read(register_address(0x3F)) == (False, 0)
+    assert not sector.write(register_address(0x0B), 0)
     assert sector.read(register_address(0x18, station=0)) == (False, 0)
     assert not sector.write(register_address(REG_ID), 0)
     assert not sector.write(register_address(REG_PACING_STATUS), 0)
@@ -581,6 +635,11 @@ def test_register_map_and_responses():
     assert sector.read(register_address(REG_LIVE_LAG)) == (True, 0x3F)
     assert sector.write(register_address(REG_OFFSET0 + 1, station=0), 0xFFFFFFFF)
     assert sector.read(register_address(REG_OFFSET0 + 1, station=0)) == (True, 0x7F)
+    assert sector.write(register_address(REG_TRIG_OPTIONS), 0xFFFFFFFF)
+    assert sector.read(register_address(REG_TRIG_OPTIONS)) == (True, 1)
+    assert sector.write(register_address(REG_TRIG_OPTIONS), 0xFFFFFFFE)
+    assert sector.read(register_address(REG_TRIG_OPTIONS)) == (True, 0)
+    assert sector.write(register_address(REG_TRIG_OPTIONS), 1)
 
     # track before start-up
     assert sector.track(5, 0xFFFFFFFF) == TriggerWord(0, 0, 0xF)
@@ -591,4 +650,5 @@ def test_register_map_and_responses():
 
     sector.reset()
     assert sector.read(register_address(REG_LIVE_LAG)) == (True, 16)
+    assert sector.read(register_address(REG_TRIG_OPTIONS)) == (True, 0)
     assert sector.read(register_address(REG_OFFSET0 + 1, station=0)) == (True, 0)

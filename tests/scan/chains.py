@@ -10,10 +10,11 @@ parser.add_argument("--cells", action="append", required=True, help="cell model 
 parser.add_argument("--clocks", nargs="+", required=True, help="ports driven by the shift clock")
 parser.add_argument("--header", required=True, help="chain lengths, written for the testbench")
 parser.add_argument("--wrapper", required=True, help="scan_dut module around the top, written")
+parser.add_argument("--used-spares", help="a late fix's edit list, whose used spare flops are design flops")
 arguments = parser.parse_args()
 
 FLOP = "sg13g2_*df*"
-# Spare flops stand outside every chain
+# Unused spare flops stand outside every chain
 SPARE = "spare_*"
 LATCH = "sg13g2_dl*"
 BUFFER = ("sg13g2_buf_*", "sg13g2_dlygate*")
@@ -256,8 +257,19 @@ for index, out_port in enumerate(top.ports["scan_out"][1][::-1]):
           f"{', inverted' if inverted else ''}, {flops[-1]} to {flops[0]}")
 
 # COVERAGE
+# A spare flop that a late fix uses is a design flop, and must lie on a chain like any other
+used = set()
+if arguments.used_spares:
+    for line in open(arguments.used_spares):
+        words = line.split("#", 1)[0].split()
+        if len(words) >= 2 and words[0] == "use":
+            used.add(words[1])
+# The edit list names the top's own instances, so a used name stands for the top-level flop alone
 found = all_flops(top, "")
-spares = [flop for flop in found if fnmatch.fnmatchcase(flop.split("/")[-1], SPARE)]
+unknown = sorted(name for name in used if "_flop_" in name and name not in found)
+if unknown:
+    fail(f"{len(unknown)} used spare flops are not in the netlist, {unknown[0]} first")
+spares = [flop for flop in found if fnmatch.fnmatchcase(flop.split("/")[-1], SPARE) and flop not in used]
 every_flop = [flop for flop in found if flop not in spares]
 on_chains = [flop for flops, _, _ in chains for flop in flops]
 if len(set(on_chains)) != len(on_chains):
@@ -268,8 +280,9 @@ if chained_spares:
 missing = sorted(set(every_flop) - set(on_chains))
 if missing:
     fail(f"{len(missing)} of {len(every_flop)} flops are on no chain, {missing[0]} first")
+used_flops = len(set(every_flop) & used)
 print(f"{len(on_chains)} flops on {len(chains)} chains, every flop of {arguments.top} but its "
-      f"{len(spares)} spare flops, which lie on none")
+      f"{len(spares)} unused spare flops, which lie on none ({used_flops} used spare flops on chains)")
 
 # TESTBENCH FILES
 # Icarus takes no unpacked array parameters, so the lengths come as case functions

@@ -1,10 +1,12 @@
 #!/bin/bash
-# Usage: tests/scan/run.sh station|top [NETLIST]
-# NETLIST replaces the netlist written from the level's placed database.
+# Usage: tests/scan/run.sh station|top [NETLIST [EDITS]]
+# NETLIST replaces the netlist written from the level's placed database. EDITS is the late fix's
+# edit list that made NETLIST, whose used spare flops count as design flops.
 set -uo pipefail
 
 level=${1:-}
 given=${2:-}
+edits=${3:-}
 kit=$PDK_ROOT/ihp-sg13g2/libs.ref
 station_odb=build/msa_station/4_place.odb
 
@@ -57,6 +59,10 @@ python3 tests/kit_cells.py --output-delay 0.1 $kit/sg13g2_stdcell/verilog/sg13g2
 
 # CHAINS
 netlist_arguments=$(for file in $netlists; do printf -- '--netlist %s ' $file; done)
+if [ -n "$edits" ]; then
+  [ -f "$edits" ] || fail "no $edits"
+  netlist_arguments="$netlist_arguments --used-spares $edits"
+fi
 python3 tests/scan/chains.py --top $top $netlist_arguments \
   --cells $work/cells.v --cells $kit/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v \
   --clocks $clocks --header $work/chains.svh --wrapper $work/scan_dut.sv > $work/chains.log
