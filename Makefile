@@ -21,7 +21,7 @@ clean-station:
 
 # PICTURES
 # The placed, routed, and spare and decap pictures of both levels go into runs/, with a small copy
-# of the top's routed picture for the README
+# of the top's routed picture for the README and release 1.3's fix over the top's south strip
 pictures:
 	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk image final-image spares-image
 	$(TOP_LEVEL) image final-image spares-image
@@ -32,6 +32,8 @@ pictures:
 	cp build/navsari_msa/navsari_msa_routed.png runs/navsari_msa_routed.png
 	cp build/navsari_msa/navsari_msa_spares.png runs/navsari_msa_spares.png
 	convert build/navsari_msa/navsari_msa_routed.png -resize 960x runs/navsari_msa_routed_small.png
+	$(MAKE) --no-print-directory release-image
+	cp $(RELEASE_TOP)/navsari_msa_fix.png runs/navsari_msa_1_3_fix.png
 
 # SIGN-OFF
 # Every level to GDS, release 1.3's late fix on the rebuilt top, the sign-off command on each level

@@ -347,3 +347,52 @@ would need. The rows below are the faults that the reading showed.
        rounds also route only the nets that they change.
      - Metal-only trials of run r21 at both levels, judged by the ``frozen``
        check with the base layers kept (runs/, run r21)
+
+Review of release 1.2
+---------------------
+
+Release 1.2 was read for what a real metal fix on its base layers would meet.
+The rows below are the faults that the reading showed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - The ID is a constant folded into the read logic, so software cannot
+       tell a part with a metal fix from one without, unless the fix edits
+       the read cone of ID as well.
+     - Medium
+     - Release 1.3 edits it: ID reads 0x4D534102, its low byte the metal
+       revision. The integration notes propose, for the next base, a
+       revision code held on tie cells whose connections sit on an upper
+       metal layer, so that a fix changes one via or strap; that stays open.
+     - Bench ``trig_options`` and ``ahb`` (ID), the ``equiv`` check of
+       release 1.3
+   * - T2
+     - The top's spare flops are clocked by ``core_clk`` alone, and its
+       islands lie under the correlator, builder, selector and
+       configuration registers. A fix that needs a fabric-clock flop cannot
+       be made in metal, and one beside the AHB-Lite slave on the west edge
+       or beside the outer top banks routes far.
+     - Low
+     - Stated in the integration notes as a limit of the 1.2 base, with the
+       longest new wire of release 1.3 (the register index range beside the
+       AHB-Lite slave, and the switch's run to the track input stage).
+     - Integration notes, Spare cells and late fixes
+   * - T3
+     - The late-fix configurations start from the working build's database,
+       so a changed flow or tool would judge a fix against a base that was
+       never released.
+     - Medium
+     - ``make signoff`` rebuilds the base from the 1.2 RTL and compares both
+       levels' final DEFs with release 1.2's digest (comment lines left
+       out) before the fix is judged (``check-base-digest``); the check fails
+       on a changed base.
+     - ``check-base-digest`` in release 1.3's ``make signoff``; seen to fail
+       on a base DEF with one cell moved by one site

@@ -50,6 +50,13 @@ their checksums and sources. Nothing under ``build/`` is committed.
      - Station port budgets as derived from flat timing, and the budgets that
        the station's sign-off checks
 
+In release 1.3 the top's views come from the fixed top
+(build/navsari_msa_1_3): its GDS, netlists, SPEF, abstract and timing models
+change with the metal fix, and its register map gains TRIG_OPTIONS and the
+new ID (interface note, Top registers). The station's views are release
+1.2's, since the station does not change; the base digest check holds its
+final layout to 1.2's.
+
 The station's abstract and timing models are the views that the top was
 built and timed with. The SDC files take their budget reference from the
 sign-off tool's ``at_mean_arrival`` helper, which the chip's timer must
@@ -254,8 +261,10 @@ The block has nine chains. Top chain i (0 to 7) runs from ``scan_in[i]``
 through chain i of stations 0 to 3 in order, then the top's core segment i,
 to ``scan_out[i]``. Chain 8 holds the fabric-domain flops. Each station chain
 ends in a negative-level lockup latch in front of its ``scan_out``, so the
-next segment takes its data half a period after the edge. The spare flops are
-on no chain, so scan does not test them until a fix puts one to use.
+next segment takes its data half a period after the edge. The unused spare
+flops are on no chain, so scan does not test them until a fix puts one to
+use. Release 1.3's fix puts the flop of OWN_MASK_ONLY on top chain 3
+(specification, Scan).
 
 .. list-table::
    :header-rows: 1
@@ -266,9 +275,9 @@ on no chain, so scan does not test them until a fix puts one to use.
    * - Station, 8 chains
      - 319 to 328
      - check-scan-station, r18
-   * - Top, 9 chains with the stations
-     - 102 to 1,560
-     - check-scan-top, r18
+   * - Top, 9 chains with the stations (release 1.3)
+     - 102 to 1,561
+     - check-scan-top, r24
 
 The tester must hold ``core_rst_n`` and ``fab_rst_n`` high through every
 shift and assert a reset only while both clocks are stopped, because with
@@ -287,8 +296,10 @@ they are one hardened block.
 
 ``make spare-maps`` writes the map of each level from its final database into
 runs/: every spare and tie cell with its island, kind, cell, place,
-orientation and input nets, and a summary of each island. A spare gate's
-inputs sit on the island's tie nets, and its output is open. A spare flop is
+orientation, input nets and whether a fix uses it, and a summary of each
+island with the count in use. The top's map is release 1.3's, with the 12
+spares of its fix in use. An unused spare gate's inputs sit on the island's
+tie nets, and its output is open. A spare flop is
 a scan flop whose clock is already on ``core_clk``'s tree, with its data and
 scan inputs tied low and its reset tied high, and it is on no scan chain.
 
@@ -341,13 +352,67 @@ the output of the top's spare inverter ``spare_s08_inv_1`` lies under
 those. The stage does not move the kept wire, since a late fix reroutes no
 net that it does not change.
 
+Every existing net that a list gives a pin or takes one from is routed again
+in full, and each of its pins must be found again past the kept wires. In a
+dense region some cannot be: release 1.3's first list stopped on five pins
+of the register write and index decode nets at their own gates, and on six
+spare pins of island s07 (run r24). Lists route best when they tap nets of
+two or three pins, such as a gate's output that feeds one buffer, and leave
+a dense net alone. Freeing a spare gate also reroutes its island's tie net,
+which can meet a covered pin of another spare on the same tie.
+
 The trial edit lists in flow/LEVEL/fix_trial.edits are worked examples, and
 ``make fix-cases`` runs the two cases above (tests/cases) on the top's
 release database and fails unless the first is refused with its covering
 net named and the second passes on its second attempt.
 
+Release 1.3
+-----------
+
+Release 1.3 makes a functional change on the 1.2 base layers in metal only:
+TRIG_OPTIONS at index 0x0A with OWN_MASK_ONLY, and ID 0x4D534102. Every 1.2
+cell, fill cell and place is kept, and nothing from Via4 up changes.
+
+* ``make signoff`` builds both levels' base from the 1.2 RTL, compares their
+  final DEFs with release 1.2's digest (``check-base-digest``), and applies
+  the committed edit list eco/release_1_3/navsari_msa.edits to the rebuilt
+  top with the late-fix stage (``make release-fix``, into
+  build/navsari_msa_1_3). The top's sign-off then judges the fix against the
+  rebuilt base (``frozen``), against the 1.3 RTL resynthesised (``equiv``,
+  ``make release-synth``) and against the 1.3 RTL (``rtl``).
+* The RTL and bench changes are patches in eco/release_1_3, applied by
+  ``make release-sources`` to a copy of rtl/ and tb/ under
+  build/release_1_3/src, since the base is built from rtl/ as released.
+* The fix uses 12 spares in five islands: the flop, its hold multiplexer and
+  write decode in s01, the read-back and ID logic in s07, one multiplexer
+  each in s10 and s04 for the selects of the two older masks, and an
+  inverter in s06 for the register decode's index range. It reroutes 36
+  nets, 7,189 um on Metal2 and Metal3 (run r24).
+
+The 1.2 base limits what a metal fix can reach. Its spare flops are all on
+``core_clk``, so a fix that needs a flop on ``fab_clk`` cannot be made in
+metal. Its islands lie in the south strip under the correlator, builder,
+selector and configuration registers, so a fix beside the AHB-Lite slave on
+the west edge or beside the outer top banks routes far: release 1.3's index
+range beside the slave took 851 um out to island s06 and 858 um back, and
+its longest new wire is the switch's run of 1,434 um from s01 to the track
+input stage (run r24).
+
+For the next base we propose a revision code held on tie cells whose
+connections sit on an upper metal layer, so that a metal fix changes the ID
+by one via or strap instead of through the read logic (review row T1). It
+is not in the 1.2 base and stays open.
+
 Sign-off state
 --------------
+
+Release 1.3's candidate, commit ``9f9d9ee`` (run r25), ended SIGNOFF PASS at
+both levels in ``make signoff`` with the figures recorded and every own check
+passing: the top's setup slack is +0.426 ns (the new register decode path)
+and its hold +0.037 ns, DRC 0, LVS, IR drop 1.13%, and ``frozen``, ``equiv``
+and ``rtl`` pass against the rebuilt base and the 1.3 RTL. The station's
+figures are 1.2's. The release run of 1.3 has not been made yet, so the
+signed-off release is still 1.2, whose state follows.
 
 Release 1.2 is commit ``90a557f``. One ``make signoff`` of that commit from
 a clean checkout with an empty build folder (run r22) ended SIGNOFF PASS at

@@ -521,6 +521,33 @@ station 0 to station 3 chain i, then the top's core segment i, to
 synchroniser's first stage. Each station chain starts at the flop nearest its
 ``scan_in`` pin.
 
+In release 1.3 the spare flop that holds OWN_MASK_ONLY joins top chain 3 in
+metal, between ``built_bx[0]`` and ``pacing_set[1]``, which shares its clock
+leaf. The top's chains, each with the four station segments of its number,
+are then:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Flops, release 1.2
+     - Flops, release 1.3
+   * - 0
+     - 1,525
+     - 1,525
+   * - 1, 4, 6, 7
+     - 1,560
+     - 1,560
+   * - 2, 5
+     - 1,556
+     - 1,556
+   * - 3
+     - 1,560
+     - 1,561
+   * - 8 (fabric)
+     - 102
+     - 102
+
 The kit's scan flops check ``SCD`` against the clock whatever ``SCE`` holds,
 so the chain ends stay timed in mode ``func``. A hop from a station's lockup
 latch to the next segment opens half a period after the edge. In ``func``
@@ -614,7 +641,10 @@ cell.
 * The gates and ties are marked dont_touch, so no repair stage resizes,
   buffers or removes them. The flops are left free, because the tree builder
   stops on a dont_touch sink.
-* No spare is in a scan chain, and the scan check requires that.
+* No unused spare is in a scan chain, and the scan check requires that. A
+  spare flop that a late fix uses joins a chain in the same fix, and the
+  scan check takes the spare flops that the fix's edit list uses as design
+  flops.
 * The spares have no ports, so the station's pins and timing arcs stay as
   they were. The abstract of run r20 differs from r18's only in the antenna
   gate area of ``cfg_we``, whose input buffer changed, and in the west edge

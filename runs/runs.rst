@@ -273,5 +273,27 @@ before the clock tree.
      - 0 (station), 0 (top)
      - as r21, no cell added or removed
      - as r21
+   * - r24
+     - ``9f9d9ee``, on r21's databases (equal to release 1.2's)
+     - top, release 1.3's late fix
+     - trials of the edit list; the committed list routed on Metal2 and Metal3, frozen, equiv, timing, routing and antennas of the fix
+     - +0.426 (top)
+     - 0
+     - +0.037 (top), fast
+     - 0
+     - routing check pass; DRC not run
+     - as r21, 12 spares used, no cell added or removed
+     - as r21
+   * - r25
+     - ``9f9d9ee``, on the working build (base equal to release 1.2's)
+     - both, ``make signoff SIGNOFF_ARGS=--record``, release 1.3's candidate
+     - base up to date, digest pass, 1.3 resynthesis and late fix, sign-off at both levels (SIGNOFF PASS, recorded), every own check
+     - +0.087 (station), +0.426 (top)
+     - 0
+     - +0.066 (station), +0.037 (top), fast
+     - 0
+     - 0 (station), 0 (top)
+     - as r21, 12 spares in use at the top
+     - 357,606 (station), 276,251 (top)
 
 Each run that decided something has a short record beside this table, named by its run number.

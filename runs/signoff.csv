@@ -21,11 +21,11 @@ navsari_msa,core_area_um2,8.44739e+06
 navsari_msa,die_area_um2,8.51706e+06
 navsari_msa,excepted_endpoints,411
 navsari_msa,exceptions,18
-navsari_msa,hold_slack_ns,0.037435
+navsari_msa,hold_slack_ns,0.037437
 navsari_msa,max_delays_ns,67.5188
 navsari_msa,period_ns,7.5188
-navsari_msa,power_mw,82.6798
-navsari_msa,setup_slack_ns,0.589642
-navsari_msa,synth_cells,10281
-navsari_msa,timed_endpoints,11166
-navsari_msa,wire_length_um,2.33794e+06
+navsari_msa,power_mw,82.6835
+navsari_msa,setup_slack_ns,0.426126
+navsari_msa,synth_cells,10243
+navsari_msa,timed_endpoints,11171
+navsari_msa,wire_length_um,2.34311e+06

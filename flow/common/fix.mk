@@ -87,7 +87,7 @@ FIX_SETTINGS = FIX_ROUTING_ATTEMPTS FIX_ROUTE_ITERATIONS FIX_REMOVE_CELLS TECH_L
 F = $(FIX_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: fix FORCE
+.PHONY: fix fix-image FORCE
 
 define step
 	@mkdir -p $(F)/logs $(F)/scratch
@@ -110,6 +110,17 @@ $(F)/6_final.odb: $(F)/stamps/fix
 	  $(F)/1_edit.odb $(F)/2_route.odb $(F)/metal_fix.rpt)
 	$(call step,3_views,$(OPENROAD) flow/common/metal_fix.tcl)
 	@cat $(F)/metal_fix.rpt
+
+# PICTURE
+# The rerouted nets over the dimmed cells of the south strip, with the used spares in red
+FIX_IMAGE_WINDOW ?= 1000 0 4400 460
+
+fix-image: $(F)/$(DESIGN)_fix.png
+
+$(F)/$(DESIGN)_fix.png: $(F)/6_final.odb $(FIX_EDITS) flow/scripts/fix_image.py
+	$(call step,5_image,klayout -zz -r flow/scripts/fix_image.py -rd def_file=$(F)/6_final.def -rd nets_file=$(F)/1_nets.txt \
+	  -rd edits_file=$(FIX_EDITS) -rd image=$@ -rd width=3000 -rd window="$(FIX_IMAGE_WINDOW)" -rd fills="$(FILL_CELLS)" \
+	  -rd lefs="$(abspath $(TECH_LEF) $(CELL_LEF) $(MACRO_LEFS))")
 
 # GDS
 # As for the release, with the KLayout technology written into the fix's own folder, since it names

@@ -9,7 +9,7 @@ RELEASE_PATCHES = $(sort $(wildcard eco/$(RELEASE)/*.patch))
 RELEASE_EDITS = eco/$(RELEASE)/navsari_msa.edits
 RELEASE_TOP = build/navsari_msa_1_3
 
-.PHONY: release-sources release-synth release-fix check-base-digest release-signoff FORCE
+.PHONY: release-sources release-synth release-fix release-image check-base-digest release-signoff FORCE
 
 # SOURCES
 release-sources: $(RELEASE_SRC)/patched
@@ -43,6 +43,10 @@ release-synth: release-sources
 release-fix:
 	@$(FIX_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk FIX_ROOT=build VIEWS=build/msa_station_views \
 	  FIX_START=build/navsari_msa/6_final.odb FIX_EDITS=$(RELEASE_EDITS) FIX_DIR=$(RELEASE_TOP) fix
+
+release-image:
+	@$(FIX_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk FIX_ROOT=build VIEWS=build/msa_station_views \
+	  FIX_START=build/navsari_msa/6_final.odb FIX_EDITS=$(RELEASE_EDITS) FIX_DIR=$(RELEASE_TOP) fix-image
 
 # BASE DIGEST
 # The rebuilt base must be release 1.2's layout at both levels: its final DEFs, comment lines left

@@ -55,6 +55,11 @@ for inst in block.getInsts():
             inputs.append(f"{pin}={net.getName() if net else '-'}")
         elif iterm.isOutputSignal():
             outputs.append(f"{pin}={net.getName() if net else '-'}")
+    # A spare is in use once a late fix has taken an input off the island's ties or given its output a net
+    used = match["kind"] not in ("tielo", "tiehi") and (
+        any(not entry.endswith("=-") and not entry.split("=", 1)[1].startswith(f"spare_{match['island']}_")
+            for entry in inputs if not entry.startswith("CLK="))
+        or any(not entry.endswith("=-") for entry in outputs))
     x, y = inst.getLocation()
     box = inst.getBBox()
     rows.append({
@@ -69,6 +74,7 @@ for inst in block.getInsts():
         "orientation": inst.getOrient(),
         "status": status,
         "dont_touch": int(inst.isDoNotTouch()),
+        "used": int(used),
         "inputs": " ".join(inputs),
         "outputs": " ".join(outputs),
         "box": (box.xMin(), box.yMin(), box.xMax(), box.yMax()),
@@ -100,7 +106,7 @@ for row in rows:
 with open(islands_file, "w", newline="") as stream:
     stream.write(header)
     writer = csv.writer(stream)
-    writer.writerow(["island", "spares", "ties"] + list(KINDS) +
+    writer.writerow(["island", "spares", "used", "ties"] + list(KINDS) +
                     ["x0_um", "y0_um", "x1_um", "y1_um", "fixed", "dont_touch"])
     for island, members in sorted(islands.items()):
         kinds = collections.Counter(row["kind"] for row in members)
@@ -109,10 +115,11 @@ with open(islands_file, "w", newline="") as stream:
         y0 = min(row["box"][1] for row in members)
         x1 = max(row["box"][2] for row in members)
         y1 = max(row["box"][3] for row in members)
-        writer.writerow([island, len(members) - ties, ties] + [kinds[kind] for kind in KINDS] +
+        writer.writerow([island, len(members) - ties, sum(row["used"] for row in members), ties] + [kinds[kind] for kind in KINDS] +
                         [f"{value / dbu:.3f}" for value in (x0, y0, x1, y1)] +
                         [sum(row["status"] == "FIXED" for row in members), sum(row["dont_touch"] for row in members)])
 
 ties = sum(row["kind"] in ("tielo", "tiehi") for row in rows)
-print(f"{block.getName()} from {database}: {len(islands)} islands, {len(rows) - ties} spare cells and {ties} ties")
+print(f"{block.getName()} from {database}: {len(islands)} islands, {len(rows) - ties} spare cells "
+      f"({sum(row['used'] for row in rows)} in use) and {ties} ties")
 print(f"SPARE MAP written to {spares_file} and {islands_file}")

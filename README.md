@@ -13,6 +13,20 @@ the 50 MHz fabric clock.
 
 ![Routed top level: four stations along the north edge, top logic and banks in the south strip](runs/navsari_msa_routed_small.png)
 
+Release 1.3 makes one functional change on the 1.2 base layers, in metal
+only: the top register TRIG_OPTIONS at index 0x0A, whose bit OWN_MASK_ONLY
+turns off the search of the older track masks, and the metal revision in ID
+(0x4D534102). `make signoff` rebuilds the 1.2 base from the 1.2 RTL, checks
+both levels' final DEFs against release 1.2's digest, and makes the change
+with the committed edit list on the rebuilt top (12 spares, 36 nets
+rerouted on Metal2 and Metal3, nothing else moved). Its candidate is commit
+`9f9d9ee` (run r25), SIGNOFF PASS at both levels with every own check passing
+and the figures recorded. The release run of 1.3, one `make signoff` of the
+release commit from a clean checkout with an empty build folder, has not been
+made yet, so release 1.2 stays the signed-off release.
+
+![Release 1.3's fix over the top's south strip: rerouted nets in orange, used spares in red, the islands framed](runs/navsari_msa_1_3_fix.png)
+
 Release 1.2 is commit `90a557f`, signed off at both levels: one `make
 signoff` of that commit from a clean checkout with an empty build folder
 (run r22) ended SIGNOFF PASS at `msa_station` and `navsari_msa` with exit 0
@@ -20,8 +34,7 @@ in 2 h 21 min, with every own check passing. It adds spare-cell islands and
 decap fill to the base layers of both levels, a stage for late fixes in
 metal only, and an ECO whose rounds route only the nets that they change.
 Its figures were recorded on the candidate (run r21, commit `13bca8c`) and
-r22 reproduced every one of them. Later commits change documents and the
-late-fix stage only, which `make signoff` does not run.
+r22 reproduced every one of them.
 
 Release 1.1 is commit `b849747` (runs r18 and r19).
 
@@ -33,56 +46,99 @@ quality ranking of candidates, has review row R1 as its reason. The station
 outline fixed at freeze is 1,419.20 x 946.34 um (1,343,046 um2, 51.9%
 utilization as placed), and the layouts from r13 on are built on it.
 
+Release 1.3's change has its reason in the specification (RTL freeze). The
+1.2 RTL and bench stay in rtl/ and tb/ as released, since the base is built
+from them; the 1.3 RTL and bench changes are patches in eco/release_1_3 that
+`make release-sources` applies to a copy in build/release_1_3/src, which the
+top's design file (designs/navsari_msa.json) names. The base's synthesis
+reads designs/navsari_msa_base.json.
+
 ## Targets and results
 
-Figures come from run r22, the release run of 1.2: `make signoff` of commit
-`90a557f` from a clean checkout with an empty build folder, and the own
-checks in that run, unless the row names another run. Run r21, the
-candidate, recorded the same figures in runs/signoff.csv. runs/runs.rst
-gives the commit of every run.
+Figures come from run r25, release 1.3's candidate: `make signoff
+SIGNOFF_ARGS=--record` of commit `9f9d9ee` on the working build, whose base is
+release 1.2's, and the own checks in that run, unless the row names another
+run. The station's figures equal r22's, the release run of 1.2, and so do
+the top's apart from the rows of the fix. runs/runs.rst gives the commit of
+every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r22 |
-| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r22 |
-| Station cells as placed | about 16,000 | 19,979 (15,001 logic cells, 361 spare and tie cells) | r22 |
-| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um | r22 |
-| Station setup and hold, sign-off | no negative slack | +0.087 ns (slow), +0.066 ns (fast), both modes | r22 |
-| Station slew, load, fanout | within limits | met | r22 |
-| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r22 |
-| Station static IR drop | at most 1.5% | 0.27% | r22 |
-| Station power, workload | | 16.28 mW | r22 |
-| Station spare cells | 1.5 to 2% of logic cells | 266 in 19 islands, 1.77% of 15,001, with 95 ties | r22 |
-| Station utilization | | 56.61% with spares, 56.21% without (cells and banks over the core) | r22 |
-| Station decap | the specification's Decoupling section | 36,427 `decap_8` and 2,927 `decap_4`, 1.34 nF | r22 |
+| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r25 |
+| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r25 |
+| Station cells as placed | about 16,000 | 19,979 (15,001 logic cells, 361 spare and tie cells) | r25 |
+| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um | r25 |
+| Station setup and hold, sign-off | no negative slack | +0.087 ns (slow), +0.066 ns (fast), both modes | r25 |
+| Station slew, load, fanout | within limits | met | r25 |
+| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r25 |
+| Station static IR drop | at most 1.5% | 0.27% | r25 |
+| Station power, workload | | 16.28 mW | r25 |
+| Station spare cells | 1.5 to 2% of logic cells | 266 in 19 islands, 1.77% of 15,001, with 95 ties | r25 |
+| Station utilization | | 56.61% with spares, 56.21% without (cells and banks over the core) | r25 |
+| Station decap | the specification's Decoupling section | 36,427 `decap_8` and 2,927 `decap_4`, 1.34 nF | r25 |
 | Station metal-only trial | frozen check with the base layers kept | pass: 0 cells added, removed, resized or moved, 5 nets rerouted (212 um on Metal2 and Metal3), nothing changed from Via4 up; routing, antennas and DRC clean | r21 trial |
-| Top spare cells | 1.5 to 2% of logic cells | 168 in 12 islands, 1.78% of 9,434, with 60 ties | r22 |
-| Top utilization | | 71.28% with spares, 71.24% without (cells, banks and stations over the core) | r22 |
-| Top decap | the specification's Decoupling section | 151,926 `decap_8` and 3,597 `decap_4`, 5.45 nF | r22 |
+| Top spare cells | 1.5 to 2% of logic cells | 168 in 12 islands, 1.78% of 9,434, with 60 ties; 12 in use by release 1.3's fix | r25 |
+| Top utilization | | 71.28% with spares, 71.24% without (cells, banks and stations over the core) | r25 |
+| Top decap | the specification's Decoupling section | 151,926 `decap_8` and 3,597 `decap_4`, 5.45 nF | r25 |
 | Top metal-only trial | frozen check with the base layers kept | frozen pass: 0 cells added, removed, resized or moved, 5 nets rerouted (119 um on Metal2 and Metal3), nothing changed from Via4 up; routing, antennas and DRC clean | r21 trial |
-| Top setup, sign-off | no negative slack | +0.590 ns (slow), both modes | r22 |
-| Top hold, sign-off | no negative slack | +0.037 ns (fast), both modes | r22 |
-| Top slew, load, fanout | within limits | met | r22 |
-| Top routing, LVS, antennas | clean | pass, pass, 0 | r22 |
-| Top DRC | clean | 0 | r22 |
-| Top static IR drop | at most 1.5% | 1.13% | r22 |
-| Top power, workload | | 82.68 mW | r22 |
-| Flat timing, func | no negative slack | setup +0.191 ns (slow), +2.557 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast) | flat-timing, r22 |
-| Flat timing, shift | no negative slack | setup +16.811 ns (slow), +18.463 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast); no recovery or removal check, since the tester holds the resets high | flat-timing, r22 |
-| Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | flat-timing, r22 |
-| Core insertion across both levels | at most 5.1 ns | 4.214 ns (slow), 1.966 ns (fast) | check-clock, r22 |
-| Core skew across both levels | at most 0.8 ns | 0.542 ns (slow), 0.282 ns (fast) | check-clock, r22 |
-| Bank clock lead | at most 0.3 ns | station banks -0.02 to 0.16 ns, top banks 0.08 to 0.24 ns (slow) | check-clock, r22 |
-| Hold cells | under 10% of cell area | station 5.71%, top 1.91% | check-hold-buffers, r22 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | check-tm2-spacing, r22 |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r22 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 17 of 20 | r22 |
-| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); 99.00% and 98.65% (top) | r22 |
+| Release 1.3 fix, frozen against the rebuilt base | base layers, ports, pins, outline and every layer from Via4 up kept | pass: 0 cells added, removed, resized or moved; 12 spares used in 5 islands; 36 nets rerouted, 7,189 um (Metal2 1,655, Metal3 5,534), so only Metal1 to Metal3 and their vias change | r25 |
+| Release 1.3 fix, equivalence | `equiv` with the 1.3 RTL resynthesised, `rtl` with the 1.3 RTL | both pass; `equiv` of the unfixed 1.2 base against the 1.3 RTL fails at the points of the change | r25, r24 |
+| Release 1.3 worst new path | no negative slack | setup +0.426 ns (slow), held address through the register decode's index range, whose new wires are 851 and 858 um; hold on every new path at least +0.114 ns (fast) | r25, paths from r24's stage report |
+| Release 1.3 longest new wire | | 1,434 um, the switch from island s01 to the older-mask selects | r24 |
+| Base digest | both levels' rebuilt final DEFs equal release 1.2's | pass at both levels | check-base-digest, r25 |
+| Top setup, sign-off | no negative slack | +0.426 ns (slow), both modes (+0.590 ns in 1.2) | r25 |
+| Top hold, sign-off | no negative slack | +0.037 ns (fast), both modes | r25 |
+| Top slew, load, fanout | within limits | met | r25 |
+| Top routing, LVS, antennas | clean | pass, pass, 0 | r25 |
+| Top DRC | clean | 0 | r25 |
+| Top static IR drop | at most 1.5% | 1.13% | r25 |
+| Top power, workload | | 82.68 mW | r25 |
+| Flat timing, func | no negative slack | setup +0.191 ns (slow), +2.557 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast) | flat-timing, r25 |
+| Flat timing, shift | no negative slack | setup +16.811 ns (slow), +18.463 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast); no recovery or removal check, since the tester holds the resets high | flat-timing, r25 |
+| Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | flat-timing, r25 |
+| Core insertion across both levels | at most 5.1 ns | 4.214 ns (slow), 1.966 ns (fast) | check-clock, r25 |
+| Core skew across both levels | at most 0.8 ns | 0.542 ns (slow), 0.282 ns (fast) | check-clock, r25 |
+| Bank clock lead | at most 0.3 ns | station banks -0.02 to 0.16 ns, top banks 0.08 to 0.24 ns (slow) | check-clock, r25 |
+| Hold cells | under 10% of cell area | station 5.71%, top 1.91% | check-hold-buffers, r25 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | check-tm2-spacing, r25 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r25 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | r25 |
+| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); 99.00% and 98.67% (top, 1.3 RTL) | r25 |
+| Tests of release 1.3 | every bench run passes | 12 runs pass, among them `own_mask` and `trig_options`; the 1.2 RTL fails those two and `ahb` and `resets` | r25, and a scratch run on the 1.2 RTL |
+| Sign-off of release 1.3's candidate (`make signoff SIGNOFF_ARGS=--record`) | SIGNOFF PASS | both levels SIGNOFF PASS (station 29 checks, top 31), every own check passing, figures recorded in runs/signoff.csv, 43 min on the working build | r25 |
+| Sign-off of release 1.3 (`make signoff` of the release commit from a clean checkout) | SIGNOFF PASS, exit 0 | not run yet | |
 | Sign-off of release 1.2 (`make signoff`) | SIGNOFF PASS, exit 0 | both levels SIGNOFF PASS in one `make signoff` of the release commit from a clean checkout, exit 0 (station 30 checks, top 31, the record check within tolerance of r21's figures) | r22 |
 | Sign-off of release 1.2 with the release bars (`signoff run --release`) | SIGNOFF PASS | both levels SIGNOFF PASS on r22's build (station 30 checks, top 31) | r22 |
 | Sign-off of release 1.1 | SIGNOFF PASS | both levels SIGNOFF PASS in one `make signoff`, exit 0 | r19 |
 
+
 ## Closed and open
+
+Closed for release 1.3 on its candidate (commit `9f9d9ee`, run r25; the fix's trials and
+checks in run r24):
+
+* The change: TRIG_OPTIONS at index 0x0A (OWN_MASK_ONLY, reset 0, bits 31:1
+  read 0, OKAY at 0x0A) and ID 0x4D534102, in the interface note, with its
+  reason in the specification (RTL freeze) and the chip's view in the
+  integration notes (Release 1.3).
+* Feasibility from the 1.2 netlist: each point's cut, logic, spares and new
+  wire in run r24; every point is made, none is a miss.
+* The RTL and bench patches (eco/release_1_3), the model's option and the new
+  tests `own_mask` and `trig_options`; `ahb` and `resets` changed with the
+  interface. Mutants and coverage hold their bars on the 1.3 RTL.
+* The edit list on the rebuilt base: 12 spares, 36 nets on Metal2 and
+  Metal3, no cell added, removed, resized or moved. The spare flop takes the
+  core reset from a buffer beside its island, stays on its clock leaf, and
+  joins top chain 3 (1,561 flops); the scan check takes it as a design flop
+  and still refuses an unused spare on a chain (`make scan-cases`). No shift
+  hold miss needed a buffer.
+* `make signoff` rebuilds the base, checks its digest against release 1.2's,
+  resynthesises the 1.3 RTL, applies the list and signs off the top's 1.3
+  configuration (`frozen`, `equiv` and `rtl` pass). `equiv` of the unfixed
+  base against the 1.3 RTL fails at the points of the change (r24). The
+  digest check failed on a base DEF with one cell moved by one site.
+* Review rows T1 to T3 are in the review table. `make handoff` takes the
+  top's views from the fixed top; `make spare-maps` marks the spares in use.
 
 Closed for release 1.2 (commit `90a557f`; figures recorded on the candidate, run r21, and
 reproduced by the release run, r22):
@@ -129,6 +185,16 @@ reproduced by the release run, r22):
 
 Open:
 
+* Release 1.3's release run: one `make signoff` of the release commit from a
+  clean checkout with an empty build folder has not been run, so 1.3 is not
+  yet signed off as a release; its figures above are the candidate's.
+* A probe draw of the top's mutants with another seed (`--seed 2`) caught 24
+  of 30, under the bar of 26; its survivors lie in 1.2 logic (AHB read data
+  after a write, the reset synchronisers and handshake, the PACING_DROPS
+  limit, a station quality bit, two station control mutants), and the two
+  drawn in the 1.3 logic were caught. The sign-off draw passes.
+* A revision code on tie cells under an upper metal layer, for the next base
+  (review row T1), is proposed in the integration notes and not built.
 * The sign-off DRC checks no density rule (its note at both levels); fill
   to the density rules is left to the chip.
 * The late-fix stage still refuses a spare pin that a kept wire covers,
@@ -150,13 +216,15 @@ Open:
 ## Own checks
 
 These cover what `signoff` does not measure. Each was seen to fail once on a
-bad input. Results are from the own checks in r22's `make signoff` (the
-same as r21's).
+bad input. Results are from the own checks in r25's `make signoff`, which
+read release 1.3's top; apart from the top's scan chain 3 and the base
+digest they equal r22's.
 
 | Check | Make target | Result |
 |---|---|---|
 | Scan shift through every chain, station | `check-scan-station` | pass: 8 chains of 319 to 328 flops |
-| Scan shift through every chain, top | `check-scan-top` | pass: 9 chains of 102 to 1,560 flops |
+| Scan shift through every chain, top | `check-scan-top` | pass: 9 chains of 102 to 1,561 flops, the fix's spare flop on chain 3; refuses an unused spare on a chain (`make scan-cases`) |
+| Rebuilt base equal to release 1.2 | `check-base-digest` | pass at both levels; fails with one cell moved |
 | No unknown control output after reset (Icarus, four-state) | `check-fourstate` | pass: 20 control bits |
 | Core insertion (5.1 ns) and skew (0.8 ns) across both levels, bank lead (0.3 ns) | `check-clock` | pass: station alone 2.159 ns and 0.521 ns (slow); both levels 4.214 ns and 0.542 ns (slow), 1.966 ns and 0.282 ns (fast); bank leads at most 0.238 ns |
 | Hold buffer area under 10% | `check-hold-buffers` | pass: 5.71% station, 1.91% top |
@@ -178,10 +246,15 @@ same as r21's).
     make top-fix          # the same for the top, into build/navsari_msa_fix
     make fix-trial        # both levels' trial edits, each judged by the frozen, routing, antenna and DRC checks
     make fix-cases        # the late-fix stage's two cases (tests/cases) on the top's release database
+    make release-sources  # release 1.3's RTL and bench: the patches in eco/release_1_3 on a copy under build/release_1_3/src
+    make release-synth    # the 1.3 RTL resynthesised, the top's equivalence reference, into build/navsari_msa_1_3/synth
+    make release-fix      # release 1.3's edit list on the rebuilt top, into build/navsari_msa_1_3
+    make check-base-digest  # both levels' final DEFs against release 1.2's digest
     make handoff          # hand-off views of both levels and the flat timing reports under build/handoff
 
 Every stage writes its database under build/ and reruns only when the content
-of its inputs changes. `make signoff` ran end to end from a clean checkout in
+of its inputs changes. From release 1.3 the top's sign-off, the own checks
+and the hand-off read the fixed top in build/navsari_msa_1_3. `make signoff` ran end to end from a clean checkout in
 r19 (1 h 51 min on 15 cores, before the decap fill) and in r22 (2 h 21 min,
 with the spares and the decap fill); it exits non-zero while
 any part fails, and it starts the top's sign-off only after the station's
