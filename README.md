@@ -138,7 +138,9 @@ checks in run r24):
   base against the 1.3 RTL fails at the points of the change (r24). The
   digest check failed on a base DEF with one cell moved by one site.
 * Review rows T1 to T3 are in the review table. `make handoff` takes the
-  top's views from the fixed top; `make spare-maps` marks the spares in use.
+  top's views from the fixed top (run on r25's build: its manifest names
+  build/navsari_msa_1_3 for the top and the unchanged station views);
+  `make spare-maps` marks the spares in use.
 
 Closed for release 1.2 (commit `90a557f`; figures recorded on the candidate, run r21, and
 reproduced by the release run, r22):
@@ -203,13 +205,14 @@ Open:
   antenna rule on every attempt stops it too, since a diode is a new cell.
 * The first detailed route's antenna rounds still route the whole level
   again each time (two rounds at r21's top); the ECO's way of routing only
-  the changed nets would serve them too, but that changes the flow and needs
-  a new candidate.
+  the changed nets would serve them too, but that changes the base's build
+  flow, which release 1.3 must reproduce exactly, so it waits for a new base.
 * An ECO step refills more than the gaps that it changes: at the top
   (r21, and r22 with the same database) the 4 hold patches changed 1,123
   of 164,336 fill cells, all in the four rows that hold them, and in two of those rows from the patch to the row's
   east end. The wires there stay as they were, and DRC judges the result;
-  keeping every fill cell that a step does not displace would be cleaner.
+  keeping every fill cell that a step does not displace would be cleaner,
+  and waits for a new base for the same reason.
 * The spare islands follow a fixed grid, so a few stand where little logic is
   (the station's north-east and south-west corners).
 
@@ -282,5 +285,6 @@ and station scan checks, and `signoff run --early` on both levels.
 The project needs the installed `signoff` command, which is its sign-off:
 only a `SIGNOFF PASS` verdict counts as signed off. It also uses Yosys (with
 `read_slang`), OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3
-with pytest, ngspice (for the decap capacitance), and the IHP SG13G2 kit in
+with pytest, GNU patch (for release 1.3's sources), ngspice (for the decap
+capacitance), and the IHP SG13G2 kit in
 `$PDK_ROOT/ihp-sg13g2`.
