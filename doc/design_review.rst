@@ -394,5 +394,6 @@ The rows below are the faults that the reading showed.
        levels' final DEFs with release 1.2's digest (comment lines left
        out) before the fix is judged (``check-base-digest``); the check fails
        on a changed base.
-     - ``check-base-digest`` in release 1.3's ``make signoff``; seen to fail
-       on a base DEF with one cell moved by one site
+     - ``check-base-digest`` in release 1.3's ``make signoff`` (run r26,
+       from a clean checkout); seen to fail on a base DEF with one cell moved
+       by one site

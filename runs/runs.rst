@@ -295,5 +295,16 @@ before the clock tree.
      - 0 (station), 0 (top)
      - as r21, 12 spares in use at the top
      - 357,606 (station), 276,251 (top)
+   * - r26
+     - ``ce4d3e2``
+     - both, ``make signoff`` from a clean checkout with an empty build folder, release 1.3
+     - routed base equal to release 1.2's (digest), late fix, GDS, sign-off at both levels (SIGNOFF PASS, exit 0, record within tolerance), every own check
+     - +0.087 (station), +0.426 (top)
+     - 0
+     - +0.066 (station), +0.037 (top), fast
+     - 0
+     - 0 (station), 0 (top)
+     - as r25
+     - 357,606 (station), 276,251 (top)
 
 Each run that decided something has a short record beside this table, named by its run number.

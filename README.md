@@ -13,17 +13,21 @@ the 50 MHz fabric clock.
 
 ![Routed top level: four stations along the north edge, top logic and banks in the south strip](runs/navsari_msa_routed_small.png)
 
-Release 1.3 makes one functional change on the 1.2 base layers, in metal
-only: the top register TRIG_OPTIONS at index 0x0A, whose bit OWN_MASK_ONLY
-turns off the search of the older track masks, and the metal revision in ID
-(0x4D534102). `make signoff` rebuilds the 1.2 base from the 1.2 RTL, checks
-both levels' final DEFs against release 1.2's digest, and makes the change
-with the committed edit list on the rebuilt top (12 spares, 36 nets
-rerouted on Metal2 and Metal3, nothing else moved). Its candidate is commit
-`9f9d9ee` (run r25), SIGNOFF PASS at both levels with every own check passing
-and the figures recorded. The release run of 1.3, one `make signoff` of the
-release commit from a clean checkout with an empty build folder, has not been
-made yet, so release 1.2 stays the signed-off release.
+Release 1.3 is commit `ce4d3e2`, signed off at both levels: one `make
+signoff` of that commit from a clean checkout with an empty build folder
+(run r26) ended SIGNOFF PASS at `msa_station` and `navsari_msa` with exit 0
+in 2 h 22 min, with every own check passing and every recorded figure within
+tolerance of the candidate's (run r25, commit `9f9d9ee`); in fact each was
+equal. Release 1.3 makes one functional change on the 1.2 base layers, in
+metal only: the top register TRIG_OPTIONS at index 0x0A, whose bit
+OWN_MASK_ONLY turns off the search of the older track masks, and the metal
+revision in ID (0x4D534102). `make signoff` rebuilds the 1.2 base from the
+1.2 RTL, checks both levels' final DEFs against release 1.2's digest, and
+makes the change with the committed edit list on the rebuilt top (12
+spares, 36 nets rerouted on Metal2 and Metal3, nothing else moved). In r26
+the rebuilt base equalled release 1.2 at both levels, and the station's
+views were release 1.2's byte for byte. Later commits change documents and
+CI only.
 
 ![Release 1.3's fix over the top's south strip: rerouted nets in orange, used spares in red, the islands framed](runs/navsari_msa_1_3_fix.png)
 
@@ -55,58 +59,59 @@ reads designs/navsari_msa_base.json.
 
 ## Targets and results
 
-Figures come from run r25, release 1.3's candidate: `make signoff
-SIGNOFF_ARGS=--record` of commit `9f9d9ee` on the working build, whose base is
-release 1.2's, and the own checks in that run, unless the row names another
-run. The station's figures equal r22's, the release run of 1.2, and so do
-the top's apart from the rows of the fix. runs/runs.rst gives the commit of
-every run.
+Figures come from run r26, the release run of 1.3: `make signoff` of commit
+`ce4d3e2` from a clean checkout with an empty build folder, and the own
+checks in that run, unless the row names another run. Run r25, the
+candidate, recorded the same figures in runs/signoff.csv. The station's
+figures equal r22's, the release run of 1.2, and so do the top's apart from
+the rows of the fix. runs/runs.rst gives the commit of every run.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r25 |
-| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r25 |
-| Station cells as placed | about 16,000 | 19,979 (15,001 logic cells, 361 spare and tie cells) | r25 |
-| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um | r25 |
-| Station setup and hold, sign-off | no negative slack | +0.087 ns (slow), +0.066 ns (fast), both modes | r25 |
-| Station slew, load, fanout | within limits | met | r25 |
-| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r25 |
-| Station static IR drop | at most 1.5% | 0.27% | r25 |
-| Station power, workload | | 16.28 mW | r25 |
-| Station spare cells | 1.5 to 2% of logic cells | 266 in 19 islands, 1.77% of 15,001, with 95 ties | r25 |
-| Station utilization | | 56.61% with spares, 56.21% without (cells and banks over the core) | r25 |
-| Station decap | the specification's Decoupling section | 36,427 `decap_8` and 2,927 `decap_4`, 1.34 nF | r25 |
+| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r26 |
+| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r26 |
+| Station cells as placed | about 16,000 | 19,979 (15,001 logic cells, 361 spare and tie cells) | r26 |
+| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um | r26 |
+| Station setup and hold, sign-off | no negative slack | +0.087 ns (slow), +0.066 ns (fast), both modes | r26 |
+| Station slew, load, fanout | within limits | met | r26 |
+| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r26 |
+| Station static IR drop | at most 1.5% | 0.27% | r26 |
+| Station power, workload | | 16.28 mW | r26 |
+| Station spare cells | 1.5 to 2% of logic cells | 266 in 19 islands, 1.77% of 15,001, with 95 ties | r26 |
+| Station utilization | | 56.61% with spares, 56.21% without (cells and banks over the core) | r26 |
+| Station decap | the specification's Decoupling section | 36,427 `decap_8` and 2,927 `decap_4`, 1.34 nF | r26 |
 | Station metal-only trial | frozen check with the base layers kept | pass: 0 cells added, removed, resized or moved, 5 nets rerouted (212 um on Metal2 and Metal3), nothing changed from Via4 up; routing, antennas and DRC clean | r21 trial |
-| Top spare cells | 1.5 to 2% of logic cells | 168 in 12 islands, 1.78% of 9,434, with 60 ties; 12 in use by release 1.3's fix | r25 |
-| Top utilization | | 71.28% with spares, 71.24% without (cells, banks and stations over the core) | r25 |
-| Top decap | the specification's Decoupling section | 151,926 `decap_8` and 3,597 `decap_4`, 5.45 nF | r25 |
+| Top spare cells | 1.5 to 2% of logic cells | 168 in 12 islands, 1.78% of 9,434, with 60 ties; 12 in use by release 1.3's fix | r26 |
+| Top utilization | | 71.28% with spares, 71.24% without (cells, banks and stations over the core) | r26 |
+| Top decap | the specification's Decoupling section | 151,926 `decap_8` and 3,597 `decap_4`, 5.45 nF | r26 |
 | Top metal-only trial | frozen check with the base layers kept | frozen pass: 0 cells added, removed, resized or moved, 5 nets rerouted (119 um on Metal2 and Metal3), nothing changed from Via4 up; routing, antennas and DRC clean | r21 trial |
-| Release 1.3 fix, frozen against the rebuilt base | base layers, ports, pins, outline and every layer from Via4 up kept | pass: 0 cells added, removed, resized or moved; 12 spares used in 5 islands; 36 nets rerouted, 7,189 um (Metal2 1,655, Metal3 5,534), so only Metal1 to Metal3 and their vias change | r25 |
-| Release 1.3 fix, equivalence | `equiv` with the 1.3 RTL resynthesised, `rtl` with the 1.3 RTL | both pass; `equiv` of the unfixed 1.2 base against the 1.3 RTL fails at the points of the change | r25, r24 |
-| Release 1.3 worst new path | no negative slack | setup +0.426 ns (slow), held address through the register decode's index range, whose new wires are 851 and 858 um; hold on every new path at least +0.114 ns (fast) | r25, paths from r24's stage report |
+| Release 1.3 fix, frozen against the rebuilt base | base layers, ports, pins, outline and every layer from Via4 up kept | pass: 0 cells added, removed, resized or moved; 12 spares used in 5 islands; 36 nets rerouted, 7,189 um (Metal2 1,655, Metal3 5,534), so only Metal1 to Metal3 and their vias change | r26 |
+| Release 1.3 fix, equivalence | `equiv` with the 1.3 RTL resynthesised, `rtl` with the 1.3 RTL | both pass; `equiv` of the unfixed 1.2 base against the 1.3 RTL fails at the points of the change | r26, r24 |
+| Release 1.3 worst new path | no negative slack | setup +0.426 ns (slow), held address through the register decode's index range, whose new wires are 851 and 858 um; hold on every new path at least +0.114 ns (fast) | r26, paths from r24's stage report |
 | Release 1.3 longest new wire | | 1,434 um, the switch from island s01 to the older-mask selects | r24 |
-| Base digest | both levels' rebuilt final DEFs equal release 1.2's | pass at both levels | check-base-digest, r25 |
-| Top setup, sign-off | no negative slack | +0.426 ns (slow), both modes (+0.590 ns in 1.2) | r25 |
-| Top hold, sign-off | no negative slack | +0.037 ns (fast), both modes | r25 |
-| Top slew, load, fanout | within limits | met | r25 |
-| Top routing, LVS, antennas | clean | pass, pass, 0 | r25 |
-| Top DRC | clean | 0 | r25 |
-| Top static IR drop | at most 1.5% | 1.13% | r25 |
-| Top power, workload | | 82.68 mW | r25 |
-| Flat timing, func | no negative slack | setup +0.191 ns (slow), +2.557 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast) | flat-timing, r25 |
-| Flat timing, shift | no negative slack | setup +16.811 ns (slow), +18.463 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast); no recovery or removal check, since the tester holds the resets high | flat-timing, r25 |
-| Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | flat-timing, r25 |
-| Core insertion across both levels | at most 5.1 ns | 4.214 ns (slow), 1.966 ns (fast) | check-clock, r25 |
-| Core skew across both levels | at most 0.8 ns | 0.542 ns (slow), 0.282 ns (fast) | check-clock, r25 |
-| Bank clock lead | at most 0.3 ns | station banks -0.02 to 0.16 ns, top banks 0.08 to 0.24 ns (slow) | check-clock, r25 |
-| Hold cells | under 10% of cell area | station 5.71%, top 1.91% | check-hold-buffers, r25 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | check-tm2-spacing, r25 |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r25 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | r25 |
-| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); 99.00% and 98.67% (top, 1.3 RTL) | r25 |
-| Tests of release 1.3 | every bench run passes | 12 runs pass, among them `own_mask` and `trig_options`; the 1.2 RTL fails those two and `ahb` and `resets` | r25, and a scratch run on the 1.2 RTL |
-| Sign-off of release 1.3's candidate (`make signoff SIGNOFF_ARGS=--record`) | SIGNOFF PASS | both levels SIGNOFF PASS (station 29 checks, top 31), every own check passing, figures recorded in runs/signoff.csv, 43 min on the working build | r25 |
-| Sign-off of release 1.3 (`make signoff` of the release commit from a clean checkout) | SIGNOFF PASS, exit 0 | not run yet | |
+| Base digest | both levels' rebuilt final DEFs equal release 1.2's | pass at both levels | check-base-digest, r26 |
+| Top setup, sign-off | no negative slack | +0.426 ns (slow), both modes (+0.590 ns in 1.2) | r26 |
+| Top hold, sign-off | no negative slack | +0.037 ns (fast), both modes | r26 |
+| Top slew, load, fanout | within limits | met | r26 |
+| Top routing, LVS, antennas | clean | pass, pass, 0 | r26 |
+| Top DRC | clean | 0 | r26 |
+| Top static IR drop | at most 1.5% | 1.13% | r26 |
+| Top power, workload | | 82.68 mW | r26 |
+| Flat timing, func | no negative slack | setup +0.191 ns (slow), +2.557 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast) | flat-timing, r26 |
+| Flat timing, shift | no negative slack | setup +16.811 ns (slow), +18.463 ns (fast); hold +0.039 ns (slow), +0.041 ns (fast); no recovery or removal check, since the tester holds the resets high | flat-timing, r26 |
+| Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | flat-timing, r26 |
+| Core insertion across both levels | at most 5.1 ns | 4.214 ns (slow), 1.966 ns (fast) | check-clock, r26 |
+| Core skew across both levels | at most 0.8 ns | 0.542 ns (slow), 0.282 ns (fast) | check-clock, r26 |
+| Bank clock lead | at most 0.3 ns | station banks -0.02 to 0.16 ns, top banks 0.08 to 0.24 ns (slow) | check-clock, r26 |
+| Hold cells | under 10% of cell area | station 5.71%, top 1.91% | check-hold-buffers, r26 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | check-tm2-spacing, r26 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r26 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | r26 |
+| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station); 99.00% and 98.67% (top, 1.3 RTL) | r26 |
+| Tests of release 1.3 | every bench run passes | 12 runs pass, among them `own_mask` and `trig_options`; the 1.2 RTL fails those two and `ahb` and `resets` | r26, and a scratch run on the 1.2 RTL |
+| Sign-off of release 1.3 (`make signoff`) | SIGNOFF PASS, exit 0 | both levels SIGNOFF PASS in one `make signoff` of the release commit from a clean checkout, exit 0 in 8,543 s (station 29 checks, top 31, the record check within tolerance of r25's figures at both levels; the lock check had no lock beside the clone, and passed at both levels in a run of its own once the lock was put beside it) | r26 |
+| Sign-off of release 1.3 with the release bars (`signoff run --release`) | SIGNOFF PASS | both levels SIGNOFF PASS on r26's build, each with its own --out and the top's after the station's (station 30 checks, DRC 659 s; top 32, DRC 821 s, lock included) | r26 |
+| Sign-off of release 1.3's candidate (`make signoff SIGNOFF_ARGS=--record`) | SIGNOFF PASS | both levels SIGNOFF PASS (station 29 checks, top 31), every own check passing, figures recorded, 43 min on the working build | r25 |
 | Sign-off of release 1.2 (`make signoff`) | SIGNOFF PASS, exit 0 | both levels SIGNOFF PASS in one `make signoff` of the release commit from a clean checkout, exit 0 (station 30 checks, top 31, the record check within tolerance of r21's figures) | r22 |
 | Sign-off of release 1.2 with the release bars (`signoff run --release`) | SIGNOFF PASS | both levels SIGNOFF PASS on r22's build (station 30 checks, top 31) | r22 |
 | Sign-off of release 1.1 | SIGNOFF PASS | both levels SIGNOFF PASS in one `make signoff`, exit 0 | r19 |
@@ -114,8 +119,8 @@ every run.
 
 ## Closed and open
 
-Closed for release 1.3 on its candidate (commit `9f9d9ee`, run r25; the fix's trials and
-checks in run r24):
+Closed for release 1.3 (commit `ce4d3e2`; figures recorded on the candidate, run r25, and
+reproduced by the release run, r26; the fix's trials and checks in run r24):
 
 * The change: TRIG_OPTIONS at index 0x0A (OWN_MASK_ONLY, reset 0, bits 31:1
   read 0, OKAY at 0x0A) and ID 0x4D534102, in the interface note, with its
@@ -137,8 +142,15 @@ checks in run r24):
   configuration (`frozen`, `equiv` and `rtl` pass). `equiv` of the unfixed
   base against the 1.3 RTL fails at the points of the change (r24). The
   digest check failed on a base DEF with one cell moved by one site.
+* The release run (r26): one `make signoff` of commit `ce4d3e2` from a clean
+  checkout with an empty build folder ended SIGNOFF PASS at both levels with
+  exit 0 in 2 h 22 min, every own check passed, the record check found every
+  figure within tolerance of r25's, the base digest passed at both levels,
+  the station's views equal release 1.2's byte for byte, and the fixed top's
+  DEF, the fix's picture and both spare maps equal r25's.
 * Review rows T1 to T3 are in the review table. `make handoff` takes the
-  top's views from the fixed top (run on r25's build: its manifest names
+  top's views from the fixed top (run on r25's build, whose fixed top equals
+  r26's: its manifest names
   build/navsari_msa_1_3 for the top and the unchanged station views);
   `make spare-maps` marks the spares in use.
 
@@ -181,15 +193,12 @@ reproduced by the release run, r22):
   rule in r21's top trial passes on its second attempt, and a spare pin
   under a kept wire is refused with the covering net and the nearest free
   spares named (run r23, `make fix-cases`). The trials with this stage
-  pass frozen, routing, antennas and DRC at both levels (r23). The stage
-  is not part of `make signoff`, so the release's figures do not depend on
-  it.
+  pass frozen, routing, antennas and DRC at both levels (r23). In release
+  1.2 the stage was not part of `make signoff`, so that release's figures
+  do not depend on it.
 
 Open:
 
-* Release 1.3's release run: one `make signoff` of the release commit from a
-  clean checkout with an empty build folder has not been run, so 1.3 is not
-  yet signed off as a release; its figures above are the candidate's.
 * A probe draw of the top's mutants with another seed (`--seed 2`) caught 24
   of 30, under the bar of 26; its survivors lie in 1.2 logic (AHB read data
   after a write, the reset synchronisers and handshake, the PACING_DROPS
@@ -199,9 +208,11 @@ Open:
   (review row T1), is proposed in the integration notes and not built.
 * The sign-off DRC checks no density rule (its note at both levels); fill
   to the density rules is left to the chip.
-* The late-fix stage still refuses a spare pin that a kept wire covers,
-  since it moves no kept wire: it now names the pin, the covering net and
-  the nearest free spares of that cell (run r23). A net that breaks an
+* The late-fix stage still refuses a pin that a kept wire covers, since it
+  moves no kept wire: a spare's pin, or a pin of an existing net that the
+  list reroutes in full (release 1.3's first two lists, run r24). It names
+  the pin, the covering net and the nearest free spares of that cell (run
+  r23). A net that breaks an
   antenna rule on every attempt stops it too, since a diode is a new cell.
 * The first detailed route's antenna rounds still route the whole level
   again each time (two rounds at r21's top); the ECO's way of routing only
@@ -219,9 +230,9 @@ Open:
 ## Own checks
 
 These cover what `signoff` does not measure. Each was seen to fail once on a
-bad input. Results are from the own checks in r25's `make signoff`, which
-read release 1.3's top; apart from the top's scan chain 3 and the base
-digest they equal r22's.
+bad input. Results are from the own checks in r26's `make signoff`, which
+read release 1.3's top; they equal r25's, and apart from the top's scan
+chain 3 and the base digest they equal r22's.
 
 | Check | Make target | Result |
 |---|---|---|
@@ -258,8 +269,9 @@ digest they equal r22's.
 Every stage writes its database under build/ and reruns only when the content
 of its inputs changes. From release 1.3 the top's sign-off, the own checks
 and the hand-off read the fixed top in build/navsari_msa_1_3. `make signoff` ran end to end from a clean checkout in
-r19 (1 h 51 min on 15 cores, before the decap fill) and in r22 (2 h 21 min,
-with the spares and the decap fill); it exits non-zero while
+r19 (1 h 51 min on 15 cores, before the decap fill), in r22 (2 h 21 min,
+with the spares and the decap fill) and in r26 (2 h 22 min, with release
+1.3's fix); it exits non-zero while
 any part fails, and it starts the top's sign-off only after the station's
 has ended, since the top's levels check reads the station's run.
 The ECO stage's rounds (flow/scripts/eco_rounds.py) route only the nets that
