@@ -406,16 +406,18 @@ is not in the 1.2 base and stays open.
 Sign-off state
 --------------
 
-Release 1.3 is commit ``ce4d3e2``. One ``make signoff`` of that commit from
-a clean checkout with an empty build folder (run r26) ended SIGNOFF PASS at
-both levels with exit 0, with every own check passing and every recorded
-figure within tolerance of the candidate's (commit ``9f9d9ee``, run r25).
-The rebuilt base equalled release 1.2 at both levels, and the station's
-views are release 1.2's byte for byte. The top's setup slack is +0.426 ns,
-on the new register decode path, and its hold +0.037 ns; DRC 0, LVS, IR drop
-1.13%, and ``frozen``, ``equiv`` and ``rtl`` pass against the rebuilt base
-and the 1.3 RTL. The sign-off command then judged each level on that build with the release bars, each in a folder of its own and the top's after the station's: both SIGNOFF PASS (station 30 checks, top 32). The station's figures and every other top figure
-below are release 1.2's and did not change.
+Release 1.3 is commit ``ce4d3e2``. One ``make signoff`` of that commit from a
+clean checkout with an empty build folder (run r26) ended SIGNOFF PASS at both
+levels with exit 0, with every own check passing and every recorded figure
+within tolerance of the candidate's (commit ``9f9d9ee``, run r25). The rebuilt
+base equalled release 1.2 at both levels, and the station's views are release
+1.2's byte for byte. The top's setup slack is +0.426 ns, on the new register
+decode path, and its hold +0.037 ns; DRC 0, LVS, IR drop 1.13%, and
+``frozen``, ``equiv`` and ``rtl`` pass against the rebuilt base and the 1.3
+RTL. The sign-off command then judged each level on that build with the
+release bars, each in a folder of its own and the top's after the station's:
+both SIGNOFF PASS (station 30 checks, top 32). The station's figures and every
+other top figure below are release 1.2's and did not change.
 
 Release 1.2 is commit ``90a557f``. One ``make signoff`` of that commit from
 a clean checkout with an empty build folder (run r22) ended SIGNOFF PASS at
