@@ -21,7 +21,7 @@ clean-station:
 
 # PICTURES
 # The placed, routed, and spare and decap pictures of both levels go into runs/, with a small copy
-# of the top's routed picture for the README and release 1.3's fix over the top's south strip
+# of the top's routed picture for the README
 pictures:
 	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk image final-image spares-image
 	$(TOP_LEVEL) image final-image spares-image
@@ -32,18 +32,15 @@ pictures:
 	cp build/navsari_msa/navsari_msa_routed.png runs/navsari_msa_routed.png
 	cp build/navsari_msa/navsari_msa_spares.png runs/navsari_msa_spares.png
 	convert build/navsari_msa/navsari_msa_routed.png -resize 960x runs/navsari_msa_routed_small.png
-	$(MAKE) --no-print-directory release-image
-	cp $(RELEASE_TOP)/navsari_msa_fix.png runs/navsari_msa_1_3_fix.png
 
 # SIGN-OFF
-# Every level to GDS, release 1.3's late fix on the rebuilt top, the sign-off command on each level
-# and the project's own checks. A failing part does not stop the rest; make fails at the end if any
-# part failed. SIGNOFF_ARGS passes options to each sign-off run, such as --record after a change that
-# moves the recorded figures. The station's sign-off runs beside the top's build, and the own checks
-# beside the top's sign-off, each with its log under build/; the thread counts keep each pair within
-# the machine's cores. The top's sign-off judges release 1.3, so it waits for the late fix.
+# Every level to GDS, the sign-off command on each, and the project's own checks. A failing part
+# does not stop the rest; make fails at the end if any part failed. SIGNOFF_ARGS passes options to
+# each sign-off run, such as --record after a change that moves the recorded figures. The station's
+# sign-off runs beside the top's build, and the own checks beside the top's sign-off, each with its
+# log under build/; the thread counts keep each pair within the machine's cores.
 OWN_CHECKS = check-base-digest check-fourstate check-scan-station check-scan-top check-clock check-hold-buffers \
-  check-outline check-tm2-spacing flat-timing
+  check-outline check-tm2-spacing check-spare-reach flat-timing
 
 signoff:
 	@mkdir -p build; status=0; \
@@ -51,10 +48,9 @@ signoff:
 	$(LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk signoff SIGNOFF_THREADS=6 > build/signoff_msa_station.log 2>&1 & \
 	station=$$!; \
 	$(TOP_LEVEL) gds || status=1; \
-	$(MAKE) --no-print-directory release-synth release-fix || status=1; \
 	wait $$station || status=1; \
 	cat build/signoff_msa_station.log; \
-	$(MAKE) --no-print-directory release-signoff > build/signoff_navsari_msa.log 2>&1 & \
+	$(TOP_LEVEL) signoff > build/signoff_navsari_msa.log 2>&1 & \
 	top=$$!; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check || { status=1; echo "make signoff: $$check failed"; }; \
@@ -67,4 +63,3 @@ include flow/common/checks.mk
 include flow/common/flat.mk
 include flow/common/handoff.mk
 include flow/common/fix.mk
-include flow/common/release.mk

@@ -32,6 +32,7 @@
     "files": [
       "rtl/top/msa_ahb_slave.sv",
       "rtl/top/msa_cfg_bridge.sv",
+      "rtl/top/msa_revision.sv",
       "rtl/top/msa_top_regs.sv",
       "rtl/top/msa_cfg_bus.sv",
       "rtl/top/msa_pacing.sv",
@@ -47,15 +48,18 @@
       "tb/navsari_msa_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "MSA_METAL_REVISION": "0"
+    },
     "data": [],
     "seconds": 40,
     "instance": "dut.u_station0",
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=resets",
+      "+test=resets +id_revision=20",
       "+test=crossing_resets",
-      "+test=ahb",
+      "+test=ahb +id_revision=20",
       "+test=links",
       "+test=stale",
       "+test=reprogram",

@@ -1,33 +1,37 @@
 {
   "top": "navsari_msa",
   "files": [
-    "build/release_1_3/src/rtl/common/msa_pkg.sv",
-    "build/release_1_3/src/rtl/common/msa_sync.sv",
-    "build/release_1_3/src/rtl/common/msa_reset_sync.sv",
-    "build/release_1_3/src/rtl/common/msa_clock_gate.sv",
-    "build/release_1_3/src/rtl/common/msa_bank.sv",
-    "build/release_1_3/src/rtl/station/msa_link_rx.sv",
-    "build/release_1_3/src/rtl/station/msa_station_banks.sv",
-    "build/release_1_3/src/rtl/station/msa_filter.sv",
-    "build/release_1_3/src/rtl/station/msa_window.sv",
-    "build/release_1_3/src/rtl/station/msa_best_two.sv",
-    "build/release_1_3/src/rtl/station/msa_station_regs.sv",
-    "build/release_1_3/src/rtl/station/msa_station.sv",
-    "build/release_1_3/src/rtl/top/msa_ahb_slave.sv",
-    "build/release_1_3/src/rtl/top/msa_cfg_bridge.sv",
-    "build/release_1_3/src/rtl/top/msa_top_regs.sv",
-    "build/release_1_3/src/rtl/top/msa_cfg_bus.sv",
-    "build/release_1_3/src/rtl/top/msa_pacing.sv",
-    "build/release_1_3/src/rtl/top/msa_sum_capture.sv",
-    "build/release_1_3/src/rtl/top/msa_top_banks.sv",
-    "build/release_1_3/src/rtl/top/msa_track_in.sv",
-    "build/release_1_3/src/rtl/top/msa_correlator.sv",
-    "build/release_1_3/src/rtl/top/msa_builder.sv",
-    "build/release_1_3/src/rtl/top/msa_selector.sv",
-    "build/release_1_3/src/rtl/top/msa_trig_out.sv",
-    "build/release_1_3/src/rtl/top/navsari_msa.sv"
+    "rtl/common/msa_pkg.sv",
+    "rtl/common/msa_sync.sv",
+    "rtl/common/msa_reset_sync.sv",
+    "rtl/common/msa_clock_gate.sv",
+    "rtl/common/msa_bank.sv",
+    "rtl/station/msa_link_rx.sv",
+    "rtl/station/msa_station_banks.sv",
+    "rtl/station/msa_filter.sv",
+    "rtl/station/msa_window.sv",
+    "rtl/station/msa_best_two.sv",
+    "rtl/station/msa_station_regs.sv",
+    "rtl/station/msa_station.sv",
+    "rtl/top/msa_ahb_slave.sv",
+    "rtl/top/msa_cfg_bridge.sv",
+    "rtl/top/msa_revision.sv",
+    "rtl/top/msa_top_regs.sv",
+    "rtl/top/msa_cfg_bus.sv",
+    "rtl/top/msa_pacing.sv",
+    "rtl/top/msa_sum_capture.sv",
+    "rtl/top/msa_top_banks.sv",
+    "rtl/top/msa_track_in.sv",
+    "rtl/top/msa_correlator.sv",
+    "rtl/top/msa_builder.sv",
+    "rtl/top/msa_selector.sv",
+    "rtl/top/msa_trig_out.sv",
+    "rtl/top/navsari_msa.sv"
   ],
   "inc": [],
+  "defines": {
+    "MSA_METAL_REVISION": "0"
+  },
   "clocks": [
     {
       "port": "core_clk",
@@ -55,8 +59,8 @@
   "bench": {
     "top": "navsari_msa_tb",
     "files": [
-      "build/release_1_3/src/tb/navsari_msa_tb_pkg.sv",
-      "build/release_1_3/src/tb/navsari_msa_tb.sv"
+      "tb/navsari_msa_tb_pkg.sv",
+      "tb/navsari_msa_tb.sv"
     ],
     "inc": [],
     "data": [],
@@ -64,16 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=latency",
-      "+test=resets",
+      "+test=resets +id_revision=20",
       "+test=crossing_resets",
-      "+test=ahb",
+      "+test=ahb +id_revision=20",
       "+test=links",
       "+test=stale",
       "+test=reprogram",
       "+test=quality",
       "+test=capture",
       "+test=own_mask",
-      "+test=trig_options"
+      "+test=trig_options +id_revision=20"
     ]
   },
   "spec": "doc/interface.rst",

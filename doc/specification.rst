@@ -707,25 +707,29 @@ The RTL is frozen from the first full pass onward, with the station outline
 above. A later RTL change needs a reason from a report, a review or a
 failing test.
 
-Release 1.3 makes one functional change to the top, in the metal layers on
+Release 1.3 made one functional change to the top, in the metal layers on
 the 1.2 base: the register TRIG_OPTIONS at index 0x0A, whose bit
-OWN_MASK_ONLY turns off the search of the older masks, and the metal
-revision 0x02 in the low byte of ID (interface note, Top registers and
-Correlator). The older-mask search keeps a prompt shower that is spread over
-two crossings matched, so that its second crossing does not fire as a new
-shower. It rests on the masks of the two crossings before, and the switch
-lets operation turn it off if those masks prove unreliable, without a new
-base. The station does not change.
+OWN_MASK_ONLY turns off the search of the older masks (interface note, Top
+registers and Correlator). The older-mask search keeps a prompt shower that
+is spread over two crossings matched, so that its second crossing does not
+fire as a new shower. It rests on the masks of the two crossings before, and
+the switch lets operation turn it off if those masks prove unreliable. The
+station did not change.
 
-* The RTL and the testbench of 1.2 stay in rtl/ and tb/ as released, since
-  the base layers are built from them. The 1.3 changes are patches in
-  eco/release_1_3, which ``make release-sources`` applies to a copy.
-* The RTL change is made at the register boundary of the metal fix, so that
-  the equivalence proof compares the two register by register: one new
-  register in the top registers, the select of each older mask in the track
-  input stage (a mask in flight at the write may be judged either way), the
-  read data of indexes 0x00 and 0x0A, and the top's index range in the
-  register decode.
+Release 2.0 is a new base, so the change moves into the RTL, written as the
+rest of the top is:
+
+* OWN_MASK_ONLY is a configuration register of the top registers, on the
+  gated configuration clock with the others, and it takes the preceding
+  crossings out of the search where the track input stage forms the older
+  masks.
+* The low byte of ID carries the revision: the base revision in bits 7:4 (2)
+  and the metal revision in bits 3:0 (0). The metal revision comes from tie
+  cells (Revision code, below), so a later metal fix can change it.
+* The station's RTL does not change.
+
+Revision code
+~~~~~~~~~~~~~
 
 Sizing
 ------

@@ -56,21 +56,10 @@ scheme = "other"
 from = ["u_station*.cfg_rdata", "u_station*.sum_data"]
 reason = "station outputs launched by core_clk inside the station, as its timing view gives them, and timed at the top as core_clk paths"
 
-# RELEASE 1.3
-# The layout is release 1.2's base, rebuilt from the 1.2 RTL, with the 1.3 change made in metal by
-# the late-fix stage. The reference netlist is the 1.3 RTL resynthesised, which the layout does not
-# use; the design's RTL is the 1.3 RTL.
 [files]
-synth = "build/navsari_msa_1_3/synth/1_synth.v"
-odb = "build/navsari_msa_1_3/6_final.odb"
-gds = "build/navsari_msa_1_3/6_final.gds"
-
-# The fix routes on Metal2 to Metal4 alone, so Metal5 with the clock trunk and everything above stay
-# as in the base
-[frozen]
-start = "build/navsari_msa/6_final.odb"
-keep = ["base_layers", "ports", "pins", "outline"]
-layers = ["Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+synth = "build/navsari_msa/1_synth.v"
+odb = "build/navsari_msa/6_final.odb"
+gds = "build/navsari_msa/6_final.gds"
 
 [[mode]]
 name = "func"

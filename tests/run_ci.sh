@@ -38,7 +38,6 @@ signoff_step() {
 # FUNCTION
 step model python3 -m pytest -q -p no:cacheprovider tests/model
 step station_function signoff_step signoff/msa_station.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/so_station_function
-step release_sources make release-sources
 step top_function signoff_step signoff/navsari_msa.toml --only lock,design,bench,coverage,mutants -j 8 --out build/ci/so_top_function
 
 # LAYOUT

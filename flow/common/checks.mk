@@ -1,32 +1,30 @@
 # PROJECT CHECKS
 # Each prints one result line and fails the make on a miss
-.PHONY: check-fourstate check-scan-station check-scan-top scan-cases
+.PHONY: check-fourstate check-scan-station check-scan-top
 
 check-fourstate:
 	@tests/fourstate/run.sh
 
+# BASE DIGEST
+# Both levels' final DEFs, comment lines left out, against the digest of the release's candidate
+# build (flow/scripts/def_digest.py). base-digest writes it from the build at hand.
+BASE_DIGEST = runs/base_2_0.digest
+DIGEST_DEFS = msa_station=build/msa_station/6_final.def navsari_msa=build/navsari_msa/6_final.def
+
+.PHONY: check-base-digest base-digest
+
+check-base-digest:
+	@python3 flow/scripts/def_digest.py --check $(BASE_DIGEST) $(DIGEST_DEFS)
+
+base-digest:
+	@python3 flow/scripts/def_digest.py --write $(BASE_DIGEST) --source "$(DIGEST_SOURCE)" $(DIGEST_DEFS)
+
 check-scan-station: station-place
 	@tests/scan/run.sh station
 
-# The released top's chains are those of release 1.3's fixed netlist, whose used spare flop joins a
-# chain; the station's netlist comes from its placement
-SCAN_TOP_NETLIST ?= build/navsari_msa_1_3/6_final.v
-SCAN_TOP_EDITS ?= eco/release_1_3/navsari_msa.edits
-
+# The top's chains are read from its final netlist; the station's from its placement
 check-scan-top: station-place
-	@tests/scan/run.sh top $(SCAN_TOP_NETLIST) $(SCAN_TOP_EDITS)
-
-# The same netlist with an edit list that names no flop: the used spare is then an unused spare on
-# a chain, which the check must refuse
-scan-cases: station-place
-	@mkdir -p build/checks
-	@if tests/scan/run.sh top $(SCAN_TOP_NETLIST) tests/cases/scan_spare_unlisted.edits > build/checks/scan_case.log 2>&1; then \
-	  echo "scan-cases: the check passed a chain that holds an unlisted spare flop"; exit 1; \
-	elif grep -q 'spare flops lie on a chain' build/checks/scan_case.log; then \
-	  echo "scan-cases: refused, $$(grep -o '[0-9]* spare flops lie on a chain.*' build/checks/scan_case.log)"; \
-	else \
-	  echo "scan-cases: failed for another reason"; cat build/checks/scan_case.log; exit 1; \
-	fi
+	@tests/scan/run.sh top build/navsari_msa/6_final.v
 
 # LAYOUT CHECKS
 # Design targets that signoff does not measure. Each reads a database that the flow
@@ -35,8 +33,7 @@ scan-cases: station-place
 
 STATION_CHECK_DB ?= build/msa_station/6_final.odb
 STATION_PLACED_DB ?= build/msa_station/4_place.odb
-# The released top is release 1.3's: the 1.2 base with the late fix
-TOP_CHECK_DB ?= build/navsari_msa_1_3/6_final.odb
+TOP_CHECK_DB ?= build/navsari_msa/6_final.odb
 CHECK_DIR = build/checks
 CHECK_OPENROAD = openroad -no_splash -exit -threads 4
 CHECK_PYTHON = openroad -no_splash -exit -python

@@ -4,9 +4,8 @@
 # latencies never mix with another's. Each prints one result line and the make fails on a miss.
 .PHONY: flat-timing
 
-# The released top is release 1.3's: the 1.2 base with the late fix
-FLAT_TOP_NETLIST ?= build/navsari_msa_1_3/6_final.v
-FLAT_TOP_SPEF ?= build/navsari_msa_1_3/6_final.spef
+FLAT_TOP_NETLIST ?= build/navsari_msa/6_final.v
+FLAT_TOP_SPEF ?= build/navsari_msa/6_final.spef
 FLAT_STATION_NETLIST ?= build/msa_station/6_final.v
 FLAT_STATION_SPEF ?= build/msa_station/6_final.spef
 FLAT_BUDGETS ?= signoff/msa_station.toml

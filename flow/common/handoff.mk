@@ -8,10 +8,9 @@ HANDOFF_STATION_DB ?= build/msa_station/6_final.odb
 HANDOFF_STATION_SPEF ?= build/msa_station/6_final.spef
 HANDOFF_STATION_GDS ?= build/msa_station/6_final.gds
 HANDOFF_STATION_VIEWS ?= build/msa_station_views
-# The released top is release 1.3's: the 1.2 base with the late fix
-HANDOFF_TOP_DB ?= build/navsari_msa_1_3/6_final.odb
-HANDOFF_TOP_SPEF ?= build/navsari_msa_1_3/6_final.spef
-HANDOFF_TOP_GDS ?= build/navsari_msa_1_3/6_final.gds
+HANDOFF_TOP_DB ?= build/navsari_msa/6_final.odb
+HANDOFF_TOP_SPEF ?= build/navsari_msa/6_final.spef
+HANDOFF_TOP_GDS ?= build/navsari_msa/6_final.gds
 HANDOFF_FLAT ?= build/checks/flat
 HANDOFF_THREADS ?= 2
 

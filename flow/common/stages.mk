@@ -11,6 +11,7 @@ export STAGE_DIR = $(B)
 # The station's stages read no budget annotation; the root make exports the top's
 export STATION_BUDGET_SDF =
 export RTL_FILES ?= $(shell $(PYTHON) flow/scripts/design_files.py designs/$(DESIGN).json)
+export RTL_DEFINES ?= $(shell $(PYTHON) flow/scripts/design_files.py --defines designs/$(DESIGN).json)
 
 OPENROAD = openroad -no_splash -exit -threads $(THREADS)
 OPENROAD_PYTHON = openroad -no_splash -exit -threads $(THREADS) -python
@@ -33,7 +34,7 @@ define step
 endef
 
 # SYNTHESIS
-SYNTH_SETTINGS = DESIGN RTL_FILES SLOW_LIBS DONT_USE_CELLS ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF \
+SYNTH_SETTINGS = DESIGN RTL_FILES RTL_DEFINES SLOW_LIBS DONT_USE_CELLS ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
 
 synth: $(B)/1_synth.v

@@ -9,7 +9,7 @@ foreach lib $::env(SLOW_LIBS) {
 }
 
 # ELABORATION
-read_slang -D SYNTHESIS --top $::env(DESIGN) --ignore-assertions {*}$::env(RTL_FILES)
+read_slang -D SYNTHESIS {*}$::env(RTL_DEFINES) --top $::env(DESIGN) --ignore-assertions {*}$::env(RTL_FILES)
 setattr -unset init
 hierarchy -check -top $::env(DESIGN)
 

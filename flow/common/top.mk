@@ -10,6 +10,7 @@ include $(DESIGN_CONFIG)
 
 THREADS = 4
 ROUTE_THREADS = 8
+SIGNOFF_THREADS = 8
 BUILD_DIR ?= build/$(DESIGN)
 B = $(BUILD_DIR)
 export STAGE_DIR = $(B)
@@ -23,7 +24,7 @@ STAMP = $(PYTHON) flow/scripts/stamp.py
 settings = $(foreach name,$(1),'$(name)=$($(name))')
 
 .DELETE_ON_ERROR:
-.PHONY: views synth resynth floorplan pdn place cts congestion route fill eco final gds image cts-image final-image spares-image early clean FORCE
+.PHONY: views synth resynth floorplan pdn place cts congestion route fill eco final gds image cts-image final-image spares-image signoff early clean FORCE
 
 # Runs one step with its log and its time in seconds; the log's tail is shown when it fails
 define step
@@ -79,7 +80,7 @@ $(B)/station_budgets.sdf: signoff/$(STATION).toml $(VIEWS)/$(STATION)_slow.lib $
 	  $(SDC_FUNC) $(B)/1_synth.v $(STATION) $@
 
 # SYNTHESIS
-SYNTH_SETTINGS = DESIGN RTL_FILES SLOW_LIBS DONT_USE_CELLS ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF \
+SYNTH_SETTINGS = DESIGN RTL_FILES RTL_DEFINES SLOW_LIBS DONT_USE_CELLS ABC_PERIOD_PS ABC_DRIVER_CELL ABC_LOAD_FF \
   TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT MIN_BUF_CELL_AND_PORTS
 
 synth: $(B)/1_synth.v
@@ -91,22 +92,25 @@ $(B)/1_synth.v: $(B)/stamps/1_synth
 	$(call step,1_synth,yosys -c flow/common/synth.tcl)
 
 # RESYNTHESIS
-# Another RTL of the top (RESYNTH_FILES) by the same script into its own folder, as the reference
-# netlist of a metal-only release; it reads the station view that the level's own build wrote
+# Another design file of the top (RESYNTH_DESIGN) by the same script into its own folder, as the
+# reference netlist of a metal-only change; it reads the station view that the level's own build wrote
 RESYNTH_DIR ?= $(B)_resynth
-RESYNTH_FILES ?=
+RESYNTH_DESIGN ?=
+RESYNTH_FILES = $(if $(RESYNTH_DESIGN),$(shell $(PYTHON) flow/scripts/design_files.py --skip rtl/station/ $(RESYNTH_DESIGN)))
+RESYNTH_DEFINES = $(if $(RESYNTH_DESIGN),$(shell $(PYTHON) flow/scripts/design_files.py --defines $(RESYNTH_DESIGN)))
 
 resynth: $(RESYNTH_DIR)/1_synth.v
 
 $(RESYNTH_DIR)/stamps/1_synth: $(VIEWS)/$(STATION)_slow.lib FORCE
-	@test -n "$(RESYNTH_FILES)" || { echo "RESYNTH_FILES is empty"; exit 1; }
-	@$(STAMP) $@ --files $(RESYNTH_FILES) $< flow/common/synth.tcl --settings $(call settings,$(SYNTH_SETTINGS)) 'RESYNTH_FILES=$(RESYNTH_FILES)'
+	@test -n "$(RESYNTH_FILES)" || { echo "RESYNTH_DESIGN names no files"; exit 1; }
+	@$(STAMP) $@ --files $(RESYNTH_DESIGN) $(RESYNTH_FILES) $< flow/common/synth.tcl --settings $(call settings,$(SYNTH_SETTINGS)) \
+	  'RESYNTH_FILES=$(RESYNTH_FILES)' 'RESYNTH_DEFINES=$(RESYNTH_DEFINES)'
 
 $(RESYNTH_DIR)/1_synth.v: $(RESYNTH_DIR)/stamps/1_synth
 	@mkdir -p $(RESYNTH_DIR)/logs $(RESYNTH_DIR)/reports
 	@echo "[$(DESIGN)] resynthesis into $(RESYNTH_DIR)"
-	@if ! STAGE_DIR=$(RESYNTH_DIR) RTL_FILES="$(RESYNTH_FILES)" yosys -c flow/common/synth.tcl > $(RESYNTH_DIR)/logs/1_synth.log 2>&1; then \
-	  tail -n 40 $(RESYNTH_DIR)/logs/1_synth.log; exit 1; fi
+	@if ! STAGE_DIR=$(RESYNTH_DIR) RTL_FILES="$(RESYNTH_FILES)" RTL_DEFINES="$(RESYNTH_DEFINES)" yosys -c flow/common/synth.tcl \
+	  > $(RESYNTH_DIR)/logs/1_synth.log 2>&1; then tail -n 40 $(RESYNTH_DIR)/logs/1_synth.log; exit 1; fi
 
 # FLOORPLAN
 INIT_SETTINGS = TECH_LEF CELL_LEF MACRO_LEFS SLOW_LIBS FAST_LIBS DIE_AREA CORE_AREA PLACE_SITE
@@ -255,6 +259,9 @@ GDS_FILES = build/$(STATION)/6_final.gds
 include flow/common/route.mk
 
 # SIGN-OFF
+signoff: $(B)/6_final.odb $(B)/6_final.gds
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN)_full $(SIGNOFF_ARGS)
+
 # CHECKS
 early: $(B)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $<

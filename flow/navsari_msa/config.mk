@@ -25,7 +25,8 @@ export FAST_LIBS += $(VIEWS)/$(STATION)_fast.lib
 
 # SYNTHESIS
 # The station is hardened, so its sources give way to its Liberty view, which Yosys keeps as a black box
-export RTL_FILES := $(filter-out rtl/station/%,$(shell $(PYTHON) flow/scripts/design_files.py designs/$(DESIGN)_base.json))
+export RTL_FILES := $(shell $(PYTHON) flow/scripts/design_files.py --skip rtl/station/ designs/$(DESIGN).json)
+export RTL_DEFINES := $(shell $(PYTHON) flow/scripts/design_files.py --defines designs/$(DESIGN).json)
 export ABC_PERIOD_PS = 7519
 export ABC_DRIVER_CELL = sg13g2_buf_4
 export ABC_LOAD_FF = 6.0

@@ -26,7 +26,7 @@ module msa_cfg_bus (
   input  logic [3:0][31:0] cfg_rdata
 );
 
-  localparam logic [5:0] TOP_LAST = 6'h09;
+  localparam logic [5:0] TOP_LAST = 6'h0A;
   localparam logic [5:0] STATION_LAST = 6'h17;
 
   logic [3:0]  block;

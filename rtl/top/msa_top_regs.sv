@@ -23,10 +23,12 @@ module msa_top_regs (
   output logic [msa_pkg::LAG_BITS-1:0] live_lag,
   output logic [7:0]  trig_min_sum,
   output logic [7:0]  trig_high_sum,
-  output logic [7:0]  trig_mask
+  output logic [7:0]  trig_mask,
+  output logic        own_mask_only
 );
 
-  localparam logic [31:0] BLOCK_ID = 32'h4D53_4101;
+  localparam logic [23:0] BLOCK_CODE = 24'h4D_5341;
+  localparam logic [3:0]  BASE_REVISION = 4'd2;
   localparam logic [msa_pkg::LAG_BITS-1:0] LIVE_LAG_RESET = 16;
 
   logic        config_enable;
@@ -36,6 +38,7 @@ module msa_top_regs (
   logic [15:0] pacing_drops;
   logic [15:0] trigger_words;
   logic [2:0]  drops;
+  logic [3:0]  metal_revision;
 
   function automatic logic [15:0] counter_next(
     input logic [15:0] value,
@@ -73,6 +76,7 @@ module msa_top_regs (
       trig_min_sum <= 8'h01;
       trig_high_sum <= 8'h80;
       trig_mask <= 8'hFF;
+      own_mask_only <= 1'b0;
     end else if (write) begin
       case (index)
         6'h01: station_enable <= wdata[3:0];
@@ -83,6 +87,7 @@ module msa_top_regs (
           trig_high_sum <= wdata[15:8];
           trig_mask <= wdata[23:16];
         end
+        6'h0A: own_mask_only <= wdata[0];
         default: ;
       endcase
     end
@@ -106,10 +111,15 @@ module msa_top_regs (
     end
   end
 
+  // REVISION
+  msa_revision #(.METAL(4'(`MSA_METAL_REVISION))) u_revision (
+    .metal(metal_revision)
+  );
+
   // READ
   always_comb begin
     case (index)
-      6'h00: rdata = BLOCK_ID;
+      6'h00: rdata = {BLOCK_CODE, BASE_REVISION, metal_revision};
       6'h01: rdata = {28'd0, station_enable};
       6'h02: rdata = 32'(align_depth);
       6'h03: rdata = 32'(live_lag);
@@ -119,6 +129,7 @@ module msa_top_regs (
       6'h07: rdata = {16'd0, stale_tracks};
       6'h08: rdata = {16'd0, pacing_drops};
       6'h09: rdata = {16'd0, trigger_words};
+      6'h0A: rdata = {31'd0, own_mask_only};
       default: rdata = 32'd0;
     endcase
   end

@@ -10,6 +10,7 @@ module msa_track_in (
 
   input  logic [11:0] x,
   input  logic [8:0]  strobe_count,
+  input  logic        own_mask_only,
 
   output logic        read_request,
   output logic [7:0]  read_addr,
@@ -78,13 +79,14 @@ module msa_track_in (
   assign issued_now = (since[11:9] == 3'd0) && (since[8:0] < strobe_count);
 
   // PRECEDING MASKS
+  // OWN_MASK_ONLY takes the preceding crossings out of the search.
   always_comb begin
     earlier_mask = 32'd0;
     for (int k = 0; k < HISTORY; k++) begin
       logic [11:0] back;
 
       back = track_bx - history_bx[k];
-      if (history_valid[k] && (back != 12'd0) && (back <= 12'(HISTORY))) begin
+      if (!own_mask_only && history_valid[k] && (back != 12'd0) && (back <= 12'(HISTORY))) begin
         earlier_mask = earlier_mask | history_mask[k];
       end
     end

@@ -86,6 +86,7 @@ module navsari_msa (
   logic [7:0]       trig_min_sum;
   logic [7:0]       trig_high_sum;
   logic [7:0]       trig_mask;
+  logic             own_mask_only;
 
   logic [3:0]       cfg_enable;
   logic [3:0]       cfg_sel;
@@ -283,7 +284,8 @@ module navsari_msa (
     .live_lag      (live_lag),
     .trig_min_sum  (trig_min_sum),
     .trig_high_sum (trig_high_sum),
-    .trig_mask     (trig_mask)
+    .trig_mask     (trig_mask),
+    .own_mask_only (own_mask_only)
   );
 
   // STATIONS
@@ -446,6 +448,7 @@ module navsari_msa (
     .trk_phi_mask(trk_phi_mask),
     .x           (x),
     .strobe_count(strobe_count),
+    .own_mask_only(own_mask_only),
     .read_request(read_request),
     .read_addr   (read_addr),
     .track_seen  (track_seen),
