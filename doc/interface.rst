@@ -494,9 +494,8 @@ Top registers
    * - 0x00
      - ID
      - RO
-     - 0x4D534102
-     - Block identifier; ``[7:0]`` is the metal revision (0x01 release 1.2,
-       0x02 release 1.3)
+     - 0x4D534120
+     - Block code and revision (below)
    * - 0x01
      - STATION_ENABLE
      - RW
@@ -549,6 +548,28 @@ Top registers
      - 0
      - ``[0]`` OWN_MASK_ONLY: every entry is judged against its own
        crossing's mask alone (see Correlator); ``[31:1]`` read 0
+
+ID holds the block code and the revision of the part:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Value
+   * - ``[31:8]``
+     - Block code
+     - 0x4D5341
+   * - ``[7:4]``
+     - Base revision
+     - 2
+   * - ``[3:0]``
+     - Metal revision
+     - 0
+
+A change made in the metal layers alone raises the metal revision and keeps
+the base revision. A new base raises the base revision and starts the metal
+revision again at 0.
 
 Station registers
 ~~~~~~~~~~~~~~~~~
