@@ -18,7 +18,20 @@ COUNTER_LIMIT = 0xFFFF
 TRACK_RANGE_LOW = -64
 TRACK_RANGE_HIGH = 383
 WINDOW_SIZES = range(2, 6)
-BLOCK_ID = 0x4D534102
+
+# ID: block code, then the base revision in [7:4] and the metal revision in [3:0]
+BLOCK_CODE = 0x4D5341
+BASE_REVISION = 2
+METAL_REVISIONS = range(0, 16)
+
+
+def block_id(metal_revision=0):
+    if metal_revision not in METAL_REVISIONS:
+        raise ValueError(f"metal revision {metal_revision} outside 0 to 15")
+    return BLOCK_CODE << 8 | BASE_REVISION << 4 | metal_revision
+
+
+BLOCK_ID = block_id()
 
 # top register indices
 REG_ID = 0x00
@@ -374,8 +387,9 @@ class Station:
 
 class Sector:
 
-    def __init__(self, window=3, bank_fill=0xFFFF):
+    def __init__(self, window=3, bank_fill=0xFFFF, metal_revision=0):
         self.window_size = window
+        self.block_id = block_id(metal_revision)
         self.stations = [Station(window, bank_fill) for _ in range(NUM_STATIONS)]
         self.reset()
 
@@ -611,7 +625,7 @@ class Sector:
 
         live = sum(int(station.lnk_live) << n for n, station in enumerate(self.stations))
         values = {
-            REG_ID: BLOCK_ID,
+            REG_ID: self.block_id,
             REG_STATION_ENABLE: self.station_enable,
             REG_ALIGN_DEPTH: self.align_depth,
             REG_LIVE_LAG: self.live_lag,

@@ -13,7 +13,7 @@ module fourstate_tb;
   localparam int LATE_TRACK_CYCLE = 400;        // after it
   localparam int FIRST_READ_CYCLE = 20;         // fab_clk cycles after release
   localparam int SECOND_READ_CYCLE = 60;
-  localparam logic [31:0] ID_VALUE = 32'h4D534102;
+  localparam logic [23:0] BLOCK_CODE = 24'h4D5341;
   localparam logic [31:0] GEOM_MASK_RESET = 32'h0000FFFF;
 
   logic         core_clk = 1'b0;
@@ -207,8 +207,14 @@ module fourstate_tb;
   endtask
 
   // SEQUENCE
+  logic [7:0] id_revision;                     // low byte of ID, from the design file
+
   // The registers and resets start at X, and both resets fall together and rise together
   initial begin
+    if (!$value$plusargs("id_revision=%h", id_revision)) begin
+      $display("FOURSTATE FAIL: no +id_revision=HH, the ID's low byte from the design file");
+      $fatal(1);
+    end
     #(RESET_START);
     power_up_unknown = $countbits(control_vector(), 1'bx, 1'bz);
     if (power_up_unknown == 0) begin
@@ -230,7 +236,7 @@ module fourstate_tb;
       end
       begin
         repeat (FIRST_READ_CYCLE) @(posedge fab_clk);
-        ahb_read(12'h000, ID_VALUE);
+        ahb_read(12'h000, {BLOCK_CODE, id_revision});
         repeat (SECOND_READ_CYCLE - FIRST_READ_CYCLE) @(posedge fab_clk);
         ahb_read(12'h450, GEOM_MASK_RESET);
       end
@@ -244,8 +250,8 @@ module fourstate_tb;
                            trigger_words, responses));
     end
     if (unknown_samples == 0 && data_faults == 0) begin
-      $display("FOURSTATE PASS: %0d control bits (%0d unknown at power-up) known on every falling edge from the first after release, %0d core_clk and %0d fab_clk cycles, 2 reads, 2 trigger words",
-               CONTROL_BITS, power_up_unknown, core_cycle, fab_cycle);
+      $display("FOURSTATE PASS: %0d control bits (%0d unknown at power-up) known on every falling edge from the first after release, %0d core_clk and %0d fab_clk cycles, 2 reads (ID %h), 2 trigger words",
+               CONTROL_BITS, power_up_unknown, core_cycle, fab_cycle, {BLOCK_CODE, id_revision});
       $finish;
     end
     $display("FOURSTATE FAIL: %0d unknown control samples, %0d data faults, first: %s",
