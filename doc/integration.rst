@@ -50,13 +50,6 @@ their checksums and sources. Nothing under ``build/`` is committed.
      - Station port budgets as derived from flat timing, and the budgets that
        the station's sign-off checks
 
-In release 1.3 the top's views come from the fixed top
-(build/navsari_msa_1_3): its GDS, netlists, SPEF, abstract and timing models
-change with the metal fix, and its register map gains TRIG_OPTIONS and the
-new ID (interface note, Top registers). The station's views are release
-1.2's, since the station does not change; the base digest check holds its
-final layout to 1.2's.
-
 The station's abstract and timing models are the views that the top was
 built and timed with. The SDC files take their budget reference from the
 sign-off tool's ``at_mean_arrival`` helper, which the chip's timer must
@@ -296,12 +289,13 @@ they are one hardened block.
 
 ``make spare-maps`` writes the map of each level from its final database into
 runs/: every spare and tie cell with its island, kind, cell, place,
-orientation, input nets and whether a fix uses it, and a summary of each
-island with the count in use. The top's map is release 1.3's, with the 12
-spares of its fix in use. An unused spare gate's inputs sit on the island's
-tie nets, and its output is open. A spare flop is
-a scan flop whose clock is already on ``core_clk``'s tree, with its data and
-scan inputs tied low and its reset tied high, and it is on no scan chain.
+orientation, input nets and whether a fix uses it, a summary of each island
+with its clock and the count in use, and for each clock the logic cell
+farthest from an island of that clock. An unused spare gate's inputs sit on
+the island's tie nets, and its output is open. A spare flop is a scan flop
+whose clock is already on the tree of its island's clock (``core_clk``, or
+``fab_clk`` in the top's fabric islands), with its data and scan inputs tied
+low and its reset tied high, and it is on no scan chain.
 
 A fix is written as a list of edits, one a line:
 
@@ -362,46 +356,93 @@ a dense net alone. Freeing a spare gate also reroutes its island's tie net,
 which can meet a covered pin of another spare on the same tie.
 
 The trial edit lists in flow/LEVEL/fix_trial.edits are worked examples, and
-``make fix-cases`` runs the two cases above (tests/cases) on the top's
-release database and fails unless the first is refused with its covering
-net named and the second passes on its second attempt.
+``make fix-cases`` runs the two cases above and the revision case below
+(tests/cases) on the top's release database. It fails unless the first is
+refused with its covering net named, the second passes on its second
+attempt and the third routes every revision bit.
 
-Release 1.3
------------
+The islands stand where the logic is, each clock's own, so every logic cell
+of the station lies within 200 um of an island and every logic cell of the
+top's south strip within 300 um of an island of its own clock
+(specification, Spare cells). The top has two islands on ``fab_clk``, one
+beside the AHB-Lite slave at the west edge and one beside the crossing's hold
+registers, and core islands beside the outer top banks. A fix that needs a
+flop on ``fab_clk`` takes it from a fabric island and puts it on chain 8.
+The stage, run on copies of the 1.2 base's placement, left the farthest
+logic cell 175 um from its island at the station, and 280 um on ``core_clk``
+and 278 um on ``fab_clk`` at the top, after global routing. No island stands
+in a bank channel, so a fix to a bank's write or data registers at the west
+end of one of the station's upper three channels routes along the channel,
+up to about 790 um. The 1.2 base reached less far: all its spare flops were
+on ``core_clk`` and its top islands stood under the strip's centre alone, so
+release 1.3's index range beside the slave took 851 um out to its island and
+858 um back (run r24).
 
-Release 1.3 makes a functional change on the 1.2 base layers in metal only:
-TRIG_OPTIONS at index 0x0A with OWN_MASK_ONLY, and ID 0x4D534102. Every 1.2
-cell, fill cell and place is kept, and nothing from Via4 up changes.
+The 2.0 base holds the metal revision on tie cells, so a metal fix changes
+ID by moving one short net per bit and leaves the read logic alone
+(Revision, below, and review row T1).
 
-* ``make signoff`` builds both levels' base from the 1.2 RTL, compares their
-  final DEFs with release 1.2's digest (``check-base-digest``), and applies
-  the committed edit list eco/release_1_3/navsari_msa.edits to the rebuilt
-  top with the late-fix stage (``make release-fix``, into
-  build/navsari_msa_1_3). The top's sign-off then judges the fix against the
-  rebuilt base (``frozen``), against the 1.3 RTL resynthesised (``equiv``,
-  ``make release-synth``) and against the 1.3 RTL (``rtl``).
-* The RTL and bench changes are patches in eco/release_1_3, applied by
-  ``make release-sources`` to a copy of rtl/ and tb/ under
-  build/release_1_3/src, since the base is built from rtl/ as released.
-* The fix uses 12 spares in five islands: the flop, its hold multiplexer and
-  write decode in s01, the read-back and ID logic in s07, one multiplexer
-  each in s10 and s04 for the selects of the two older masks, and an
-  inverter in s06 for the register decode's index range. It reroutes 36
-  nets, 7,189 um on Metal2 and Metal3 (run r24).
+Revision
+--------
 
-The 1.2 base limits what a metal fix can reach. Its spare flops are all on
-``core_clk``, so a fix that needs a flop on ``fab_clk`` cannot be made in
-metal. Its islands lie in the south strip under the correlator, builder,
-selector and configuration registers, so a fix beside the AHB-Lite slave on
-the west edge or beside the outer top banks routes far: release 1.3's index
-range beside the slave took 851 um out to island s06 and 858 um back, and
-its longest new wire is the switch's run of 1,434 um from s01 to the track
-input stage (run r24).
+Software tells parts apart by the top register ID (index 0x00, AHB-Lite
+address 0x000), read as a word through the configuration slave. This base
+reads 0x4D534120. A read that starts while the core domain is in reset ends
+with ERROR, and one in the first fabric cycles after a fabric reset reads 0
+(interface note, Responses and Resets), so ID is read once both resets have
+ended.
 
-For the next base we propose a revision code held on tie cells whose
-connections sit on an upper metal layer, so that a metal fix changes the ID
-by one via or strap instead of through the read logic (review row T1). It
-is not in the 1.2 base and stays open.
+* Bits 31:8 hold the block code 0x4D5341, which is the same in every
+  release. A driver checks it before it trusts the rest.
+* Bits 7:4 hold the base revision, which is raised with each new set of base
+  layers. This base is 2.
+* Bits 3:0 hold the metal revision, which counts the changes made on one base
+  in the metal layers alone, from 0. Its bits are held on tie cells
+  (specification, Revision code), so a metal fix sets the new value with its
+  own edits.
+
+A metal change can alter function, as release 1.3's TRIG_OPTIONS did, so a
+driver keys a feature or a workaround to both fields. Parts of the earlier
+releases read 0x4D534101 (releases 1.0 to 1.2) and 0x4D534102 (release 1.3),
+whose low byte predates the two fields (*Release notes*).
+
+A metal revision is made by the late-fix stage, in the same edit list as the
+change that it marks. Each bit that changes has its two ties exchange their
+nets, so that the bit's net, with the read gate on it, moves to the other
+tie and no tie output is left open. For bit 0 of this base, from 0 to 1:
+
+.. code-block:: text
+
+   disconnect u_top_regs.u_revision.g_bit[0].u_low/L_LO
+   disconnect u_top_regs.u_revision.g_bit[0].u_high/L_HI
+   connect u_top_regs.u_revision.g_bit[0].u_high/L_HI u_top_regs.u_revision.g_bit[0].low
+   connect u_top_regs.u_revision.g_bit[0].u_low/L_LO u_top_regs.u_revision.g_bit[0].high
+
+The nets keep their names, so after this edit the net named ``low`` carries
+1. A later revision that clears the bit again exchanges the nets once more.
+The list names only the ties, which keep their names in every build of the
+base.
+
+* Route the change with ``FIX_ROUTING_ATTEMPTS=Metal2-Metal3``. The
+  configuration's ``frozen`` check then keeps every layer from Via3 up as
+  well as the base layers, ports, pins and outline.
+* The design file of the new revision is the base's with
+  ``MSA_METAL_REVISION`` at the new value and the bench's ``+id_revision``
+  byte to match (``flow/scripts/revision_design.py`` prints it). Its
+  resynthesis is the reference netlist for ``equiv``, and the bench runs on
+  its RTL.
+* Before the change, check the revision code of the release database: every
+  pair fixed and dont_touch, each tie alone on its net, one net of each pair
+  on the read gate, routed on Metal1 to Metal3.
+
+``make revision-trial`` does all of this for revision 1 on
+build/navsari_msa/6_final.odb with the list
+flow/navsari_msa/revision_trial.edits, into build/navsari_msa_revision, and
+judges it with ``signoff/navsari_msa_revision.toml`` (design, bench, frozen,
+routing, antenna, DRC, LVS and equiv). ``make fix-cases`` also sets all four
+bits on the release database (tests/cases/revision_all_bits.edits), which
+shows that each tie-high pin, which no wire reaches in the base, can be
+reached past the kept wires.
 
 Sign-off state
 --------------

@@ -559,50 +559,137 @@ Spare cells
 
 Both levels carry spare cells in their base layers, so that a late fix can be
 made in the metal layers alone. The spares stand in islands, and every island
-holds the same mix:
+of a level holds the same mix:
 
 .. list-table::
    :header-rows: 1
 
    * - Kind
      - Cell
-     - Count
+     - Station island
+     - Top island
    * - Two-input NAND
      - ``sg13g2_nand2_1``
      - 2
+     - 1
    * - Two-input NOR
      - ``sg13g2_nor2_1``
      - 2
+     - 1
    * - Inverter
      - ``sg13g2_inv_1``
      - 2
+     - 1
    * - AND-OR-invert 2-1
      - ``sg13g2_a21oi_1``
+     - 1
      - 1
    * - OR-AND-invert 2-1
      - ``sg13g2_o21ai_1``
      - 1
+     - 0
    * - Two-input multiplexer
      - ``sg13g2_mux2_1``
+     - 1
      - 1
    * - Two-input XOR
      - ``sg13g2_xor2_1``
      - 1
+     - 1
    * - Buffer
      - ``sg13g2_buf_2``
      - 2
+     - 1
    * - Scan flop with reset
      - ``sg13g2_sdfrbpq_1``
      - 2
+     - 1
+   * - Spare cells
+     -
+     - 14
+     - 8
 
 We size an island for the kind of fix that this design is likely to need: a
 new configuration bit that gates or selects a path. The bit takes a flop and
 a multiplexer that holds it between writes, its write decode takes a NAND and
 a NOR on the existing register selects, and one comparator stage takes an
 XOR and an AND-OR-invert or OR-AND-invert, with an inverter for the polarity
-and a buffer where the new wire is long. One island holds that fix with a
-gate of each kind to spare, and a larger fix, such as a comparator of a few
-bits, takes two or three neighbouring islands.
+and a buffer where the new wire is long. A station island holds that fix
+with a gate of each kind to spare. A top island holds it with nothing to
+spare, and a larger fix takes cells from the next island along the strip.
+
+Reach and share
+~~~~~~~~~~~~~~~
+
+These are the rules that the spare stage places by and that the spare map
+judges.
+
+* A logic cell is a register, gate or tie of the level. Spare cells, fill
+  and decap cells, buffers and delay cells (one input, repeated at the
+  output) and the clock network are not logic cells. The clock network is
+  every cell but a register with an input on a net that reaches a clock pin,
+  or is reached from a clock port, through buffers and inverters alone. The
+  flow adds these cells for timing, fanout, hold and the clock tree, and a
+  fix taps their nets where it needs them, so the logic-cell count stays the
+  same from placement to the final layout.
+* A register takes the clock ports behind its clock pins. A cell that feeds
+  registers takes their clocks, a cell that feeds none takes the clocks of
+  the registers that feed it, and a cell with neither is judged against
+  every island. An island takes the clock of its flops.
+* A logic cell's reach is the Manhattan distance from its centre to the
+  centre of the nearest island of its clock, for each clock that it has. It
+  must be at most 200 um at the station, and at most 300 um for the top's
+  cells in the south strip (below 460 um). Cells inside a placement
+  blockage, the bank channels and halos, are listed apart and not judged,
+  because no island may stand there.
+* The spare cells, ties not counted, make up between 1.5% and 2% of the
+  logic cells at each level.
+
+A fix runs a new wire from the logic that it changes to an island and back.
+A Metal3 run that reaches its gate only through a hop to Metal4 meets the
+antenna limit near 600 um: on the top one of 767 um reached a cumulative
+ratio of 250 against 200 (integration notes, Spare cells and late fixes).
+The top's 300 um keeps each leg of a fix at half of that, even where its
+route takes such a hop. At the platform's signal wire figures (2.07 ohm and
+0.173 fF per um) a leg of 300 um adds 52 fF and about 16 ps of its own
+delay, little against the 7.52 ns period. The station's logic is about five
+times as dense as the strip's, so the same share puts its islands about half
+as far apart, and 200 um holds there with room.
+
+The station's upper three bank channels open only to the east, so their
+west ends lie up to about 790 um from any spot outside the bank column (743
+um from the nearest island in the run below). The cells there are the banks'
+write and data registers and their hold cells, and a fix reaches them along
+the channel. The lowest channel opens onto the strip south of the banks.
+
+Number of islands
+~~~~~~~~~~~~~~~~~
+
+The spare stage places each clock's islands on the globally placed logic. It
+takes islands one at a time at the site that reaches the most cells within
+the bar less 20 um (``SPARE_REACH_MARGIN``, for the cells that legalization,
+the clock tree and repair move and add), then drops islands while the rest,
+each moved to the middle of the cells nearest to it, still reach every cell.
+Islands beyond those, up to the middle of the share band, go on
+``core_clk`` where they shorten the distance to the logic the most.
+
+* Station: a Manhattan disc of 180 um covers 64,800 um2. The logic covers
+  about 690,000 um2 (the east part of about 600 x 920 um and the strip of
+  about 785 x 175 um south of the banks), so at least 11 islands are needed,
+  and the edges of the logic raise that to 15. The middle of the band, 1.75%
+  of 15,435 logic cells, asks for 20 islands of 14 spares (19.3 rounded up),
+  so 5 more stand where the logic is densest.
+* Top: the strip is 460 um high, so an island halfway up reaches only 50 um
+  sideways at the strip's top and bottom within 280 um, and the logic lies
+  thinly along all 5.8 mm of it. Reach takes 19 islands on ``core_clk`` and 2
+  on ``fab_clk``. At the station's mix those 21 islands would hold 294
+  spares, 3.0% of 9,768 logic cells, which is why the top's island holds 8.
+  The middle of the band asks for 22 (21.4 rounded up), one more than reach
+  needs.
+
+The stage ran on copies of the 1.2 base's globally placed databases, and the
+place stage, clock tree and global route after it. The 2.0 base's figures
+come from its own build (``make spare-maps``).
 
 .. list-table::
    :header-rows: 1
@@ -611,44 +698,54 @@ bits, takes two or three neighbouring islands.
      - Islands
      - Spare cells
      - Share of logic cells
-     - Region
+     - Farthest judged logic cell after global route
    * - ``msa_station``
-     - 19
-     - 266
-     - 1.77% of 15,001
-     - a 3 x 5 grid over the logic east of the banks, and 4 islands in the
-       strip south of them
+     - 20
+     - 280
+     - 1.81% of 15,435
+     - ``core_clk`` 175 um, an inverter at the east end of the north bank
+       channel
    * - ``navsari_msa``
-     - 12
-     - 168
-     - 1.78% of 9,434
-     - a 6 x 2 grid over the south strip under the correlator, builder,
-       selector and configuration registers
+     - 22, 2 of them on ``fab_clk``
+     - 176
+     - 1.80% of 9,768
+     - ``core_clk`` 280 um, ``fab_clk`` 278 um
 
-The logic-cell counts are those of the synthesized netlists (run r18). With
-one island every 190 um or so at the station and every 430 um along the top's
-strip, a fix finds its cells within about 130 um and 250 um of any logic
-cell.
+Placement and connections
+~~~~~~~~~~~~~~~~~~~~~~~~~
 
 * Islands are placed after global placement and after the scan chains are
-  stitched, at the centre of each grid cell, and move by whole rows or island
-  widths to the nearest spot clear of macros, bank halos, bank channels and
-  fixed cells. They are fixed, and the legalizer moves the logic around them.
+  stitched, on sites that tile the core by the island's size. A site is
+  clear of macros, of every blockage (the bank halos and channels, and the
+  top's keep-outs beside the stations and over the banks) and of fixed
+  cells. Islands are fixed, and the legalizer moves the logic around them.
+* At the top, the fabric clock's logic gets islands of its own, one beside
+  the AHB-Lite slave at the west edge and one beside the crossing's address
+  and write-data hold registers, which placement draws east towards the
+  configuration bus. Core islands stand beside the channels of the outer
+  banks and over the rest of the strip.
 * Each input is tied low through tie cells of the island, at most eight
-  inputs to a tie. A flop's reset is tied high and its clock is on
-  ``core_clk`` ahead of the tree, so the tree builder treats the spare flops
-  as sinks. Outputs are left open.
+  inputs to a tie. A flop's reset is tied high and its clock is on its
+  island's clock port ahead of the tree (``core_clk``, or ``fab_clk`` in a
+  fabric island), so the tree builder treats the spare flops as sinks.
 * The gates and ties are marked dont_touch, so no repair stage resizes,
   buffers or removes them. The flops are left free, because the tree builder
   stops on a dont_touch sink.
 * No unused spare is in a scan chain, and the scan check requires that. A
-  spare flop that a late fix uses joins a chain in the same fix, and the
-  scan check takes the spare flops that the fix's edit list uses as design
-  flops.
+  spare flop that a late fix uses joins a chain of its own clock in the same
+  fix, a core chain for a ``core_clk`` island and chain 8 for a fabric
+  island, and the scan check takes the spare flops that the fix's edit list
+  uses as design flops.
 * The spares have no ports, so the station's pins and timing arcs stay as
-  they were. The abstract of run r20 differs from r18's only in the antenna
-  gate area of ``cfg_we``, whose input buffer changed, and in the west edge
-  of the obstructions, both from the new route.
+  they were.
+
+``make check-spare-reach`` measures both levels' final databases and fails
+where a judged cell is over its bar, or where anything that the map needs is
+missing. ``make spare-reach-case`` takes the station's islands north of the
+core's middle out of its final database (tests/cases) and fails unless the
+check refuses the result. The 1.2 base fails the check at both levels: the
+station's farthest logic cell is 203 um from its island, and the top has
+logic on ``fab_clk`` and no island with a flop on it.
 
 Decoupling
 ----------
@@ -730,6 +827,37 @@ rest of the top is:
 
 Revision code
 ~~~~~~~~~~~~~
+
+Each bit b of the metal revision has its own pair of cells in
+``u_top_regs.u_revision``: a tie-high cell ``g_bit[b].u_high``
+(``sg13g2_tiehi``) on net ``g_bit[b].high`` and a tie-low cell
+``g_bit[b].u_low`` (``sg13g2_tielo``) on net ``g_bit[b].low``. The define
+``MSA_METAL_REVISION`` of the design file selects the net that the ID read
+gate takes, so in this base each read gate input sits on its tie-low net and
+every tie-high net has no load. Both cells stay in the netlist, and the read
+logic never sees the bit as a constant.
+
+* Stage ``4_2_revision`` fixes each pair after global placement, before the
+  tie cells are clustered and the design is legalized. The two cells stand
+  side by side in one row, the tie-low cell to the west, on the spot nearest
+  the read gate's input pin (within ``REVISION_REACH``, 20 um) that no fixed
+  cell, blockage or supply shape on Metal2 or Metal3 covers. The stage
+  writes the places to ``reports/4_2_revision.txt``.
+* Both cells and both nets are marked dont_touch in that stage. The tie
+  clustering passes over a tie under dont_touch, and the final stage sets
+  the cells' flags again after it lifts them for the supply connections.
+  Repair passes over the nets in any case, since they carry constants.
+* The routed bit net must reach its tie on Metal1 to Metal3
+  (``REVISION_ROUTING_LAYERS`` with the pin layer). The revision trial
+  checks that on the release database before it makes its change.
+
+A revision change moves a bit's net from one tie of its pair to the other and
+routes it on Metal2 and Metal3 alone, with the pin access on Metal1. It
+therefore touches Metal1, Via1, Metal2, Via2 and Metal3, and nothing from
+Via3 up and no cell changes. The tie-high pins have no wire in the base, so a
+kept wire of another net could cover one. The late-fix cases include a list
+that sets all four bits (integration notes, Revision), which shows that every
+tie-high pin can be reached.
 
 Sizing
 ------

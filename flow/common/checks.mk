@@ -106,17 +106,43 @@ check-tm2-spacing:
 
 # SPARE MAPS
 # Every spare cell and tie of each level's final database into runs/, with a summary of each island
-.PHONY: spare-maps decap-capacitance
+# and the reach of each clock's logic to its islands
+.PHONY: spare-maps check-spare-reach spare-reach-case decap-capacitance
 
 SPARE_PYTHON = openroad -no_splash -exit -threads 2 -python
+SPARE_LEVEL = $(CHECK_LEVEL) spare-level
 
 spare-maps:
+	@status=0; \
+	$(SPARE_LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk SPARE_DB=$(STATION_CHECK_DB) SPARE_OUT=runs/msa_station || status=1; \
+	$(SPARE_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk SPARE_DB=$(TOP_CHECK_DB) SPARE_OUT=runs/navsari_msa || status=1; \
+	exit $$status
+
+# SPARE REACH
+# The same maps into build/checks, which fail where a logic cell lies farther from the nearest
+# island of its clock than the level's SPARE_REACH
+check-spare-reach:
+	@status=0; \
+	$(SPARE_LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk SPARE_DB=$(STATION_CHECK_DB) SPARE_OUT=$(CHECK_DIR)/msa_station || status=1; \
+	$(SPARE_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk SPARE_DB=$(TOP_CHECK_DB) SPARE_OUT=$(CHECK_DIR)/navsari_msa || status=1; \
+	exit $$status
+
+# The station's final database without its islands north of the core's middle
+# (tests/cases/spare_reach_north.tcl) must fail on the bar
+SPARE_CASE = $(CHECK_DIR)/spare_reach_case
+
+spare-reach-case:
 	@mkdir -p $(CHECK_DIR)
-	@$(call check_step,$(SPARE_PYTHON) flow/scripts/spare_map.py $(STATION_CHECK_DB) runs/msa_station_spares.csv \
-	  runs/msa_station_spare_islands.csv,spare_map_station); station=$$?; \
-	$(call check_step,$(SPARE_PYTHON) flow/scripts/spare_map.py $(TOP_CHECK_DB) runs/navsari_msa_spares.csv \
-	  runs/navsari_msa_spare_islands.csv,spare_map_top); top=$$?; \
-	[ $$station -eq 0 ] && [ $$top -eq 0 ]
+	@SPARE_CASE_SOURCE=$(STATION_CHECK_DB) SPARE_CASE_TARGET=$(SPARE_CASE).odb $(CHECK_OPENROAD) tests/cases/spare_reach_north.tcl \
+	  > $(SPARE_CASE)_input.log 2>&1 || { tail -n 20 $(SPARE_CASE)_input.log; echo "spare-reach-case: no case database"; exit 1; }
+	@if $(SPARE_LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk SPARE_DB=$(SPARE_CASE).odb SPARE_OUT=$(SPARE_CASE) \
+	  > $(SPARE_CASE).log 2>&1; then \
+	  echo "spare-reach-case: the check passed a station without its northern islands"; exit 1; \
+	elif grep -q 'SPARE REACH FAIL' $(SPARE_CASE).log; then \
+	  echo "spare-reach-case: refused, $$(grep -m 1 -o 'over the bar.*' $(SPARE_CASE).log)"; \
+	else \
+	  echo "spare-reach-case: failed for another reason"; cat $(SPARE_CASE).log; exit 1; \
+	fi
 
 # DECAP CAPACITANCE
 # Supply capacitance and leakage of the kit's decap cells, simulated with the kit's models
@@ -149,5 +175,15 @@ clock-arrivals:
 	  if [ -f $$name.txt ]; then cat $$name.txt; else tail -n 5 $$name.log; echo "CLOCK FAIL ($(DESIGN), $$corner)"; fi; \
 	done; \
 	exit $$status
+
+# SPARE MAP OF ONE LEVEL
+# SPARE_DB into SPARE_OUT_spares.csv, SPARE_OUT_spare_islands.csv and SPARE_OUT_spare_reach.csv, with
+# the level's clocks, reach and judged area
+.PHONY: spare-level
+
+spare-level:
+	@mkdir -p $(CHECK_DIR) $(dir $(SPARE_OUT))
+	@$(call check_step,$(SPARE_PYTHON) flow/scripts/spare_map.py $(SPARE_DB) $(SPARE_OUT)_spares.csv \
+	  $(SPARE_OUT)_spare_islands.csv $(SPARE_OUT)_spare_reach.csv,spare_map_$(notdir $(SPARE_OUT)))
 
 endif

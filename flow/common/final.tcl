@@ -16,10 +16,13 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 global_connect
-# The spare gates and their ties take dont_touch again, for later fixes. The spare flops stay free.
+# The spare gates and their ties take dont_touch again, for later fixes, and so do the revision
+# code's ties at the top. The spare flops stay free. Nets keep their flags throughout.
+set revision [expr {[info exists ::env(REVISION_SCOPE)] ? "$::env(REVISION_SCOPE).*" : ""}]
 foreach inst [[ord::get_db_block] getInsts] {
   set name [$inst getName]
-  if {[string match spare_* $name] && ![string match spare_*_flop* $name]} {
+  if {([string match spare_* $name] && ![string match spare_*_flop* $name])
+      || ($revision ne "" && [string match $revision $name])} {
     $inst setDoNotTouch 1
   }
 }

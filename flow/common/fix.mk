@@ -5,7 +5,7 @@ FIX_LEVEL = $(MAKE) --no-print-directory -f flow/common/fix.mk
 # FIX_ROOT names another build folder with the same layout, the station's views included
 FIX_ROOT ?= build
 
-.PHONY: station-fix top-fix fix-trial fix-cases
+.PHONY: station-fix top-fix fix-trial fix-cases revision-trial
 
 station-fix:
 	$(FIX_LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk FIX_ROOT=$(FIX_ROOT) fix
@@ -28,10 +28,35 @@ fix-trial:
 	done; \
 	exit $$status
 
+# REVISION TRIAL
+# Metal revision 1 on the top's release database: the revision-1 design resynthesised as the
+# equivalence reference, bit 0 of the revision code moved to its tie-high cell, and the checks of a
+# metal-only change with the bench and equivalence on the revision-1 RTL. A revision change routes
+# on Metal2 and Metal3 alone, so that everything from Via3 up stays as released.
+REVISION_DESIGN = designs/navsari_msa_revision_1.json
+REVISION_EDITS = flow/navsari_msa/revision_trial.edits
+REVISION_DIR = $(FIX_ROOT)/navsari_msa_revision
+REVISION_LAYERS = Metal2-Metal3
+REVISION_CHECKS = design,bench,frozen,routing,antenna,drc,lvs,equiv
+REVISION_FIX = $(FIX_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk FIX_ROOT=$(FIX_ROOT) VIEWS=$(FIX_ROOT)/msa_station_views
+
+revision-trial:
+	@python3 flow/scripts/revision_design.py designs/navsari_msa.json 1 | diff -q - $(REVISION_DESIGN) > /dev/null || \
+	  { echo "$(REVISION_DESIGN) differs from designs/navsari_msa.json in more than the metal revision"; exit 1; }
+	$(REVISION_FIX) revision-check
+	$(TOP_LEVEL) BUILD_DIR=$(FIX_ROOT)/navsari_msa VIEWS=$(FIX_ROOT)/msa_station_views RESYNTH_DESIGN=$(REVISION_DESIGN) \
+	  RESYNTH_DIR=$(REVISION_DIR)/synth resynth
+	$(REVISION_FIX) FIX_EDITS=$(REVISION_EDITS) FIX_DIR=$(REVISION_DIR) FIX_ROUTING_ATTEMPTS=$(REVISION_LAYERS) fix
+	$(REVISION_FIX) REVISION_DB=$(REVISION_DIR)/6_final.odb revision-check
+	@mkdir -p $(FIX_ROOT)/signoff
+	signoff run signoff/navsari_msa_revision.toml -D build=$(FIX_ROOT) --only $(REVISION_CHECKS) \
+	  --out $(FIX_ROOT)/signoff/navsari_msa_revision -j 4
+
 # CASES
-# The stage's two ways out on the top's release database (tests/cases): a list whose spare pin lies
-# under a kept wire must be refused with the covering net named, and a list whose first route breaks
-# an antenna rule must pass on the next attempt's layers with no antenna violation
+# The stage's ways out on the top's release database (tests/cases): a list whose spare pin lies
+# under a kept wire must be refused with the covering net named, a list whose first route breaks an
+# antenna rule must pass on the next attempt's layers with no antenna violation, and a list that
+# sets every bit of the revision code must reach each tie-high pin on a revision change's layers
 FIX_CASES = $(FIX_ROOT)/fix_cases
 
 fix-cases:
@@ -52,6 +77,13 @@ fix-cases:
 	  echo "fix-cases: antenna_attempts: passed on the second attempt with no antenna violation"; \
 	else \
 	  echo "fix-cases: antenna_attempts: passed, but not on the second attempt"; status=1; \
+	fi; \
+	if $(FIX_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk FIX_ROOT=$(FIX_ROOT) VIEWS=$(FIX_ROOT)/msa_station_views \
+	  FIX_EDITS=tests/cases/revision_all_bits.edits FIX_DIR=$(FIX_CASES)/revision_all_bits FIX_ROUTING_ATTEMPTS=$(REVISION_LAYERS) \
+	  fix > $(FIX_CASES)/revision_all_bits.log 2>&1; then \
+	  echo "fix-cases: revision_all_bits: every bit reached its tie-high cell on $(REVISION_LAYERS)"; \
+	else \
+	  echo "fix-cases: revision_all_bits: the stage refused the list"; tail -n 5 $(FIX_CASES)/revision_all_bits.log; status=1; \
 	fi; \
 	exit $$status
 
@@ -87,7 +119,7 @@ FIX_SETTINGS = FIX_ROUTING_ATTEMPTS FIX_ROUTE_ITERATIONS FIX_REMOVE_CELLS TECH_L
 F = $(FIX_DIR)
 
 .DELETE_ON_ERROR:
-.PHONY: fix fix-image FORCE
+.PHONY: fix fix-image revision-check FORCE
 
 define step
 	@mkdir -p $(F)/logs $(F)/scratch
@@ -110,6 +142,13 @@ $(F)/6_final.odb: $(F)/stamps/fix
 	  $(F)/1_edit.odb $(F)/2_route.odb $(F)/metal_fix.rpt)
 	$(call step,3_views,$(OPENROAD) flow/common/metal_fix.tcl)
 	@cat $(F)/metal_fix.rpt
+
+# REVISION CODE
+# The revision code's cells, nets and routed layers on a database, the start unless REVISION_DB names another
+REVISION_DB ?= $(FIX_START)
+
+revision-check:
+	$(OPENROAD_PYTHON) flow/scripts/check_revision.py $(REVISION_DB)
 
 # PICTURE
 # The rerouted nets over the dimmed cells of the south strip, with the used spares in red

@@ -100,7 +100,8 @@ $(B)/3_pdn.odb: $(B)/stamps/3_pdn
 TIE_SETTINGS = TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
 GLOBAL_SETTINGS = SDC_FUNC DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_ROUTING_LAYER LAYER_ADJUSTMENT
 STITCH_SETTINGS = SCAN_FLOP_PATTERN SCAN_CHAINS SCAN_BAND SCAN_LOCKUP_CELL SCAN_NOT_LAST TIEHI_CELL_AND_PORT
-SPARE_SETTINGS = SPARE_MIX SPARE_REGIONS SPARE_ISLAND_WIDTH CLOCK_PORT TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
+SPARE_SETTINGS = SPARE_MIX SPARE_ISLAND_WIDTH SPARE_CLOCKS SPARE_REACH SPARE_REACH_MARGIN SPARE_REACH_AREA SPARE_SHARE \
+  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
 PLACE_SETTINGS = SDC_FUNC DONT_USE_CELLS PORT_BUFFER_CELL SLEW_MARGIN CAP_MARGIN
 
 place: $(B)/4_place.odb
@@ -125,10 +126,10 @@ $(B)/4_3_stitch.odb: $(B)/stamps/4_3_stitch
 	$(call step,4_3_stitch,$(OPENROAD_PYTHON) flow/scripts/stitch_scan.py $(B)/4_2_ties.odb $@)
 
 # SPARES
-# Islands of spare gates and flops on a grid over the logic, after the chains are stitched so that
-# no spare joins one
+# Islands of spare gates and flops where the globally placed logic is, each clock's own within reach
+# of its cells, after the chains are stitched so that no spare joins one
 $(B)/stamps/4_3_spares: $(B)/4_3_stitch.odb FORCE
-	@$(STAMP) $@ --files $< flow/scripts/place_spares.py --settings $(call settings,$(SPARE_SETTINGS))
+	@$(STAMP) $@ --files $< flow/scripts/place_spares.py flow/scripts/clock_domains.py --settings $(call settings,$(SPARE_SETTINGS))
 
 $(B)/4_3_spares.odb: $(B)/stamps/4_3_spares
 	$(call step,4_3_spares,$(OPENROAD_PYTHON) flow/scripts/place_spares.py $(B)/4_3_stitch.odb $@)

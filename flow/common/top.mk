@@ -172,7 +172,8 @@ GLOBAL_SETTINGS = SDC_FUNC DONT_USE_CELLS PLACE_DENSITY MIN_ROUTING_LAYER MAX_RO
 TIE_SETTINGS = TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
 STITCH_SETTINGS = MIN_BUF_CELL_AND_PORTS SCAN_FLOP_PATTERN SCAN_CHAINS SCAN_BAND SCAN_CORE_CLOCK SCAN_FABRIC_CLOCK \
   SCAN_NOT_LAST
-SPARE_SETTINGS = SPARE_MIX SPARE_REGIONS SPARE_ISLAND_WIDTH CLOCK_PORT TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
+SPARE_SETTINGS = SPARE_MIX SPARE_ISLAND_WIDTH SPARE_CLOCKS SPARE_REACH SPARE_REACH_MARGIN SPARE_REACH_AREA SPARE_SHARE \
+  TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT SLOW_LIBS
 PLACE_SETTINGS = SDC_FUNC DONT_USE_CELLS PORT_BUFFER_CELL SLEW_MARGIN CAP_MARGIN
 
 place: $(B)/4_place.odb
@@ -184,11 +185,22 @@ $(B)/stamps/4_1_global: $(B)/3_pdn.odb $(BUDGET_FILES) FORCE
 $(B)/4_1_global.odb: $(B)/stamps/4_1_global
 	$(call step,4_1_global,$(OPENROAD) flow/common/global_place.tcl)
 
-$(B)/stamps/4_2_ties: $(B)/4_1_global.odb FORCE
+# REVISION CODE
+# The revision code's tie pairs are fixed beside their read gates under dont_touch before the ties
+# are clustered, which passes over them
+REVISION_SETTINGS = REVISION_SCOPE REVISION_BITS REVISION_REACH REVISION_ROUTING_LAYERS TIEHI_CELL_AND_PORT TIELO_CELL_AND_PORT
+
+$(B)/stamps/4_2_revision: $(B)/4_1_global.odb FORCE
+	@$(STAMP) $@ --files $< flow/scripts/place_revision.py --settings $(call settings,$(REVISION_SETTINGS))
+
+$(B)/4_2_revision.odb: $(B)/stamps/4_2_revision
+	$(call step,4_2_revision,$(OPENROAD_PYTHON) flow/scripts/place_revision.py $(B)/4_1_global.odb $@ $(B)/reports/4_2_revision.txt)
+
+$(B)/stamps/4_2_ties: $(B)/4_2_revision.odb FORCE
 	@$(STAMP) $@ --files $< flow/scripts/cluster_ties.py --settings $(call settings,$(TIE_SETTINGS))
 
 $(B)/4_2_ties.odb: $(B)/stamps/4_2_ties
-	$(call step,4_2_ties,$(OPENROAD_PYTHON) flow/scripts/cluster_ties.py $(B)/4_1_global.odb $@)
+	$(call step,4_2_ties,$(OPENROAD_PYTHON) flow/scripts/cluster_ties.py $(B)/4_2_revision.odb $@)
 
 $(B)/stamps/4_3_stitch: $(B)/4_2_ties.odb FORCE
 	@$(STAMP) $@ --files $< flow/scripts/top_stitch_scan.py --settings $(call settings,$(STITCH_SETTINGS))
@@ -197,10 +209,10 @@ $(B)/4_3_stitch.odb: $(B)/stamps/4_3_stitch
 	$(call step,4_3_stitch,$(OPENROAD_PYTHON) flow/scripts/top_stitch_scan.py $(B)/4_2_ties.odb $@)
 
 # SPARES
-# Islands of spare gates and flops on a grid over the logic, after the chains are stitched so that
-# no spare joins one
+# Islands of spare gates and flops where the globally placed logic is, each clock's own within reach
+# of its cells, after the chains are stitched so that no spare joins one
 $(B)/stamps/4_3_spares: $(B)/4_3_stitch.odb FORCE
-	@$(STAMP) $@ --files $< flow/scripts/place_spares.py --settings $(call settings,$(SPARE_SETTINGS))
+	@$(STAMP) $@ --files $< flow/scripts/place_spares.py flow/scripts/clock_domains.py --settings $(call settings,$(SPARE_SETTINGS))
 
 $(B)/4_3_spares.odb: $(B)/stamps/4_3_spares
 	$(call step,4_3_spares,$(OPENROAD_PYTHON) flow/scripts/place_spares.py $(B)/4_3_stitch.odb $@)

@@ -67,12 +67,19 @@ export CLOCK_LAYERS = Metal2 Metal5
 
 # SPARES
 # Every island holds the same mix, as kind:cell:count, in rows of at most SPARE_ISLAND_WIDTH um. The
-# specification's Spare cells section derives the number of islands.
+# specification's Spare cells section derives the reach, the share and the number of islands.
 export SPARE_MIX = nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 inv:sg13g2_inv_1:2 aoi21:sg13g2_a21oi_1:1 \
   oai21:sg13g2_o21ai_1:1 mux2:sg13g2_mux2_1:1 xor2:sg13g2_xor2_1:1 buf:sg13g2_buf_2:2 flop:sg13g2_sdfrbpq_1:2
 export SPARE_ISLAND_WIDTH = 27
-# Regions as x0:y0:x1:y1:columns:rows in um: the logic east of the banks, and the strip south of them
-export SPARE_REGIONS = 815:15:1400:930:3:5 15:15:795:180:4:1
+export SPARE_CLOCKS = core_clk
+# Reach in um from a logic cell to the nearest island of its clock, and the margin inside it that
+# the islands are placed for, since the place stage, the clock tree and repair move and add cells
+export SPARE_REACH = 200
+export SPARE_REACH_MARGIN = 20
+# Every logic cell of the core is judged
+export SPARE_REACH_AREA =
+# Lowest and highest share of spare cells in the logic cells, in percent
+export SPARE_SHARE = 1.5 2.0
 
 # CLOCK TREE
 export CLOCK_PORT = core_clk

@@ -114,15 +114,33 @@ export LAYER_ADJUSTMENT = Metal2 0.5 Metal3 0.3 Metal4 0.1 Metal5 0.1 TopMetal1 
 # leave no track across it, and Metal5 kept at half beside the bank stripes
 export BANK_ROUTING_ADJUSTMENT = Metal4 1.0 Metal5 0.5
 
+# REVISION CODE
+# Each bit of the metal revision is a tie-high and a tie-low cell under REVISION_SCOPE. The pair is
+# fixed beside the read gate that the bit drives, within REVISION_REACH um of its pin, on a spot
+# with no supply shape on REVISION_ROUTING_LAYERS, the layers on which a late fix moves the bit from
+# one tie to the other and on which the routed bit must reach its tie.
+export REVISION_SCOPE = u_top_regs.u_revision
+export REVISION_BITS = 4
+export REVISION_REACH = 20
+export REVISION_ROUTING_LAYERS = Metal2 Metal3
+
 # SPARES
 # Every island holds the same mix, as kind:cell:count, in rows of at most SPARE_ISLAND_WIDTH um. The
-# specification's Spare cells section derives the number of islands.
-export SPARE_MIX = nand2:sg13g2_nand2_1:2 nor2:sg13g2_nor2_1:2 inv:sg13g2_inv_1:2 aoi21:sg13g2_a21oi_1:1 \
-  oai21:sg13g2_o21ai_1:1 mux2:sg13g2_mux2_1:1 xor2:sg13g2_xor2_1:1 buf:sg13g2_buf_2:2 flop:sg13g2_sdfrbpq_1:2
+# specification's Spare cells section derives the reach, the share, the number of islands and this
+# smaller mix, since the strip's sparse logic needs more islands for its reach than the station's.
+export SPARE_MIX = nand2:sg13g2_nand2_1:1 nor2:sg13g2_nor2_1:1 inv:sg13g2_inv_1:1 aoi21:sg13g2_a21oi_1:1 \
+  mux2:sg13g2_mux2_1:1 xor2:sg13g2_xor2_1:1 buf:sg13g2_buf_2:1 flop:sg13g2_sdfrbpq_1:1
 export SPARE_ISLAND_WIDTH = 27
-# One region as x0:y0:x1:y1:columns:rows in um: the south strip under the correlator, trigger builder,
-# selector and configuration registers, below the bank channels
-export SPARE_REGIONS = 1800:10:4400:200:6:2
+# The fabric clock's logic gets islands of its own, whose flops take fab_clk
+export SPARE_CLOCKS = core_clk fab_clk
+# Reach in um from a logic cell to the nearest island of its clock, and the margin inside it that
+# the islands are placed for, since the place stage, the clock tree and repair move and add cells
+export SPARE_REACH = 300
+export SPARE_REACH_MARGIN = 20
+# The top's bar holds within the south strip
+export SPARE_REACH_AREA = 0:0:$(word 3,$(DIE_AREA)):$(STRIP_HEIGHT)
+# Lowest and highest share of spare cells in the logic cells, in percent
+export SPARE_SHARE = 1.5 2.0
 
 # CLOCK TRUNK
 # The trunk runs east from the port on Metal5 along the top of the strip, at double width and

@@ -94,8 +94,11 @@ for setting, prefix in (("TIEHI_CELL_AND_PORT", "tie_high"), ("TIELO_CELL_AND_PO
     fanout = library_fanout(cell)
 
     # LOADS
-    # Every net that a tie of this kind drives, whatever placed the tie
-    ties = [inst for inst in block.getInsts() if inst.getMaster().getName() == cell]
+    # Every net that a tie of this kind drives, whatever placed the tie. A tie under dont_touch, such
+    # as one of the revision code's, keeps its place and its net, which a metal fix moves between
+    # the two ties of a pair.
+    kept = [inst for inst in block.getInsts() if inst.getMaster().getName() == cell and inst.isDoNotTouch()]
+    ties = [inst for inst in block.getInsts() if inst.getMaster().getName() == cell and not inst.isDoNotTouch()]
     nets = {net.getId(): net for net in (inst.findITerm(port).getNet() for inst in ties) if net}.values()
     loads = [iterm for net in nets for iterm in net.getITerms() if iterm.isInputSignal()]
     ports = [term for net in nets for term in net.getBTerms()]
@@ -142,6 +145,7 @@ for setting, prefix in (("TIEHI_CELL_AND_PORT", "tie_high"), ("TIELO_CELL_AND_PO
     if largest > fanout:
         sys.exit(f"{cell}: a tie drives {largest} loads, limit {fanout}")
     print(f"{cell}: {len(loads)} pins and {len(ports)} ports on {len(ties)} ties, now {len(groups)} ties "
-          f"of at most {largest} pins and {len(ports)} port ties, farthest pin {farthest / dbu:.1f} um")
+          f"of at most {largest} pins and {len(ports)} port ties, farthest pin {farthest / dbu:.1f} um; "
+          f"{len(kept)} under dont_touch left as they are")
 
 design.writeDb(target)

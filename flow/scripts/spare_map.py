@@ -1,10 +1,13 @@
 import collections
 import csv
+import os
 import pathlib
 import re
 import sys
 
 from openroad import Design, Tech
+
+import clock_domains
 
 KINDS = ("nand2", "nor2", "inv", "aoi21", "oai21", "mux2", "xor2", "buf", "flop", "tielo", "tiehi")
 
@@ -14,19 +17,31 @@ def fail(message):
     sys.exit(1)
 
 
-if len(sys.argv) != 4:
-    fail("usage: spare_map.py DATABASE SPARES.csv ISLANDS.csv")
-database, spares_file, islands_file = sys.argv[1:4]
-for name in (spares_file, islands_file):
+if len(sys.argv) != 5:
+    fail("usage: spare_map.py DATABASE SPARES.csv ISLANDS.csv REACH.csv")
+database, spares_file, islands_file, reach_file = sys.argv[1:5]
+for name in (spares_file, islands_file, reach_file):
     pathlib.Path(name).unlink(missing_ok=True)
 if not pathlib.Path(database).is_file():
     fail(f"no database {database}")
+for setting in ("SLOW_LIBS", "SPARE_CLOCKS", "SPARE_REACH"):
+    if not os.environ.get(setting, "").strip():
+        fail(f"{setting} is not set")
+libraries = os.environ["SLOW_LIBS"].split()
+for name in libraries:
+    if not pathlib.Path(name).is_file():
+        fail(f"no library {name}")
+clock_ports = os.environ["SPARE_CLOCKS"].split()
+bar = float(os.environ["SPARE_REACH"])
 
 tech = Tech()
 design = Design(tech)
 design.readDb(database)
 block = design.getBlock()
 dbu = block.getDbUnitsPerMicron()
+for port in clock_ports:
+    if block.findBTerm(port) is None:
+        fail(f"no clock port {port} in {block.getName()}")
 
 # SPARES
 # Names are spare_ISLAND_KINDn, with an optional underscore before the number
@@ -86,6 +101,10 @@ if problems:
         print(problem)
     fail(f"{block.getName()} from {database}, {len(problems)} faulty spare {'cell' if len(problems) == 1 else 'cells'} above")
 
+# DOMAINS
+clocks = clock_domains.clock_pins(libraries)
+domains = clock_domains.cell_domains(block, clocks, set(clock_ports))
+
 # MAP
 # The x and y columns give the placement origin, the lower-left corner of the placed cell as in DEF.
 # OpenDB calls a DEF FIXED cell FIRM, and the map uses the DEF word.
@@ -100,26 +119,114 @@ with open(spares_file, "w", newline="") as stream:
     writer.writerows(rows)
 
 # ISLANDS
+# An island's clock is that of its flops, and the island's centre is the centre of its cells' extent
 islands = collections.defaultdict(list)
 for row in rows:
     islands[row["island"]].append(row)
+island_clock = {}
+island_centre = {}
 with open(islands_file, "w", newline="") as stream:
     stream.write(header)
     writer = csv.writer(stream)
-    writer.writerow(["island", "spares", "used", "ties"] + list(KINDS) +
+    writer.writerow(["island", "clock", "spares", "used", "ties"] + list(KINDS) +
                     ["x0_um", "y0_um", "x1_um", "y1_um", "fixed", "dont_touch"])
     for island, members in sorted(islands.items()):
         kinds = collections.Counter(row["kind"] for row in members)
         ties = kinds["tielo"] + kinds["tiehi"]
+        flop_clocks = set()
+        for row in members:
+            if row["kind"] == "flop":
+                flop_clocks |= domains.get(row["instance"], frozenset())
+        if len(flop_clocks) != 1:
+            fail(f"island {island} has flops on {' and '.join(sorted(flop_clocks)) or 'no clock port'}, "
+                 f"not on one of {' '.join(clock_ports)}")
+        island_clock[island] = flop_clocks.pop()
         x0 = min(row["box"][0] for row in members)
         y0 = min(row["box"][1] for row in members)
         x1 = max(row["box"][2] for row in members)
         y1 = max(row["box"][3] for row in members)
-        writer.writerow([island, len(members) - ties, sum(row["used"] for row in members), ties] + [kinds[kind] for kind in KINDS] +
+        island_centre[island] = ((x0 + x1) / 2 / dbu, (y0 + y1) / 2 / dbu)
+        writer.writerow([island, island_clock[island], len(members) - ties, sum(row["used"] for row in members), ties] +
+                        [kinds[kind] for kind in KINDS] +
                         [f"{value / dbu:.3f}" for value in (x0, y0, x1, y1)] +
                         [sum(row["status"] == "FIXED" for row in members), sum(row["dont_touch"] for row in members)])
 
+# SHARE
+logic = clock_domains.logic_cells(block, clocks, clock_domains.buffer_cells(libraries), set(clock_ports))
+others = sum(1 for inst in block.getInsts() if inst.getMaster().getType() == "CORE" and not inst.getName().startswith("spare_")) - len(logic)
+unclocked = [inst.getName() for inst in logic if inst.getMaster().getName() in clocks and not domains[inst.getName()]]
+if unclocked:
+    fail(f"{len(unclocked)} registers on none of the clocks {' '.join(clock_ports)}, {unclocked[0]} first")
 ties = sum(row["kind"] in ("tielo", "tiehi") for row in rows)
-print(f"{block.getName()} from {database}: {len(islands)} islands, {len(rows) - ties} spare cells "
-      f"({sum(row['used'] for row in rows)} in use) and {ties} ties")
-print(f"SPARE MAP written to {spares_file} and {islands_file}")
+spares = len(rows) - ties
+print(f"{block.getName()} from {database}: {len(islands)} islands, {spares} spare cells "
+      f"({sum(row['used'] for row in rows)} in use) and {ties} ties; the spares are "
+      f"{100 * spares / len(logic):.2f}% of {len(logic)} logic cells; {others} buffers, delay cells and clock tree cells "
+      f"are not logic cells")
+
+# REACH
+# Manhattan distance from each logic cell's centre to the centre of the nearest island of its own
+# clock. Cells in a placement blockage (a bank channel or halo) are listed apart and not held to the
+# bar, since no island may stand there; so are cells outside SPARE_REACH_AREA.
+area = os.environ.get("SPARE_REACH_AREA", "").strip()
+if area:
+    area = [float(value) for value in area.split(":")]
+else:
+    core = block.getCoreArea()
+    area = [core.xMin() / dbu, core.yMin() / dbu, core.xMax() / dbu, core.yMax() / dbu]
+blockages = [blockage.getBBox() for blockage in block.getBlockages()]
+for clock in clock_ports:
+    if clock not in island_clock.values() and any(clock in found for found in domains.values()):
+        fail(f"cells on {clock} and no island with flops on it")
+
+farthest = {}
+counts = collections.Counter()
+for inst in logic:
+    box = inst.getBBox()
+    x = (box.xMin() + box.xMax()) / 2
+    y = (box.yMin() + box.yMax()) / 2
+    if not (area[0] <= x / dbu <= area[2] and area[1] <= y / dbu <= area[3]):
+        counts["outside"] += 1
+        continue
+    group = "judged"
+    if any(blockage.xMin() <= x <= blockage.xMax() and blockage.yMin() <= y <= blockage.yMax() for blockage in blockages):
+        group = "blockage"
+    for clock in sorted(domains[inst.getName()]) or ["none"]:
+        candidates = [island for island, found in island_clock.items() if clock == "none" or found == clock]
+        island = min(candidates, key=lambda name: abs(island_centre[name][0] - x / dbu) + abs(island_centre[name][1] - y / dbu))
+        distance = abs(island_centre[island][0] - x / dbu) + abs(island_centre[island][1] - y / dbu)
+        counts[(group, clock)] += 1
+        if (group, clock) not in farthest or distance > farthest[(group, clock)][0]:
+            farthest[(group, clock)] = (distance, inst.getName(), inst.getMaster().getName(), x / dbu, y / dbu, island)
+
+misses = []
+with open(reach_file, "w", newline="") as stream:
+    stream.write(header)
+    stream.write(f"# Domain rule: {clock_domains.RULE}\n")
+    writer = csv.writer(stream)
+    writer.writerow(["clock", "cells", "judged", "farthest_cell", "cell", "x_um", "y_um", "island", "distance_um", "bar_um", "result"])
+    print(f"Reach, Manhattan from cell centre to island centre; {clock_domains.RULE}")
+    for group, clock in sorted(farthest, key=lambda key: (key[0] != "judged", key[1])):
+        distance, name, master, x, y, island = farthest[(group, clock)]
+        if group == "judged":
+            result = "pass" if distance <= bar else "over"
+            if result == "over":
+                misses.append(f"{clock}: {name} at {distance:.0f} um from island {island}")
+        else:
+            result = "not judged, in a bank channel or halo"
+        writer.writerow([clock, counts[(group, clock)], int(group == "judged"), name, master, f"{x:.1f}", f"{y:.1f}", island,
+                         f"{distance:.1f}", f"{bar:g}", result])
+        print(f"  {clock:9} {counts[(group, clock)]:6} cells, farthest {name} ({master}) at ({x:.1f}, {y:.1f}) um, "
+              f"{distance:.0f} um from {island}: {result}")
+    if counts["outside"]:
+        print(f"  {counts['outside']} logic cells outside the judged area {':'.join(f'{value:g}' for value in area)} um")
+        stream.write(f"# {counts['outside']} logic cells outside the judged area\n")
+if not any(group == "judged" for group, _ in farthest):
+    fail("no logic cell to judge")
+print(f"SPARE MAP written to {spares_file}, {islands_file} and {reach_file}")
+if misses:
+    for miss in misses:
+        print(f"  over the bar of {bar:g} um: {miss}")
+    print(f"SPARE REACH FAIL ({block.getName()}): {len(misses)} {'clock' if len(misses) == 1 else 'clocks'} over {bar:g} um")
+    sys.exit(1)
+print(f"SPARE REACH PASS ({block.getName()}): every judged logic cell within {bar:g} um of an island of its clock")
