@@ -635,7 +635,9 @@ A transfer ends with ERROR (the usual two-cycle response) when:
 
 Every other transfer ends OKAY, with the read data. IDLE and BUSY transfers
 get a zero-wait OKAY. ``ahb_hreadyout`` is low from the cycle after the
-address phase until the response.
+address phase until the response. ``ahb_hrdata`` changes only in the data
+phase of a read. Writes, IDLE and BUSY transfers and an idle bus leave it as
+it was, and a fabric reset sets it to 0.
 
 A register write through the crossing is applied in the core domain before
 the fabric side sees the acknowledge, so a read that follows returns the new
@@ -650,6 +652,10 @@ transfer on seeing the acknowledge and drops the request; the core side drops
 the acknowledge on seeing the request low. Both handshake signals pass a
 two-flop synchroniser. Address, write data and read data sit in registers
 without reset that load only while request and acknowledge are both low.
+
+The fabric side samples the acknowledge two ``fab_clk`` edges before the edge
+that ends the transfer. A core reset that starts after that edge no longer
+cuts the transfer, which ends OKAY at its usual edge with its read data.
 
 Resets
 ------
