@@ -40,7 +40,7 @@ pictures:
 # sign-off runs beside the top's build, and the own checks beside the top's sign-off, each with its
 # log under build/; the thread counts keep each pair within the machine's cores.
 OWN_CHECKS = check-base-digest check-fourstate check-scan-station check-scan-top check-clock check-hold-buffers \
-  check-outline check-tm2-spacing check-spare-reach flat-timing
+  check-outline check-tm2-spacing check-spare-reach check-revision flat-timing
 
 signoff:
 	@mkdir -p build; status=0; \

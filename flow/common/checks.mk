@@ -9,7 +9,8 @@ check-fourstate:
 # Both levels' final DEFs, comment lines left out, against the digest of the release's candidate
 # build (flow/scripts/def_digest.py). base-digest writes it from the build at hand.
 BASE_DIGEST = runs/base_2_0.digest
-DIGEST_DEFS = msa_station=build/msa_station/6_final.def navsari_msa=build/navsari_msa/6_final.def
+DIGEST_ROOT ?= build
+DIGEST_DEFS = msa_station=$(DIGEST_ROOT)/msa_station/6_final.def navsari_msa=$(DIGEST_ROOT)/navsari_msa/6_final.def
 
 .PHONY: check-base-digest base-digest
 
@@ -21,6 +22,15 @@ base-digest:
 
 check-scan-station: station-place
 	@tests/scan/run.sh station
+
+# REVISION CODE
+# The final top's revision cells fixed and dont_touch, each bit read through one tie on the layers
+# that a late fix routes, and the value that the design file's define gives
+.PHONY: check-revision
+
+check-revision:
+	@$(FIX_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk VIEWS=build/msa_station_views \
+	  REVISION_DB=build/navsari_msa/6_final.odb REVISION_DESIGN=designs/navsari_msa.json revision-check
 
 # The top's chains are read from its final netlist; the station's from its placement
 check-scan-top: station-place

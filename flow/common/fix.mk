@@ -19,6 +19,7 @@ top-fix:
 FIX_CHECKS = frozen,routing,antenna,drc
 
 fix-trial:
+	@$(MAKE) --no-print-directory check-base-digest DIGEST_ROOT=$(FIX_ROOT)
 	@mkdir -p $(FIX_ROOT)/signoff; status=0; \
 	for level in msa_station navsari_msa; do \
 	  $(FIX_LEVEL) DESIGN_CONFIG=flow/$$level/config.mk FIX_ROOT=$(FIX_ROOT) VIEWS=$(FIX_ROOT)/msa_station_views fix \
@@ -33,7 +34,7 @@ fix-trial:
 # equivalence reference, bit 0 of the revision code moved to its tie-high cell, and the checks of a
 # metal-only change with the bench and equivalence on the revision-1 RTL. A revision change routes
 # on Metal2 and Metal3 alone, so that everything from Via3 up stays as released.
-REVISION_DESIGN = designs/navsari_msa_revision_1.json
+REVISION_TRIAL_DESIGN = designs/navsari_msa_revision_1.json
 REVISION_EDITS = flow/navsari_msa/revision_trial.edits
 REVISION_DIR = $(FIX_ROOT)/navsari_msa_revision
 REVISION_LAYERS = Metal2-Metal3
@@ -41,13 +42,14 @@ REVISION_CHECKS = design,bench,frozen,routing,antenna,drc,lvs,equiv
 REVISION_FIX = $(FIX_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk FIX_ROOT=$(FIX_ROOT) VIEWS=$(FIX_ROOT)/msa_station_views
 
 revision-trial:
-	@python3 flow/scripts/revision_design.py designs/navsari_msa.json 1 | diff -q - $(REVISION_DESIGN) > /dev/null || \
-	  { echo "$(REVISION_DESIGN) differs from designs/navsari_msa.json in more than the metal revision"; exit 1; }
-	$(REVISION_FIX) revision-check
-	$(TOP_LEVEL) BUILD_DIR=$(FIX_ROOT)/navsari_msa VIEWS=$(FIX_ROOT)/msa_station_views RESYNTH_DESIGN=$(REVISION_DESIGN) \
+	@$(MAKE) --no-print-directory check-base-digest DIGEST_ROOT=$(FIX_ROOT)
+	@python3 flow/scripts/revision_design.py designs/navsari_msa.json 1 | diff -q - $(REVISION_TRIAL_DESIGN) > /dev/null || \
+	  { echo "$(REVISION_TRIAL_DESIGN) differs from designs/navsari_msa.json in more than the metal revision"; exit 1; }
+	$(REVISION_FIX) REVISION_DESIGN=designs/navsari_msa.json revision-check
+	$(TOP_LEVEL) BUILD_DIR=$(FIX_ROOT)/navsari_msa VIEWS=$(FIX_ROOT)/msa_station_views RESYNTH_DESIGN=$(REVISION_TRIAL_DESIGN) \
 	  RESYNTH_DIR=$(REVISION_DIR)/synth resynth
 	$(REVISION_FIX) FIX_EDITS=$(REVISION_EDITS) FIX_DIR=$(REVISION_DIR) FIX_ROUTING_ATTEMPTS=$(REVISION_LAYERS) fix
-	$(REVISION_FIX) REVISION_DB=$(REVISION_DIR)/6_final.odb revision-check
+	$(REVISION_FIX) REVISION_DB=$(REVISION_DIR)/6_final.odb REVISION_DESIGN=$(REVISION_TRIAL_DESIGN) revision-check
 	@mkdir -p $(FIX_ROOT)/signoff
 	signoff run signoff/navsari_msa_revision.toml -D build=$(FIX_ROOT) --only $(REVISION_CHECKS) \
 	  --out $(FIX_ROOT)/signoff/navsari_msa_revision -j 4
@@ -144,8 +146,10 @@ $(F)/6_final.odb: $(F)/stamps/fix
 	@cat $(F)/metal_fix.rpt
 
 # REVISION CODE
-# The revision code's cells, nets and routed layers on a database, the start unless REVISION_DB names another
+# The revision code's cells, nets, routed layers and value on a database, the start unless
+# REVISION_DB names another, against the metal revision of REVISION_DESIGN
 REVISION_DB ?= $(FIX_START)
+export REVISION_DESIGN ?= designs/navsari_msa.json
 
 revision-check:
 	$(OPENROAD_PYTHON) flow/scripts/check_revision.py $(REVISION_DB)

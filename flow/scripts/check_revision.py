@@ -1,3 +1,4 @@
+import json
 import os
 import sys
 
@@ -16,6 +17,13 @@ bit_count = int(os.environ["REVISION_BITS"])
 # late fix routes
 layers = {"Metal1", *os.environ["REVISION_ROUTING_LAYERS"].split()}
 failures = []
+
+# The revision that the layout must read, from the design file's define
+design = json.load(open(os.environ["REVISION_DESIGN"]))
+revision = int(design.get("defines", {}).get("MSA_METAL_REVISION", "-1"), 0)
+if not 0 <= revision < 1 << bit_count:
+    sys.exit(f"FAIL: {os.environ['REVISION_DESIGN']} gives no metal revision of {bit_count} bits")
+high_master = os.environ["TIEHI_CELL_AND_PORT"].split()[0]
 
 
 def check(passed, text, detail=""):
@@ -83,6 +91,12 @@ for name in sorted(scopes):
             check(bool(found) and found <= layers, f"{net.getName()} routed on {', '.join(sorted(layers))} alone",
                   ", ".join(sorted(found)) or "no wire")
     check(len(used) == 1, f"bit {name} read through exactly one of its ties", f"{len(used)} nets with loads")
+    if len(used) == 1:
+        bit = int(name.rsplit("[", 1)[1].split("]")[0].rstrip("\\"))
+        driver = next(other.getInst() for other in used[0].getITerms() if other.isOutputSignal())
+        value = int(driver.getMaster().getName() == high_master)
+        expected = (revision >> bit) & 1
+        check(value == expected, f"bit {name} reads {expected}, as MSA_METAL_REVISION {revision} gives", f"reads {value}")
 
 print(f"{len(failures)} failed" if failures else f"revision code checks passed on {bit_count} bits")
 sys.exit(1 if failures else 0)

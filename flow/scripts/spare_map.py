@@ -163,6 +163,10 @@ print(f"{block.getName()} from {database}: {len(islands)} islands, {spares} spar
       f"({sum(row['used'] for row in rows)} in use) and {ties} ties; the spares are "
       f"{100 * spares / len(logic):.2f}% of {len(logic)} logic cells; {others} buffers, delay cells and clock tree cells "
       f"are not logic cells")
+low, high = (float(value) for value in os.environ["SPARE_SHARE"].split())
+share = 100 * spares / len(logic)
+if not low <= share <= high:
+    fail(f"the spares are {share:.2f}% of the logic cells, outside {low}% to {high}%")
 
 # REACH
 # Manhattan distance from each logic cell's centre to the centre of the nearest island of its own
