@@ -13,20 +13,8 @@ place_decap_fill
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock [lindex $::env(CLOCK_LAYERS) 0]-[lindex $::env(CLOCK_LAYERS) end]
 # The router stops after DETAIL_ROUTE_ITERATIONS passes, and what it leaves goes to sign-off
-set arguments [list -output_drc $stage/reports/6_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
-  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)]
-detailed_route {*}$arguments
+detailed_route -output_drc $stage/reports/6_2_route_drc.rpt -drc_report_iter_step 5 -verbose 1 \
+  -droute_end_iter $::env(DETAIL_ROUTE_ITERATIONS)
 
-# ANTENNAS
-# Long routes into the bank channels can still break the ratio. Each round inserts diodes there
-# and routes again. The diodes need free sites, so the fill comes out first and goes back ahead of
-# the route.
-for {set round 0} {$round < $::env(ANTENNA_ITERATIONS) && [check_antennas]} {incr round} {
-  remove_fillers
-  repair_antennas $::env(ANTENNA_CELL)
-  place_decap_fill
-  detailed_route {*}$arguments
-}
-check_antennas -report_file $stage/reports/6_2_antennas.txt
-
-write_db $stage/6_2_route.odb
+# The antenna rounds follow in sessions of their own (flow/scripts/antenna_rounds.py)
+write_db $::env(ROUTE_OUT)

@@ -58,7 +58,6 @@ lappend chosen {*}[choose_patch_cells $shift_pins]
 puts "eco round $round hold pins: [expr {[llength $chosen] / 2}], [llength $shift_pins] of them from shift"
 
 set fill [eco_fill_cells]
-remove_fillers
 set before [eco_snapshot]
 set masters [dict map {name record} [dict get $before insts] {lindex $record 0}]
 
@@ -149,29 +148,25 @@ set patches [insert_hold_patches eco_hold_$round $chosen]
 puts "eco_hold round $round: [llength $patches] cells"
 
 # LEGALIZATION
-# Only new and resized cells move
-set locked {}
-foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
-      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
+# Only new and resized cells move, into sites that the fill around them leaves free
+set moved [eco_moved_cells $before]
+set lifted [eco_legalize $moved]
 global_route -end_incremental
 foreach {iterm net} $diodes {
   $iterm connect $net
 }
 
 # FILL
-# Decap and plain fill go into every gap ahead of the route, as in the first detailed route
+# The fill that the moved cells do not cover goes back, and decap and plain fill go into the gaps
+# left, ahead of the route as in the first detailed route
+set restored [eco_restore_fill $lifted $moved]
+# The placer keeps its own picture of the rows from its last run, in which the fill put back is
+# missing, and the filler then places cells over it. The check reads the rows afresh.
+check_placement -verbose
 place_decap_fill
-eco_report_fill $fill
+check_placement -verbose
+puts "eco round $round: [llength $lifted] fill cells taken out around [expr {[llength $moved] / 2}] cells, $restored put back"
+eco_report_fill $fill $moved $::env(ECO_FILL_REPORT)
 
 # ROUTES
 # Only the changed nets are routed again, around every other wire as it stands

@@ -4,7 +4,15 @@ GRT_SETTINGS = SDC_FUNC DONT_USE_CELLS SLEW_MARGIN CAP_MARGIN REPAIR_MAX_SLEW MI
   LAYER_ADJUSTMENT BANK_ROUTING_ADJUSTMENT SETUP_MARGIN HOLD_MARGIN HOLD_PATCH_CELLS HOLD_PATCH_ROUNDS HOLD_PATCH_TARGET HOLD_LOAD_REACH HOLD_WIRE_BUFFER \
   BANK_INPUT_BUFFER BANK_INPUT_REACH SRAM \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
-DRT_SETTINGS = SDC_FUNC DECAP_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS
+DRT_SETTINGS = SDC_FUNC DECAP_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS \
+  ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS TECH_LEF CELL_LEF MACRO_LEFS
+DRT_SCRIPTS = flow/common/detail_route.tcl flow/common/eco_antenna.tcl flow/common/eco_nets.tcl flow/common/load.tcl \
+  flow/scripts/antenna_rounds.py flow/scripts/eco_steps.py flow/scripts/eco_route.py flow/scripts/route_held.py
+# Passes of the detailed router at most for a step's changed nets, and attempts at most, each
+# routing again the kept nets that the last left violations against (flow/scripts/eco_route.py).
+# The antenna rounds of the first route and the ECO's steps route the same way.
+export ECO_ROUTE_ITERATIONS ?= 10
+export ECO_ROUTE_ATTEMPTS ?= 5
 ROUTE_OPENROAD = openroad -no_splash -exit -threads $(ROUTE_THREADS)
 
 route: $(B)/6_2_route.odb
@@ -20,12 +28,14 @@ $(B)/6_1_grt.odb: $(B)/stamps/6_1_grt
 	@cat $(B)/reports/6_1_timing_slow.txt $(B)/reports/6_1_hold.txt $(B)/reports/6_1_hold_buffers.txt
 
 $(B)/stamps/6_2_route: $(B)/6_1_grt.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/detail_route.tcl flow/common/load.tcl \
-	  --settings $(call settings,$(DRT_SETTINGS))
+	@$(STAMP) $@ --files $< $(SDC_FUNC) $(DRT_SCRIPTS) --settings $(call settings,$(DRT_SETTINGS))
 
+# The first detailed route, then antenna rounds that route only the nets they change
+# (flow/scripts/antenna_rounds.py)
 $(B)/6_2_route.odb: $(B)/stamps/6_2_route
-	$(call step,6_2_route,$(ROUTE_OPENROAD) flow/common/detail_route.tcl)
-	@grep -E 'DRT-0199|DRT-0198' $(B)/logs/6_2_route.log | tail -n 2
+	$(call step,6_2_route,env ECO_OPENROAD="$(ROUTE_OPENROAD)" $(PYTHON) flow/scripts/antenna_rounds.py)
+	@grep -E 'DRT-0199|DRT-0198' $(B)/logs/6_2_route_first.log | tail -n 2
+	@grep -hE 'route: antenna|eco: fill|eco route: [0-9]+ nets routed' $(B)/logs/6_2_route*.log | tail -n 12
 
 # FILL
 fill: $(B)/6_3_fill.odb
@@ -41,16 +51,12 @@ $(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
 # own. A session in shift lists its hold pins first, and the functional rounds patch them with the
 # rest. Each round routes only the nets that it changed, around every other wire as it stands
 # (flow/scripts/eco_rounds.py). With nothing to mend the database goes on unchanged.
-# Passes of the detailed router at most for a step's changed nets, and attempts at most, each
-# routing again the kept nets that the last left violations against (flow/scripts/eco_route.py)
-export ECO_ROUTE_ITERATIONS ?= 10
-export ECO_ROUTE_ATTEMPTS ?= 5
 ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN HOLD_PATCH_CELLS ECO_HOLD_TARGET ECO_ROUNDS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DECAP_CELLS FILL_CELLS ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS \
   TECH_LEF CELL_LEF MACRO_LEFS
 ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/eco_extract.tcl flow/common/eco_antenna.tcl \
   flow/common/eco_nets.tcl flow/common/hold_patch.tcl flow/common/load.tcl flow/common/report_clock.tcl flow/common/report.tcl \
-  flow/scripts/eco_rounds.py flow/scripts/eco_route.py flow/scripts/route_held.py
+  flow/scripts/eco_rounds.py flow/scripts/eco_steps.py flow/scripts/eco_route.py flow/scripts/route_held.py
 
 eco: $(B)/6_4_eco.odb
 
