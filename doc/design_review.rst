@@ -368,12 +368,15 @@ The rows below are the faults that the reading showed.
        tell a part with a metal fix from one without, unless the fix edits
        the read cone of ID as well.
      - Medium
-     - Release 1.3 edits it: ID reads 0x4D534102, its low byte the metal
-       revision. The integration notes propose, for the next base, a
-       revision code held on tie cells whose connections sit on an upper
-       metal layer, so that a fix changes one via or strap; that stays open.
-     - Bench ``trig_options`` and ``ahb`` (ID), the ``equiv`` check of
-       release 1.3
+     - Release 1.3 edited it: ID read 0x4D534102. The 2.0 base holds the
+       metal revision on a tie-high and a tie-low cell for each bit, fixed
+       beside the read logic under dont_touch, and a fix moves each changed
+       bit's net to the other tie on Metal1 to Metal3 (specification,
+       Revision code). ID reads 0x4D534120, with base and metal revision
+       fields.
+     - ``check-revision`` in the candidate's ``make signoff`` (run r28), and
+       ``make revision-trial`` and the all-bits case of ``make fix-cases``
+       on the candidate's top (run r28)
    * - T2
      - The top's spare flops are clocked by ``core_clk`` alone, and its
        islands lie under the correlator, builder, selector and
@@ -381,10 +384,15 @@ The rows below are the faults that the reading showed.
        be made in metal, and one beside the AHB-Lite slave on the west edge
        or beside the outer top banks routes far.
      - Low
-     - Stated in the integration notes as a limit of the 1.2 base, with the
-       longest new wire of release 1.3 (the register index range beside the
-       AHB-Lite slave, and the switch's run to the track input stage).
-     - Integration notes, Spare cells and late fixes
+     - Release 1.3 stated it as a limit of the 1.2 base. The 2.0 base
+       places its islands from the placed cell density, each clock's own,
+       with islands on ``fab_clk`` beside the AHB-Lite slave and islands
+       beside the outer top banks, and ``check-spare-reach`` holds every
+       logic cell outside the bank channels to 200 um at the station and
+       300 um in the top's south strip.
+     - ``check-spare-reach`` in the candidate's ``make signoff`` (run r28);
+       seen failing on the 1.2 station and in ``make spare-reach-case``
+       (run r27)
    * - T3
      - The late-fix configurations start from the working build's database,
        so a changed flow or tool would judge a fix against a base that was
@@ -397,3 +405,94 @@ The rows below are the faults that the reading showed.
      - ``check-base-digest`` in release 1.3's ``make signoff`` (run r26,
        from a clean checkout); seen to fail on a base DEF with one cell moved
        by one site
+
+Review of release 2.0
+---------------------
+
+The changed plan of release 2.0 (the revision code, the islands placed by
+density with fabric-clock spares, and the two flow items) was read against
+the requirements for faults at limits, errors and mode changes, on a
+scratch build of the 2.0 top up to global routing and on the 1.2 and 1.3
+databases. The rows below are what it found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The revision code was judged only by the revision trial, outside
+       ``make signoff``, so a released base whose bit net left Metal1 to
+       Metal3 or whose value differed from the design file would pass.
+     - High
+     - ``check-revision`` joins the own checks of ``make signoff``, and
+       checks the value against the design file's define as well.
+     - Seen failing on a revision-0 layout against the revision-1 design
+       file (run r27); pass in run r28
+   * - V2
+     - The clock tree moves the fabric clock gate of the AHB-Lite hold
+       registers into bank 0's register channel, where the reach is not
+       judged, about 600 um from a ``fab_clk`` island.
+     - Medium
+     - Open. Keeping logic other than the bank registers out of the
+       channels changes the tree stage's placement, so it waits for the
+       next base; the map lists every cell in a channel apart.
+     - The spare map's channel line (run r28)
+   * - V3
+     - The spare map printed the share of spares but did not judge it
+       against the 1.5 to 2% band.
+     - Low
+     - The map fails outside the band.
+     - ``check-spare-reach`` (run r28)
+   * - V4
+     - Each idle spare flop of the top gets a clock buffer of its own from
+       the tree's outlier copy, which toggles every cycle.
+     - Low
+     - Kept: a used spare flop needs a clock balanced with the tree, which
+       that buffer gives it. The power is inside the workload figure.
+     - Top power (run r28)
+   * - V5
+     - A revision change reroutes two short nets on Metal1 to Metal3, where
+       the review row T1 had proposed one via on an upper layer.
+     - Low
+     - Kept: the late-fix stage routes Metal2 and Metal3, and the
+       specification names the layers that a change touches. Each tie-high
+       pin must stay reachable past the kept wires.
+     - The all-bits case of ``make fix-cases`` (run r28)
+   * - V6
+     - Nothing tied a functional fix to a change of the revision code.
+     - Low
+     - The integration notes require each functional fix to raise the
+       metal revision in its own list, with a design file of its own.
+     - Integration notes, Revision
+   * - V7
+     - The revision ties are in the top, so a fix to the station alone
+       cannot mark ID, and the top's fix merged the released station's GDS.
+     - Low
+     - A station fix is a station list and a top list together, and the
+       top's GDS takes the fixed station's through ``STATION_GDS``.
+     - Integration notes, Revision
+   * - V8
+     - An antenna break on a dont_touch net (a revision, spare tie or trunk
+       net) stops the route stage, since a diode cannot be added there.
+     - Low
+     - Open. The stage fails and names the net, so no such base passes; no
+       build has met it.
+     - Route stages of runs r27 and r28
+   * - V9
+     - The integration notes said that every station logic cell lay within
+       200 um of an island; 713 cells in the bank channels are not judged.
+     - Low
+     - Reworded, with the channel cells named apart.
+     - Integration notes, Spare cells and late fixes
+   * - V10
+     - The base digest of 2.0 did not exist, and the fix and revision trials
+       judged the working build without a digest check.
+     - Low
+     - The candidate writes the digest, and both trials check it first.
+     - ``check-base-digest`` in the release run
+

@@ -362,9 +362,10 @@ refused with its covering net named, the second passes on its second
 attempt and the third routes every revision bit.
 
 The islands stand where the logic is, each clock's own, so every logic cell
-of the station lies within 200 um of an island and every logic cell of the
-top's south strip within 300 um of an island of its own clock
-(specification, Spare cells). The top has two islands on ``fab_clk``, one
+of the station outside the bank register channels lies within 200 um of an
+island, and every such cell of the top's south strip within 300 um of an
+island of its own clock (specification, Spare cells). The map lists the
+cells in the channels apart, with their count and the farthest. The top has two islands on ``fab_clk``, one
 beside the AHB-Lite slave at the west edge and one beside the crossing's hold
 registers, and core islands beside the outer top banks. A fix that needs a
 flop on ``fab_clk`` takes it from a fabric island and puts it on chain 8.
@@ -433,7 +434,15 @@ base.
   its RTL.
 * Before the change, check the revision code of the release database: every
   pair fixed and dont_touch, each tie alone on its net, one net of each pair
-  on the read gate, routed on Metal1 to Metal3.
+  on the read gate, routed on Metal1 to Metal3, and the value that the
+  design file gives (``make check-revision``, one of ``make signoff``'s own
+  checks).
+* Every functional fix raises the metal revision in its own list and has a
+  design file of its own with the new value. The trial lists of
+  ``make fix-trial`` keep the function, and so the revision, as released.
+* The revision ties are in the top. A fix to the station is a station list
+  and a top list together: the top's list sets the revision, and the top's
+  GDS then merges the fixed station's (``STATION_GDS`` names it).
 
 ``make revision-trial`` does all of this for revision 1 on
 build/navsari_msa/6_final.odb with the list
