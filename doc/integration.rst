@@ -256,8 +256,7 @@ to ``scan_out[i]``. Chain 8 holds the fabric-domain flops. Each station chain
 ends in a negative-level lockup latch in front of its ``scan_out``, so the
 next segment takes its data half a period after the edge. The unused spare
 flops are on no chain, so scan does not test them until a fix puts one to
-use. Release 1.3's fix puts the flop of OWN_MASK_ONLY on top chain 3
-(specification, Scan).
+use (specification, Scan).
 
 .. list-table::
    :header-rows: 1
@@ -267,10 +266,10 @@ use. Release 1.3's fix puts the flop of OWN_MASK_ONLY on top chain 3
      - Run
    * - Station, 8 chains
      - 319 to 328
-     - check-scan-station, r18
-   * - Top, 9 chains with the stations (release 1.3)
+     - check-scan-station, r28
+   * - Top, 9 chains with the stations
      - 102 to 1,561
-     - check-scan-top, r24
+     - check-scan-top, r28
 
 The tester must hold ``core_rst_n`` and ``fab_rst_n`` high through every
 shift and assert a reset only while both clocks are stopped, because with
@@ -456,41 +455,28 @@ reached past the kept wires.
 Sign-off state
 --------------
 
-Release 1.3 is commit ``ce4d3e2``. One ``make signoff`` of that commit from a
-clean checkout with an empty build folder (run r26) ended SIGNOFF PASS at both
-levels with exit 0, with every own check passing and every recorded figure
-within tolerance of the candidate's (commit ``9f9d9ee``, run r25). The rebuilt
-base equalled release 1.2 at both levels, and the station's views are release
-1.2's byte for byte. The top's setup slack is +0.426 ns, on the new register
-decode path, and its hold +0.037 ns; DRC 0, LVS, IR drop 1.13%, and
-``frozen``, ``equiv`` and ``rtl`` pass against the rebuilt base and the 1.3
-RTL. The sign-off command then judged each level on that build with the
-release bars, each in a folder of its own and the top's after the station's:
-both SIGNOFF PASS (station 30 checks, top 32). The station's figures and every
-other top figure below are release 1.2's and did not change.
+Release 2.0 is the second base and is not yet released. Its candidate (run
+r28, commit ``dcb6f40``) ended SIGNOFF PASS at both levels with its figures
+recorded, and every own check passed on the same build:
 
-Release 1.2 is commit ``90a557f``. One ``make signoff`` of that commit from
-a clean checkout with an empty build folder (run r22) ended SIGNOFF PASS at
-both levels with exit 0, with every own check passing and every recorded
-figure within tolerance of the candidate's (run r21). The sign-off command
-then judged each level on that build with the release bars, each run in a
-folder of its own and the top's after the station's had ended: both SIGNOFF
-PASS. The figures below are release 1.2's, from r22. Release 1.1 was commit
-``b849747`` (runs r18 and r19). The targets table of the README
-(*Navsari-MSA*, Targets and results) gives every target against its
-measured figure, and signoff/pending lists nothing.
-
-* ``msa_station``: SIGNOFF PASS with the release bars (30 checks): setup
-  +0.087 ns and hold +0.066 ns in both modes, DRC 0, LVS, IR drop 0.27%.
-* ``navsari_msa``: SIGNOFF PASS with the release bars (31 checks): setup
-  +0.590 ns and hold +0.037 ns in both modes, electrical limits met, DRC 0,
-  LVS, IR drop 1.13%, the levels check on the station's release-bar run.
-* Across both levels (check-clock): insertion 4.214 ns and skew 0.542 ns at
-  the slow corner, bank leads at most 0.238 ns.
-* Flat timing meets every target in both modes at the slow and fast corners,
-  and every station port of every instance lies within the final budgets.
-  The flat reports are part of the hand-off.
+* ``msa_station``: SIGNOFF PASS (29 checks): setup +0.155 ns and hold
+  +0.060 ns in both modes, DRC 0, LVS, IR drop 0.37%.
+* ``navsari_msa``: SIGNOFF PASS (30 checks): setup +0.045 ns and hold
+  +0.043 ns in both modes, electrical limits met, DRC 0, LVS, IR drop
+  1.13%, the levels check on the station's run.
+* Across both levels (check-clock): insertion 3.967 ns and skew 0.474 ns at
+  the slow corner, bank leads at most 0.22 ns.
+* Flat timing in both modes at the slow and fast corners passes, with every
+  station port bit of the four instances inside its budget.
 * The sign-off DRC notes at both levels that it checks no density rule,
   and the top's reads the station and the banks as black boxes (the
   station's own DRC passed). Metal and active fill to the density rules is
   left to the chip.
+
+The release run, one ``make signoff`` of the release commit from a clean
+checkout with an empty build folder, must reproduce the candidate's base
+digest and record before 2.0 is released. Releases 1.2 (commit ``90a557f``)
+and 1.3 (commit ``ce4d3e2``) are rebuilt by ``make signoff`` of their
+commits (*Release notes*). The targets table of the README (*Navsari-MSA*,
+Targets and results) gives every target against its measured figure, and
+signoff/pending lists nothing.

@@ -687,9 +687,7 @@ Islands beyond those, up to the middle of the share band, go on
   The middle of the band asks for 22 (21.4 rounded up), one more than reach
   needs.
 
-The stage ran on copies of the 1.2 base's globally placed databases, and the
-place stage, clock tree and global route after it. The 2.0 base's figures
-come from its own build (``make spare-maps``).
+The 2.0 base's final databases (run r28, ``make spare-maps``) give:
 
 .. list-table::
    :header-rows: 1
@@ -698,18 +696,22 @@ come from its own build (``make spare-maps``).
      - Islands
      - Spare cells
      - Share of logic cells
-     - Farthest judged logic cell after global route
+     - Farthest judged logic cell
+     - Cells in the bank channels, not judged
    * - ``msa_station``
      - 20
      - 280
-     - 1.81% of 15,435
+     - 1.81% of 15,442
      - ``core_clk`` 175 um, an inverter at the east end of the north bank
        channel
+     - 713, the farthest 743 um
    * - ``navsari_msa``
      - 22, 2 of them on ``fab_clk``
      - 176
-     - 1.80% of 9,768
-     - ``core_clk`` 280 um, ``fab_clk`` 278 um
+     - 1.81% of 9,733
+     - ``core_clk`` 278 um, ``fab_clk`` 278 um
+     - 498 on ``core_clk`` (the farthest 283 um) and the fabric clock gate
+       of the hold registers (656 um)
 
 Placement and connections
 ~~~~~~~~~~~~~~~~~~~~~~~~~

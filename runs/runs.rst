@@ -306,5 +306,27 @@ before the clock tree.
      - 0 (station), 0 (top)
      - as r25
      - 357,606 (station), 276,251 (top)
+   * - r27
+     - ``d4c0cbb`` to ``7f2a9f2``
+     - both, release 2.0 trials on copies of the 1.2 base and scratch 2.0 builds
+     - spare islands by density through global route at both levels, the station routed to the final stage with the new antenna rounds and ECO fill, the revision cells through global route, bench probes
+     - +0.187 (station, global route), +0.079 (station, final)
+     - 0
+     - +0.058 (station, final), fast
+     - 0
+     - 0 (station)
+     - 280 spares (station), 176 (top)
+     - as r22
+   * - r28
+     - ``dcb6f40``
+     - both, release 2.0 candidate on the working build
+     - synthesis to GDS at both levels, sign-off at both levels with the record written (SIGNOFF PASS), every own check, the revision trial
+     - +0.155 (station), +0.045 (top)
+     - 0
+     - +0.060 (station), +0.043 (top), fast
+     - 0
+     - 0 (station), 0 (top)
+     - 19,945 (station), 15,198 (top)
+     - 356,981 (station), 279,581 (top)
 
 Each run that decided something has a short record beside this table, named by its run number.

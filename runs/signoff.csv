@@ -1,31 +1,31 @@
 name,figure,value
 msa_station,bench_cycles_per_crossing,3
 msa_station,bench_latency_cycles,15
-msa_station,cell_area_um2,357606
+msa_station,cell_area_um2,356981
 msa_station,core_area_um2,1.29007e+06
 msa_station,die_area_um2,1.34305e+06
 msa_station,excepted_endpoints,6
 msa_station,exceptions,7
-msa_station,hold_slack_ns,0.065912
+msa_station,hold_slack_ns,0.060397
 msa_station,max_delays_ns,7.5188
 msa_station,period_ns,7.5188
-msa_station,power_mw,16.2797
-msa_station,setup_slack_ns,0.087019
+msa_station,power_mw,16.2129
+msa_station,setup_slack_ns,0.154931
 msa_station,synth_cells,16401
 msa_station,timed_endpoints,11712
-msa_station,wire_length_um,1.34063e+06
+msa_station,wire_length_um,1.33684e+06
 navsari_msa,bench_cycles_per_crossing,3
 navsari_msa,bench_latency_cycles,15
-navsari_msa,cell_area_um2,276251
+navsari_msa,cell_area_um2,279581
 navsari_msa,core_area_um2,8.44739e+06
 navsari_msa,die_area_um2,8.51706e+06
 navsari_msa,excepted_endpoints,411
 navsari_msa,exceptions,18
-navsari_msa,hold_slack_ns,0.037437
+navsari_msa,hold_slack_ns,0.0426
 navsari_msa,max_delays_ns,67.5188
 navsari_msa,period_ns,7.5188
-navsari_msa,power_mw,82.6835
-navsari_msa,setup_slack_ns,0.426126
-navsari_msa,synth_cells,10243
+navsari_msa,power_mw,83.3428
+navsari_msa,setup_slack_ns,0.044693
+navsari_msa,synth_cells,10247
 navsari_msa,timed_endpoints,11171
-navsari_msa,wire_length_um,2.34311e+06
+navsari_msa,wire_length_um,2.34139e+06
