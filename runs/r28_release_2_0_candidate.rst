@@ -115,6 +115,15 @@ outside budget.
 The revision bits' nets run on Metal1 and Metal2 (bits 0 and 1) and on
 Metal1 to Metal3 (bits 2 and 3), each pair within 10 um of its read gate.
 
+``make revision-trial`` on this build set the metal revision to 1: the
+list moved bit 0 to its tie-high cell, routed as one net of 7.0 um (Metal2
+1.7 um, Metal3 5.3 um) with no antenna violation, and ``check-revision``
+read value 1 on the result. The sign-off command's design, bench (12 runs at
+``+id_revision=21``), frozen (12 of 12, every layer from Via3 up kept),
+routing, antenna, DRC (0, 3,260 s), LVS and ``equiv`` against the
+revision-1 RTL all passed. ``make handoff`` built the 2.0 views of both
+levels from this build.
+
 Not run here: the release run from a clean checkout, the release bars,
 and ``make fix-trial`` and ``make fix-cases`` with lists for the 2.0
 databases.

@@ -53,7 +53,7 @@ the sign-off command at each level with `--record`, and the own checks of
 | Top spare cells | 1.5 to 2% of logic cells | 176 in 22 islands (2 on `fab_clk`), 1.81% of 9,733 logic cells, with 88 ties | `check-spare-reach`, r28 |
 | Top spare reach, south strip | at most 300 um | 278 um on `core_clk`, 278 um on `fab_clk`; 498 core cells and one fabric clock gate in the bank channels not judged | `check-spare-reach`, r28 |
 | Revision code | kept through every stage, each bit on Metal1 to Metal3 | 4 pairs fixed and dont_touch, each bit read through one tie on Metal1 to Metal3, value 0 | `check-revision`, r28 |
-| Revision trial: metal revision 1 by the late-fix stage | frozen, routing, antennas, DRC, LVS, equiv and the bench at revision 1 | design, bench (12 runs at `+id_revision=21`), frozen (base layers, ports, pins, outline and every layer from Via3 up kept), routing, antennas, LVS and `equiv` against the revision-1 RTL pass; the DRC was still running when these figures were written | `make revision-trial`, r28 |
+| Revision trial: metal revision 1 by the late-fix stage | frozen, routing, antennas, DRC, LVS, equiv and the bench at revision 1 | design, bench (12 runs at `+id_revision=21`), frozen (base layers, ports, pins, outline and every layer from Via3 up kept), routing, antennas, DRC (0), LVS and `equiv` against the revision-1 RTL pass; bit 0 rerouted as one net of 7.0 um on Metal2 and Metal3, no cell added, removed or moved | `make revision-trial`, r28 |
 | Flat timing, func | no negative slack | setup +0.045 ns (slow), +2.569 ns (fast); hold +0.107 ns (slow), +0.049 ns (fast) | `flat-timing`, r28 |
 | Flat timing, shift | no negative slack | setup +16.613 ns (slow), +18.396 ns (fast); hold +0.107 ns (slow), +0.049 ns (fast) | `flat-timing`, r28 |
 | Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | `flat-timing`, r28 |
