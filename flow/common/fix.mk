@@ -66,7 +66,8 @@ fix-cases:
 	if $(FIX_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk FIX_ROOT=$(FIX_ROOT) VIEWS=$(FIX_ROOT)/msa_station_views \
 	  FIX_EDITS=tests/cases/fix_covered_pin.edits FIX_DIR=$(FIX_CASES)/covered_pin fix > $(FIX_CASES)/covered_pin.log 2>&1; then \
 	  echo "fix-cases: covered_pin: the stage took a list whose spare pin lies under a kept wire"; status=1; \
-	elif grep -q 'spare_s08_inv_1/Y on fix_live_lag3 lies under kept net' $(FIX_CASES)/covered_pin/logs/2_route.log; then \
+	elif grep -qF 'spare_s17_nand2_0/Y on fix_history_mask51_n lies under kept net u_track_in.history_mask\[52\]' \
+	  $(FIX_CASES)/covered_pin/logs/2_route.log; then \
 	  echo "fix-cases: covered_pin: refused, covering net named"; \
 	else \
 	  echo "fix-cases: covered_pin: failed without naming the covering net"; tail -n 5 $(FIX_CASES)/covered_pin.log; status=1; \
