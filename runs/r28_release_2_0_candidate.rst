@@ -124,6 +124,14 @@ routing, antenna, DRC (0, 3,260 s), LVS and ``equiv`` against the
 revision-1 RTL all passed. ``make handoff`` built the 2.0 views of both
 levels from this build.
 
+With the late-fix lists rewritten for the 2.0 databases, ``make
+fix-cases`` passed on this build: the list whose spare pin
+(``spare_s17_nand2_0/Y``) lies under a kept wire was refused with the
+covering net named, the antenna case passed on its second attempt, and every
+revision bit reached its tie-high cell on Metal2 and Metal3. The station's
+trial list passed frozen, routing, antenna and DRC.
+
 Not run here: the release run from a clean checkout, the release bars,
-and ``make fix-trial`` and ``make fix-cases`` with lists for the 2.0
-databases.
+``make fix-trial`` end to end, and the top's trial past frozen and
+antennas (its routing and DRC were still running when this record was
+written).

@@ -77,7 +77,7 @@ the sign-off command at each level with `--record`, and the own checks of
   which must match the candidate's digest and record), the release bars
   (`signoff run --release` at each level), `make handoff` and
   `make revision-trial` on that build are still to run.
-* The fix-stage trial lists and the two refusal cases are being rewritten for the 2.0 databases (the 1.2 lists name spares and nets that the new base does not have); `make fix-trial` and `make fix-cases` have not passed on 2.0 yet.
+* The late-fix stage's lists are rewritten for the 2.0 databases. On r28's build `make fix-cases` passed (the covered spare pin refused with its covering net named, the antenna case passing on its second attempt, every revision bit reaching its tie-high cell) and the station's trial passed frozen, routing, antennas and DRC; the top's trial had passed frozen and antennas, with its routing and DRC still running, when these figures were written, and `make fix-trial` has not run end to end.
 * The clock-tree stage moves the fabric clock gate of the AHB-Lite hold
   registers into bank 0's register channel, 656 um from the nearest
   `fab_clk` island, where the reach is not judged (review row V2). Cells in
