@@ -329,21 +329,22 @@ reference, and the testbench.
 
 Every net whose pins change is routed again from nothing. A long run that
 reaches a gate only through a hop to the layer above carries no driver's
-diffusion while it is etched, and can break an antenna rule: on the top, bit
-3 of the live lag came back on Metal2 to Metal4 with a 767 um Metal3 run
-joined to its driver through Metal4 (cumulative ratio 250 against 200, run
-r21's database). Without Metal4, each run joins its driver at or below its
-own layer, and the second attempt routed it clean (run r23). A diode would be
-a new cell, so a net that breaks the rule on every attempt stops the stage;
-rewire a load near the island, or drive the far loads from a spare buffer.
+diffusion while it is etched, and can break an antenna rule. On the 2.0 top,
+bit 7 of TRIG_MIN_SUM, given new pins at island s06, came back on Metal2 to
+Metal4 with its Metal3 run to the inverter ``_11244_`` joined to its driver
+through Metal4 (cumulative ratio 200.4 against 200). Without Metal4, each run
+joins its driver at or below its own layer, and the second attempt routed it
+clean (run r28). A diode would be a new cell, so a net that breaks the rule
+on every attempt stops the stage. Rewire a load near the island instead, or
+drive the far loads from a spare buffer.
 
 A spare's pin can lie under a kept wire, which the router cannot pass. The
 stage then stops after the first attempt and names the pin, the covering net
-and the three nearest spares of the same cell that are still free (run r23:
-the output of the top's spare inverter ``spare_s08_inv_1`` lies under
-``entry_sum[41]`` on Metal2, and ``spare_s08_inv_0`` is offered); take one of
-those. The stage does not move the kept wire, since a late fix reroutes no
-net that it does not change.
+and the three nearest spares of the same cell that are still free (run r28:
+the output of the top's spare NAND2 ``spare_s17_nand2_0`` lies under
+``u_track_in.history_mask[52]`` on Metal2, and ``spare_s16_nand2_0`` is
+offered). Take one of those. The stage does not move the kept wire, since a
+late fix reroutes no net that it does not change.
 
 Every existing net that a list gives a pin or takes one from is routed again
 in full, and each of its pins must be found again past the kept wires. In a
