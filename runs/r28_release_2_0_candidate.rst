@@ -129,9 +129,12 @@ fix-cases`` passed on this build: the list whose spare pin
 (``spare_s17_nand2_0/Y``) lies under a kept wire was refused with the
 covering net named, the antenna case passed on its second attempt, and every
 revision bit reached its tie-high cell on Metal2 and Metal3. The station's
-trial list passed frozen, routing, antenna and DRC.
+trial list passed frozen, routing, antenna and DRC. ``make fix-trial`` then
+passed end to end in 63 minutes: the base digest at both levels, and
+frozen (0 cells added, removed, resized or moved; 5 nets rerouted at the
+station, 4 at the top), routing, antenna and DRC at both levels. The
+antenna case's first attempt reached a cumulative ratio of 200.37 against
+200, so the case rests on a small margin. With ``FIX_ROUTING_ATTEMPTS``
+left at Metal2 to Metal4 alone, ``make fix-cases`` failed as it must.
 
-Not run here: the release run from a clean checkout, the release bars,
-``make fix-trial`` end to end, and the top's trial past frozen and
-antennas (its routing and DRC were still running when this record was
-written).
+Not run here: the release run from a clean checkout and the release bars.

@@ -77,7 +77,7 @@ the sign-off command at each level with `--record`, and the own checks of
   which must match the candidate's digest and record), the release bars
   (`signoff run --release` at each level), `make handoff` and
   `make revision-trial` on that build are still to run.
-* The late-fix stage's lists are rewritten for the 2.0 databases. On r28's build `make fix-cases` passed (the covered spare pin refused with its covering net named, the antenna case passing on its second attempt, every revision bit reaching its tie-high cell) and the station's trial passed frozen, routing, antennas and DRC; the top's trial had passed frozen and antennas, with its routing and DRC still running, when these figures were written, and `make fix-trial` has not run end to end.
+* The late-fix stage's lists are rewritten for the 2.0 databases. On r28's build `make fix-cases` passed (the covered spare pin refused with its covering net named, the antenna case passing on its second attempt, every revision bit reaching its tie-high cell) and the station's trial passed frozen, routing, antennas and DRC; `make fix-trial` then passed end to end at both levels (frozen, routing, antennas and DRC, with the base digest checked first). The antenna case breaks the rule by 0.4 on its first attempt, so a changed base or thread count could move it.
 * The clock-tree stage moves the fabric clock gate of the AHB-Lite hold
   registers into bank 0's register channel, 656 um from the nearest
   `fab_clk` island, where the reach is not judged (review row V2). Cells in
