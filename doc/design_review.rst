@@ -374,9 +374,10 @@ The rows below are the faults that the reading showed.
        bit's net to the other tie on Metal1 to Metal3 (specification,
        Revision code). ID reads 0x4D534120, with base and metal revision
        fields.
-     - ``check-revision`` in the candidate's ``make signoff`` (run r28), and
-       ``make revision-trial`` and the all-bits case of ``make fix-cases``
-       on the candidate's top (run r28)
+     - ``check-revision`` in the candidate's ``make signoff`` (run r28) and
+       the release run's (run r29), ``make revision-trial`` on the
+       candidate's top (run r28) and the release's (run r29), and the
+       all-bits case of ``make fix-cases`` (run r28)
    * - T2
      - The top's spare flops are clocked by ``core_clk`` alone, and its
        islands lie under the correlator, builder, selector and
@@ -390,9 +391,9 @@ The rows below are the faults that the reading showed.
        beside the outer top banks, and ``check-spare-reach`` holds every
        logic cell outside the bank channels to 200 um at the station and
        300 um in the top's south strip.
-     - ``check-spare-reach`` in the candidate's ``make signoff`` (run r28);
-       seen failing on the 1.2 station and in ``make spare-reach-case``
-       (run r27)
+     - ``check-spare-reach`` in the candidate's and the release run's
+       ``make signoff`` (runs r28 and r29); seen failing on the 1.2 station
+       and in ``make spare-reach-case`` (run r27)
    * - T3
      - The late-fix configurations start from the working build's database,
        so a changed flow or tool would judge a fix against a base that was
@@ -482,7 +483,7 @@ databases. The rows below are what it found.
      - Low
      - Open. The stage fails and names the net, so no such base passes; no
        build has met it.
-     - Route stages of runs r27 and r28
+     - Route stages of runs r27, r28 and r29
    * - V9
      - The integration notes said that every station logic cell lay within
        200 um of an island; 713 cells in the bank channels are not judged.
@@ -494,5 +495,5 @@ databases. The rows below are what it found.
        judged the working build without a digest check.
      - Low
      - The candidate writes the digest, and both trials check it first.
-     - ``check-base-digest`` in the release run
+     - ``check-base-digest`` in the release run (run r29)
 

@@ -456,13 +456,15 @@ reached past the kept wires.
 Sign-off state
 --------------
 
-Release 2.0 is the second base and is not yet released. Its candidate (run
-r28, commit ``dcb6f40``) ended SIGNOFF PASS at both levels with its figures
-recorded, and every own check passed on the same build:
+Release 2.0, commit ``d668da6``, is the second base. Its release run (run
+r29), one ``make signoff`` of that commit from a clean checkout with an
+empty build folder, ended SIGNOFF PASS at both levels with exit 0, and every
+own check passed on the same build. Its layout and figures equal those of
+the candidate (run r28, commit ``dcb6f40``):
 
-* ``msa_station``: SIGNOFF PASS (29 checks): setup +0.155 ns and hold
+* ``msa_station``: SIGNOFF PASS (30 checks): setup +0.155 ns and hold
   +0.060 ns in both modes, DRC 0, LVS, IR drop 0.37%.
-* ``navsari_msa``: SIGNOFF PASS (30 checks): setup +0.045 ns and hold
+* ``navsari_msa``: SIGNOFF PASS (31 checks): setup +0.045 ns and hold
   +0.043 ns in both modes, electrical limits met, DRC 0, LVS, IR drop
   1.13%, the levels check on the station's run.
 * Across both levels (check-clock): insertion 3.967 ns and skew 0.474 ns at
@@ -474,10 +476,9 @@ recorded, and every own check passed on the same build:
   station's own DRC passed). Metal and active fill to the density rules is
   left to the chip.
 
-The release run, one ``make signoff`` of the release commit from a clean
-checkout with an empty build folder, must reproduce the candidate's base
-digest and record before 2.0 is released. Releases 1.2 (commit ``90a557f``)
-and 1.3 (commit ``ce4d3e2``) are rebuilt by ``make signoff`` of their
-commits (*Release notes*). The targets table of the README (*Navsari-MSA*,
+The release bars (``signoff run --release``) passed at both levels on
+r29's build, and ``make handoff`` built the views from it. Releases 1.2
+(commit ``90a557f``) and 1.3 (commit ``ce4d3e2``) are rebuilt by ``make
+signoff`` of their commits (*Release notes*). The targets table of the README (*Navsari-MSA*,
 Targets and results) gives every target against its measured figure, and
 signoff/pending lists nothing.

@@ -9,6 +9,55 @@ build folder, must reproduce them within the record's tolerance. The runs
 table (*Runs*) gives the commit of every run named below, and each run has
 its own record beside it. The releases are listed newest first.
 
+Release 2.0
+-----------
+
+Release 2.0 is commit ``d668da6``, the second base. Both levels are built
+again from synthesis. It carries release 1.3's function in the RTL: the top
+register TRIG_OPTIONS at index 0x0A, whose bit OWN_MASK_ONLY turns off the
+search of the older track masks, sits in the top registers, and the switch
+sits where the track input stage forms the older masks. ID reads 0x4D534120,
+with base revision 2 and a metal revision of 0 that four tie-high and
+tie-low pairs hold, kept through every stage so that a later metal fix can
+change it.
+
+The base also changes how it is built:
+
+* Spare islands are placed from the placed cell density, each clock with
+  its own, with ``fab_clk`` islands beside the AHB-Lite slave and islands
+  beside the outer top banks. ``check-spare-reach`` holds the station to
+  200 um and the top's south strip to 300 um, with a share of 1.5 to 2%.
+* The first detailed route's antenna rounds route only the nets that they
+  change, and an ECO step keeps every fill cell that it does not displace.
+* The late-fix stage works on the 2.0 databases, and ``make
+  revision-trial`` sets the metal revision to 1 with it.
+
+The candidate, run r28, was ``make signoff SIGNOFF_ARGS=--record`` on the
+working build from the flow of ``dcb6f40``. It ended SIGNOFF PASS at both
+levels, every own check passed, and ``runs/base_2_0.digest`` was written
+from its final DEFs. The release run, r29, was one ``make signoff`` of
+``d668da6`` (the same flow) from a clean checkout with an empty build folder
+and the lock beside it. It ended SIGNOFF PASS at both levels (station 30
+checks, top 31) with exit 0 after 13,180 s. Both final DEFs equal the
+digest, every recorded figure equals the candidate's, and every own check
+passed. On r29's build the release bars passed at both levels, ``make
+handoff`` built the 2.0 views, and ``make revision-trial`` passed.
+
+Closed:
+
+* Station setup +0.155 ns, hold +0.060 ns, IR drop 0.37%, 16.21 mW. Top
+  setup +0.045 ns, hold +0.043 ns, IR drop 1.13%, 83.34 mW. DRC 0 at both
+  levels.
+* Spare reach 175 um at the station and 278 um on each clock at the top,
+  with 1.81% spares at both levels. Cells in the bank register channels
+  are listed and not judged.
+* Mutants 29 of 30 and 18 of 20 at the station and 26 of 30 and 18 of 20
+  at the top, with coverage of at least 99.00% of lines and branches.
+  Commit ``d787236`` adds a bench case after the release that raises the
+  top's draw to 27 of 30.
+
+The README lists what stays open, and run r29's record gives the figures.
+
 Release 1.3
 -----------
 

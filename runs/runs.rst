@@ -328,5 +328,16 @@ before the clock tree.
      - 0 (station), 0 (top)
      - 19,945 (station), 15,198 (top)
      - 356,981 (station), 279,581 (top)
+   * - r29
+     - ``d668da6``
+     - both, release 2.0 release run from a clean checkout
+     - synthesis to GDS at both levels, sign-off at both levels (SIGNOFF PASS, record within tolerance), every own check, release bars, hand-off views, the revision trial
+     - +0.155 (station), +0.045 (top)
+     - 0
+     - +0.060 (station), +0.043 (top), fast
+     - 0
+     - 0 (station), 0 (top)
+     - 19,945 (station), 15,198 (top)
+     - 356,981 (station), 279,581 (top)
 
 Each run that decided something has a short record beside this table, named by its run number.

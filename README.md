@@ -13,71 +13,69 @@ the 50 MHz fabric clock.
 
 ![Routed top level: four stations along the north edge, top logic and banks in the south strip](runs/navsari_msa_routed_small.png)
 
-Release 2.0 is the second base. It carries release 1.3's function in the RTL
-(TRIG_OPTIONS at index 0x0A), reads ID 0x4D534120 with a metal revision held
-on tie cells, places its spare islands where the logic is with fabric-clock
-spares at the top, and its first detailed route and ECO change only the nets
-and fill that they must. Its candidate is run r28 on commit `dcb6f40` (the
-working build rebuilt from that commit's flow): both levels ended SIGNOFF
-PASS with their figures recorded, every own check passed, and
-`make handoff` built the 2.0 views from that build. The release
-run, one `make signoff` of the release commit from a clean checkout with an
-empty build folder, is not yet made, so release 2.0 is not yet released.
+Release 2.0 is the second base, and is released as commit `d668da6`. It
+carries release 1.3's function in the RTL (TRIG_OPTIONS at index 0x0A),
+reads ID 0x4D534120 with a metal revision held on tie cells, places its spare
+islands where the logic is with fabric-clock spares at the top, and its
+first detailed route and ECO change only the nets and fill that they must.
+Its candidate was run r28 on commit `dcb6f40`. The release run, r29, was one
+`make signoff` of `d668da6` from a clean checkout with an empty build folder:
+both levels ended SIGNOFF PASS with exit 0, every own check passed, and its
+layout and every recorded figure equal the candidate's. The release bars,
+`make handoff` and `make revision-trial` passed on r29's build. Commit
+`d787236` then added one bench case (run r29, bench section), and the
+commits after it change documents only.
 The history of releases 1.0 to 1.3 is in the release notes
 (doc/releases.rst); each release is rebuilt by one `make signoff` of its
 release commit from a clean checkout.
 
 ## Targets and results
 
-Figures come from run r28, the release 2.0 candidate on commit `dcb6f40`:
-the sign-off command at each level with `--record`, and the own checks of
-`make signoff` on the same build. Rows that name another run say so.
+Figures come from run r29, the release run of commit `d668da6`: the
+sign-off command at each level and the own checks of `make signoff` on the
+same build. Its figures equal those that the candidate r28 recorded. Rows
+that name another run say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r28 |
-| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r28 |
-| ID | 0x4D534120 | 0x4D534120 from the RTL, the layout and the four-state check | bench `ahb`, `check-fourstate`, `check-revision`, r28 |
-| Station cells as placed | about 16,000 | 19,945 (15,001 logic cells, 380 spare and tie cells) | r28 |
-| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 52.3% as placed | `check-outline`, r28 |
-| Station setup and hold, sign-off | no negative slack | +0.155 ns (slow), +0.060 ns (fast), both modes | r28 |
-| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r28 |
-| Station static IR drop | at most 1.5% | 0.37% | r28 |
-| Station power, workload |  | 16.21 mW | r28 |
-| Station spare cells | 1.5 to 2% of logic cells | 280 in 20 islands, 1.81% of 15,442 logic cells, with 100 ties | `check-spare-reach`, r28 |
-| Station spare reach | at most 200 um | 175 um; 713 cells in the bank register channels not judged, the farthest 743 um | `check-spare-reach`, r28 |
-| Top setup and hold, sign-off | no negative slack | +0.045 ns (slow), +0.043 ns (fast), both modes | r28 |
-| Top DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r28 |
-| Top static IR drop | at most 1.5% | 1.13% | r28 |
-| Top power, workload |  | 83.34 mW | r28 |
-| Top spare cells | 1.5 to 2% of logic cells | 176 in 22 islands (2 on `fab_clk`), 1.81% of 9,733 logic cells, with 88 ties | `check-spare-reach`, r28 |
-| Top spare reach, south strip | at most 300 um | 278 um on `core_clk`, 278 um on `fab_clk`; 498 core cells and one fabric clock gate in the bank channels not judged | `check-spare-reach`, r28 |
-| Revision code | kept through every stage, each bit on Metal1 to Metal3 | 4 pairs fixed and dont_touch, each bit read through one tie on Metal1 to Metal3, value 0 | `check-revision`, r28 |
-| Revision trial: metal revision 1 by the late-fix stage | frozen, routing, antennas, DRC, LVS, equiv and the bench at revision 1 | design, bench (12 runs at `+id_revision=21`), frozen (base layers, ports, pins, outline and every layer from Via3 up kept), routing, antennas, DRC (0), LVS and `equiv` against the revision-1 RTL pass; bit 0 rerouted as one net of 7.0 um on Metal2 and Metal3, no cell added, removed or moved | `make revision-trial`, r28 |
-| Flat timing, func | no negative slack | setup +0.045 ns (slow), +2.569 ns (fast); hold +0.107 ns (slow), +0.049 ns (fast) | `flat-timing`, r28 |
-| Flat timing, shift | no negative slack | setup +16.613 ns (slow), +18.396 ns (fast); hold +0.107 ns (slow), +0.049 ns (fast) | `flat-timing`, r28 |
-| Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | `flat-timing`, r28 |
-| Core insertion across both levels | at most 5.1 ns | 3.967 ns (slow), 1.794 ns (fast) | `check-clock`, r28 |
-| Core skew across both levels | at most 0.8 ns | 0.474 ns (slow), 0.212 ns (fast) | `check-clock`, r28 |
-| Bank clock lead | at most 0.3 ns | station banks 0.03 to 0.18 ns, top banks 0.01 to 0.22 ns (slow) | `check-clock`, r28 |
-| Hold cells | under 10% of cell area | station 5.55%, top 2.03% | `check-hold-buffers`, r28 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | `check-tm2-spacing`, r28 |
-| Scan | every chain shifts | station 8 chains of 319 to 328 flops; top 9 chains of 102 to 1,561 | `check-scan-station`, `check-scan-top`, r28 |
-| No unknown control output after reset | every control bit known | 20 control bits | `check-fourstate`, r28 |
-| Base digest | the release run's final DEFs equal the candidate's | written from r28 (runs/base_2_0.digest); the release run compares | `check-base-digest`, r28 |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r28 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20; probes: seed 2 28 of 30 and 18 of 20, seed 3 27 of 30 and 19 of 20 | r28; probes r27 |
-| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station), 99.25% and 99.00% (top) | r28 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | both levels SIGNOFF PASS with the record written (station 29 checks, top 30) | r28 |
+| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r29 |
+| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r29 |
+| ID | 0x4D534120 | 0x4D534120 from the RTL, the layout and the four-state check | bench `ahb`, `check-fourstate`, `check-revision`, r29 |
+| Station cells as placed | about 16,000 | 19,945 (15,001 logic cells, 380 spare and tie cells) | r29 |
+| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 52.3% as placed | `check-outline`, r29 |
+| Station setup and hold, sign-off | no negative slack | +0.155 ns (slow), +0.060 ns (fast), both modes | r29 |
+| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r29 |
+| Station static IR drop | at most 1.5% | 0.37% | r29 |
+| Station power, workload |  | 16.21 mW | r29 |
+| Station spare cells | 1.5 to 2% of logic cells | 280 in 20 islands, 1.81% of 15,442 logic cells, with 100 ties | `check-spare-reach`, r29 |
+| Station spare reach | at most 200 um | 175 um; 713 cells in the bank register channels not judged, the farthest 743 um | `check-spare-reach`, r29 |
+| Top setup and hold, sign-off | no negative slack | +0.045 ns (slow), +0.043 ns (fast), both modes | r29 |
+| Top DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r29 |
+| Top static IR drop | at most 1.5% | 1.13% | r29 |
+| Top power, workload |  | 83.34 mW | r29 |
+| Top spare cells | 1.5 to 2% of logic cells | 176 in 22 islands (2 on `fab_clk`), 1.81% of 9,733 logic cells, with 88 ties | `check-spare-reach`, r29 |
+| Top spare reach, south strip | at most 300 um | 278 um on `core_clk`, 278 um on `fab_clk`; 498 core cells and one fabric clock gate in the bank channels not judged | `check-spare-reach`, r29 |
+| Revision code | kept through every stage, each bit on Metal1 to Metal3 | 4 pairs fixed and dont_touch, each bit read through one tie on Metal1 to Metal3, value 0 | `check-revision`, r29 |
+| Revision trial: metal revision 1 by the late-fix stage | frozen, routing, antennas, DRC, LVS, equiv and the bench at revision 1 | design, bench (12 runs at `+id_revision=21`), frozen (base layers, ports, pins, outline and every layer from Via3 up kept), routing, antennas, DRC (0), LVS and `equiv` against the revision-1 RTL pass; bit 0 rerouted as one net of 7.0 um on Metal2 and Metal3, no cell added, removed or moved | `make revision-trial`, r29 |
+| Flat timing, func | no negative slack | setup +0.045 ns (slow), +2.569 ns (fast); hold +0.107 ns (slow), +0.049 ns (fast) | `flat-timing`, r29 |
+| Flat timing, shift | no negative slack | setup +16.613 ns (slow), +18.396 ns (fast); hold +0.107 ns (slow), +0.049 ns (fast) | `flat-timing`, r29 |
+| Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | `flat-timing`, r29 |
+| Core insertion across both levels | at most 5.1 ns | 3.967 ns (slow), 1.794 ns (fast) | `check-clock`, r29 |
+| Core skew across both levels | at most 0.8 ns | 0.474 ns (slow), 0.212 ns (fast) | `check-clock`, r29 |
+| Bank clock lead | at most 0.3 ns | station banks 0.03 to 0.18 ns, top banks 0.01 to 0.22 ns (slow) | `check-clock`, r29 |
+| Hold cells | under 10% of cell area | station 5.55%, top 2.03% | `check-hold-buffers`, r29 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | `check-tm2-spacing`, r29 |
+| Scan | every chain shifts | station 8 chains of 319 to 328 flops; top 9 chains of 102 to 1,561 | `check-scan-station`, `check-scan-top`, r29 |
+| No unknown control output after reset | every control bit known | 20 control bits | `check-fourstate`, r29 |
+| Base digest | the release run's final DEFs equal the candidate's | both final DEFs equal runs/base_2_0.digest, written from r28 (442,907 and 503,891 lines) | `check-base-digest`, r29 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r29 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 with the release bench; 27 of 30 and 18 of 20 with the bench of `d787236`; probes: seed 2 28 of 30 and 18 of 20, seed 3 27 of 30 and 19 of 20 | r29 |
+| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station), 99.25% and 99.00% (top) | r29 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | both levels SIGNOFF PASS with the lock, the record 17 of 17 within tolerance (station 30 checks, top 31); release bars SIGNOFF PASS at both levels | r29 |
 
 ## Open
 
-* Release 2.0 is not yet released: the release run (one `make signoff` of
-  the release commit from a clean checkout with an empty build folder,
-  which must match the candidate's digest and record), the release bars
-  (`signoff run --release` at each level), `make handoff` and
-  `make revision-trial` on that build are still to run.
-* The late-fix stage's lists are rewritten for the 2.0 databases. On r28's build `make fix-cases` passed (the covered spare pin refused with its covering net named, the antenna case passing on its second attempt, every revision bit reaching its tie-high cell) and the station's trial passed frozen, routing, antennas and DRC; `make fix-trial` then passed end to end at both levels (frozen, routing, antennas and DRC, with the base digest checked first). The antenna case breaks the rule by 0.4 on its first attempt, so a changed base or thread count could move it.
+* The late-fix stage's lists are rewritten for the 2.0 databases. On r28's build, whose base equals the release's, `make fix-cases` passed (the covered spare pin refused with its covering net named, the antenna case passing on its second attempt, every revision bit reaching its tie-high cell) and the station's trial passed frozen, routing, antennas and DRC; `make fix-trial` then passed end to end at both levels (frozen, routing, antennas and DRC, with the base digest checked first). The antenna case breaks the rule by 0.4 on its first attempt, so a changed base or thread count could move it.
 * The clock-tree stage moves the fabric clock gate of the AHB-Lite hold
   registers into bank 0's register channel, 656 um from the nearest
   `fab_clk` island, where the reach is not judged (review row V2). Cells in
@@ -89,11 +87,18 @@ the sign-off command at each level with `--record`, and the own checks of
   slower than r22's whole-level round (1,612 s for 23 nets in two attempts,
   against 1,246 s), although the route stage as a whole took 2,793 s
   against 3,072 s. The top's ECO took 3,084 s for 14 hold patches, three
-  route attempts each, against r22's 199 s for 4 (run r28).
-* Mutant survivors that no test catches: the fabric reset's copy in the
-  core domain stuck released (seed 2), a station clock gate on the inverted
-  clock (seed 3), and three of the top's sign-off draw that were not
-  analysed; three more are equivalent by argument, not by proof (run r27).
+  route attempts each, against r22's 199 s for 4 (run r28). In the release
+  run, with other runs beside it, the two stages took 3,555 s and 3,906 s
+  for the same result (run r29).
+* Mutant survivors that no test catches: in the sign-off draws, top 1, 2,
+  21 and 103 and station 1, 100 and 109 change no port behaviour that the
+  interface note defines, by argument and scratch probes, not by proof; top
+  109 is equivalent by a scratch proof on a copy of its counter (run r29).
+  Among the probes, the fabric reset's copy in the core domain stuck
+  released (seed 2) and a station clock gate on the inverted clock (seed 3)
+  still survive (run r27).
+* The top's worst setup path (+0.045 ns) has one `sg13g2_nor4_2` driving
+  131 fF for 1.69 ns, which timing repair left at that size (run r29).
 * The sign-off DRC checks no density rule; fill to the density rules is
   left to the chip.
 * The late-fix stage refuses a pin that a kept wire covers and a net that
