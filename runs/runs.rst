@@ -372,5 +372,16 @@ before the clock tree.
      - not finished
      - not counted
      - not counted
+   * - r33
+     - the ECO route change that the record lands with, on r29's inputs
+     - top and station, ECO route steps again on copies of r29's databases
+     - route time only: the top's ECO 1,234 s against 3,906 s, its first antenna round 1,599 s against 2,231 s; hold reports equal to r29's
+     - not timed
+     - not timed
+     - +0.042 (top, ECO's own report), fast
+     - 0
+     - router 0; sign-off not run
+     - not counted
+     - not counted
 
 Each run that decided something has a short record beside this table, named by its run number.

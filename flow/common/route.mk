@@ -5,13 +5,16 @@ GRT_SETTINGS = SDC_FUNC DONT_USE_CELLS SLEW_MARGIN CAP_MARGIN REPAIR_MAX_SLEW MI
   BANK_INPUT_BUFFER BANK_INPUT_REACH SRAM \
   ANTENNA_CELL ANTENNA_ITERATIONS ANTENNA_MARGIN
 DRT_SETTINGS = SDC_FUNC DECAP_CELLS FILL_CELLS MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DETAIL_ROUTE_ITERATIONS \
-  ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS TECH_LEF CELL_LEF MACRO_LEFS
+  ECO_ROUTE_ITERATIONS ECO_ROUTE_CHECK_ITERATIONS ECO_ROUTE_ATTEMPTS TECH_LEF CELL_LEF MACRO_LEFS
 DRT_SCRIPTS = flow/common/detail_route.tcl flow/common/eco_antenna.tcl flow/common/eco_nets.tcl flow/common/load.tcl \
   flow/scripts/antenna_rounds.py flow/scripts/eco_steps.py flow/scripts/eco_route.py flow/scripts/route_held.py
 # Passes of the detailed router at most for a step's changed nets, and attempts at most, each
 # routing again the kept nets that the last left violations against (flow/scripts/eco_route.py).
-# The antenna rounds of the first route and the ECO's steps route the same way.
+# The first attempt stops after the check passes, and the kept nets of its violations at a pin are
+# routed again in the next. The antenna rounds of the first route and the ECO's steps route the
+# same way.
 export ECO_ROUTE_ITERATIONS ?= 10
+export ECO_ROUTE_CHECK_ITERATIONS ?= 2
 export ECO_ROUTE_ATTEMPTS ?= 5
 ROUTE_OPENROAD = openroad -no_splash -exit -threads $(ROUTE_THREADS)
 
@@ -52,8 +55,8 @@ $(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
 # rest. Each round routes only the nets that it changed, around every other wire as it stands
 # (flow/scripts/eco_rounds.py). With nothing to mend the database goes on unchanged.
 ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES REPAIR_MAX_SLEW ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_SETUP_PASSES HOLD_PATCH_CELLS ECO_HOLD_TARGET ECO_ROUNDS \
-  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DECAP_CELLS FILL_CELLS ECO_ROUTE_ITERATIONS ECO_ROUTE_ATTEMPTS \
-  TECH_LEF CELL_LEF MACRO_LEFS
+  MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DECAP_CELLS FILL_CELLS ECO_ROUTE_ITERATIONS \
+  ECO_ROUTE_CHECK_ITERATIONS ECO_ROUTE_ATTEMPTS TECH_LEF CELL_LEF MACRO_LEFS
 ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/eco_extract.tcl flow/common/eco_antenna.tcl \
   flow/common/eco_nets.tcl flow/common/hold_patch.tcl flow/common/load.tcl flow/common/report_clock.tcl flow/common/report.tcl \
   flow/scripts/eco_rounds.py flow/scripts/eco_steps.py flow/scripts/eco_route.py flow/scripts/route_held.py

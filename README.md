@@ -136,13 +136,16 @@ that name another run say so.
 * An antenna break on a dont_touch net stops the route stage, since no
   diode can be added there (review row V8); the release 3.0 candidate met
   it on the trunk's root net (run r31).
-* At the top, routing only the changed nets made the first antenna round
-  slower than r22's whole-level round (1,612 s for 23 nets in two attempts,
-  against 1,246 s), although the route stage as a whole took 2,793 s
-  against 3,072 s. The top's ECO took 3,084 s for 14 hold patches, three
-  route attempts each, against r22's 199 s for 4 (run r28). In the release
-  run, with other runs beside it, the two stages took 3,555 s and 3,906 s
-  for the same result (run r29).
+* The top's ECO and first antenna round spent most of their time in router
+  passes against kept wires over new pins, which no pass can clear, many of
+  them on one thread over whole guides of up to 1.5 mm (3,906 s and 2,156 s
+  in run r29; r28: 3,084 s for 14 hold patches and 1,612 s, against r22's
+  199 s for 4 patches). The first route attempt of each step now stops after
+  two passes and routes the kept nets at pins again in the next (run r33).
+  On copies of r29's databases at 4 threads, the ECO's round 0 route took
+  1,098 s against 2,992 s, the antenna round's 1,543 s against 2,186 s, and
+  the whole ECO stage 1,234 s with r29's hold reports. No full build has
+  run with it yet.
 * Mutant survivors that no test catches: in the sign-off draws, top 1, 2,
   21 and 103 and station 1, 100 and 109 change no port behaviour that the
   interface note defines, by argument and scratch probes, not by proof; top
