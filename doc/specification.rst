@@ -303,7 +303,23 @@ banks, 5.7 mm apart: from one gate its tree took 2.1 ns at the slow corner,
 and every other group of sinks was delayed to match it (r14). With the
 copies the latest group is the stations' own.
 
-We estimate about 5 mm of trunk to a station pin, 1.5 to 2 ns at the slow
+Inside the station the bank channels are reached from their east ends
+only. A clock net that joins two channels, or a channel and the core below
+the banks, is routed round the banks' east end, which neither the tree
+builder nor the placement estimate sees: in a trial of release 3.0 one tree
+buffer in bank 2's channel drove the clock pins of banks 1 and 3 over
+1,903 um of routed wire against a span of 384 um, 0.405 pF against an
+estimate of 0.082 pF, and bank 3's hold time rose from 0.68 to 1.34 ns with
+its 0.62 ns clock slew (run r32's trial, read in r34). Once the tree is
+built, each channel between two banks is a zone, the rest of the core west
+of the channels' east ends is one more, and the core east of them joins
+every zone. No clock net leaves its zone but to the east: a tree buffer
+with loads in other zones moves just east of the bank column or gives each
+other zone a copy of itself there, and a gate or the port gets a buffer
+there. The bank and channel gate leads are then set on estimates that the
+routed clocks follow.
+
+The estimate is about 5 mm of trunk to a station pin, 1.5 to 2 ns at the slow
 corner, and 1.2 to 1.5 ns inside the station, about 3.5 ns against the limit
 of 5.1 ns. Core skew stays within 0.8 ns over every flop and bank clock pin of
 both levels. Bank clock pins may lead their registers by up to 0.3 ns to ease

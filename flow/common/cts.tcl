@@ -128,6 +128,12 @@ foreach gate [$block getInsts] {
 }
 puts "channel tree buffers set to $::env(CHANNEL_CLOCK_BUFFER): $resized"
 
+# CLOCK ZONES
+# No clock net joins two bank channels, or a channel and the core below the banks, since such a net
+# is routed round the banks' east end and the estimate would not see it (flow/common/bank_column.tcl).
+# The leads below then work from estimates that the routed clock follows.
+clock_zones
+
 # ELECTRICAL REPAIR
 # The gate copies load their enable and test_mode nets from far apart. test_mode is a constant
 # under case analysis, which repair passes over, so it is released here. Repair before the tree
@@ -265,6 +271,11 @@ while {$removed} {
       incr removed
     }
   }
+}
+# The leads above may have joined a channel's clock to a net of another zone
+if {[clock_zones]} {
+  clear_bank_column
+  detailed_placement
 }
 check_placement -verbose
 estimate_parasitics -placement

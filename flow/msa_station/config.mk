@@ -95,6 +95,8 @@ export CLOCK_GATE_OUTPUT = GCLK
 export CTS_ROOT_BUFFER = sg13g2_buf_8
 export CTS_BUFFERS = sg13g2_buf_8
 export CHANNEL_CLOCK_BUFFER = sg13g2_buf_16
+# The buffer that a clock gate or the port drives into another zone through (flow/common/bank_column.tcl)
+export CLOCK_ZONE_BUFFER = sg13g2_buf_8
 export CTS_CLUSTER_SIZE = 8
 export CTS_CLUSTER_DIAMETER = 100
 export CTS_BUFFER_DISTANCE = 200
