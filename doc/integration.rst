@@ -371,7 +371,7 @@ A spare flop is taken into use with its clock. The list frees its clock,
 data and scan pins by naming them after ``use``, so that the reset stays
 tied high, and puts the clock pin on a leaf net of the island's clock. A
 leaf net is one that the tree's last buffer drives to its registers
-(``clknet_leaf_*``), and we take the nearest one that has fewer than eight
+(``clknet_leaf_*``), and the stage takes the nearest one that has fewer than eight
 sinks, since the kit's fanout limit of 8 binds clock nets too. At the
 station every clock gate's output and the root net of each subtree carry
 the tree builder's non-default rule, which the stage does not route, so it

@@ -68,8 +68,8 @@ and the metal revision in ID, which reads 0x4D534102. Every cell, fill cell
 and place of release 1.2 is kept, and nothing from Via4 up changes. The
 station does not change, and its views are release 1.2's byte for byte.
 
-We traced each point of the change to a cut in the 1.2 netlist and tried the
-edit list in run r24 (commit ``9f9d9ee``). The candidate, run r25, was
+Each point of the change was traced to a cut in the 1.2 netlist and the
+edit list tried in run r24 (commit ``9f9d9ee``). The candidate, run r25, was
 ``make signoff SIGNOFF_ARGS=--record`` of ``9f9d9ee`` on the working build,
 whose base equalled release 1.2's. It ended SIGNOFF PASS at both levels with
 every own check passing and recorded the top's new figures. The release run,

@@ -50,7 +50,7 @@ mask.
 Decisions on pacing and matching
 --------------------------------
 
-We settled these rules after working failure cases through the plan. Each
+These rules were settled by working failure cases through the plan. Each
 has a row in the design review table.
 
 * X is loaded only when the pacing set goes from empty to non-empty, and is
@@ -207,7 +207,7 @@ Floorplan
 Station
 ~~~~~~~
 
-We size the station from the plan's 16,000 cells of about 19 um2 each as
+The station is sized from the plan's 16,000 cells of about 19 um2 each as
 placed, about 300,000 um2, plus four banks of 93,180 um2 each, 372,700 um2 in
 all. At 52% utilization that is about 1.29 mm2, roughly 1,400 x 935 um at
 1.5:1. The first full pass was built on that outline, and the layouts from
@@ -394,7 +394,7 @@ difference over the four instances (4.5 ns in and 4.0 ns out from the top,
 pad hold on its own input wires, and flat timing showed that it left nothing
 for the top's wire in ``shift``.
 
-We revised the set once, from flat timing of both levels with extracted
+The set was revised once, from flat timing of both levels with extracted
 parasitics (run r11), and that set is final. For each port class and mode the
 revision takes the worst figure over the four instances at the slow and fast
 corners. For an input that is the arrival at the station's pins. For an
@@ -625,7 +625,7 @@ of a level holds the same mix:
      - 14
      - 8
 
-We size an island for the kind of fix that this design is likely to need: a
+An island is sized for the kind of fix that this design is likely to need: a
 new configuration bit that gates or selects a path. The bit takes a flop and
 a multiplexer that holds it between writes, its write decode takes a NAND and
 a NOR on the existing register selects, and one comparator stage takes an
@@ -919,8 +919,8 @@ the rest. The decap cells are placed before the detailed route, so that the
 router sees their Metal1. Placed after routing, they broke the Metal1
 spacing rule M1.b beside some cells.
 
-We size the decoupling from the charge that one core cycle draws at the
-workload's power. We keep the supply's droop within 60 mV (5% of 1.20 V):
+The decoupling is sized from the charge that one core cycle draws at the
+workload's power. The supply's droop is kept within 60 mV (5% of 1.20 V):
 with the 3% static budget that stays inside the 10% between the nominal
 supply and the slow corner's 1.08 V, and leaves 2% for the chip's supply. If
 the decap alone delivered a whole cycle's charge, a level would need

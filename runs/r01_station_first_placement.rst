@@ -23,7 +23,7 @@ floorplan stage ran ``repair_tie_fanout``, which gives each load its own tie.
 Diagnosis and fix
 -----------------
 
-A tie per flop serves no function and made up one cell in eight. We replaced
+A tie per flop serves no function and made up one cell in eight. The flow replaced
 it with one tie per cluster of at most eight loads (the Liberty fanout
 limit), grouped by location after global placement, and added a floorplan
 check that fails on a tie net over the limit or an undriven ``RESET_B``. The

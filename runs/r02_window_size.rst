@@ -2,7 +2,7 @@ Window size from the placed cell count
 ======================================
 
 The RTL parameter ``COINC_WINDOW`` (W) is set within 2 to 5 to come nearest
-16,000 placed cells per station. We ran the station through placement for
+16,000 placed cells per station. The station ran through placement for
 W = 2, 3 and 4 side by side, each from a copy of the package with the
 parameter changed, with the shared tie cells of run 1 in place. Built from
 the working tree that became commit ``8e5d2a8``.

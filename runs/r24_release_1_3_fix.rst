@@ -11,7 +11,7 @@ router with eight.
 Feasibility on the 1.2 netlist
 ------------------------------
 
-We read r22's final top database and traced each point of the change to the
+r22's final top database was read and each point of the change traced to the
 narrowest cut. The base carries the registered index (``top_index[5:0]``) with
 partial decodes of it, the 24 bits of write data (``top_wdata[23:0]``, bit 0
 on a buffer tree along the strip), the register write and the index-0 decode

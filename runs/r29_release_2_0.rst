@@ -62,8 +62,8 @@ and 18 of 20 at the station, 26 of 30 and 18 of 20 at the top) and coverage.
 The top's worst setup path is r28's, ``track_valid_bx[10]`` to ``fire[5]``
 (+0.045 ns). Of its 6.73 ns of data delay, 1.69 ns is one
 ``sg13g2_nor4_2`` driving 131 fF through a long wire to a placement buffer,
-which timing repair left at that size. The path meets its limit, and we did
-not change it in this release.
+which timing repair left at that size. The path meets its limit, and it was
+not changed in this release.
 
 Stage times were longer than r28's, since the station's sign-off, the
 station's release bars and two bench runs ran beside the top's route and

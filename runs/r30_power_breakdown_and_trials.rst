@@ -2,8 +2,8 @@ Power breakdown and trials for release 3.0
 ==========================================
 
 Release 3.0 lowers power against goals of 15.40 mW at the station and
-79.17 mW at the top. We split release 2.0's figures first, then judged each
-measure at the clock tree or global route on scratch builds of the station
+79.17 mW at the top. Release 2.0's figures were split first, then each
+measure judged at the clock tree or global route on scratch builds of the station
 and the top, before any candidate. Commits ``14ba8b1`` to ``b6a2fdb`` carry
 what was tried. Estimates here come from ``make power-estimate``: the
 sign-off command's simulation of the database's own netlist on the
@@ -145,7 +145,7 @@ Each trial ran the station's clock tree stage on release 2.0's placement.
 
 A list of ``buf_4`` and ``buf_8`` gave the same tree as ``buf_8`` alone.
 The tree builder's ``-delay_buffer_derate`` at 0, 0.5 and 1 gave the same
-47 delay buffers. We took ``buf_8``. At the top the leaf trees of
+47 delay buffers. The flow takes ``buf_8``. At the top the leaf trees of
 ``buf_8`` gave 16.14 mW against 18.46 mW, with the skew over the top's
 sinks 0.358 ns against 0.246 ns (slow).
 

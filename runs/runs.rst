@@ -383,5 +383,16 @@ before the clock tree.
      - router 0; sign-off not run
      - not counted
      - not counted
+   * - r34
+     - ``74ad82d``
+     - station, clock tree stage and global route on r31's placement
+     - global route (clock zones); stopped in its detailed route, since the candidate r35 builds the same
+     - +0.172 (global route)
+     - 0
+     - +0.030 (global route), fast
+     - 0
+     - not routed
+     - not counted
+     - not counted
 
 Each run that decided something has a short record beside this table, named by its run number.

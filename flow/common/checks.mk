@@ -76,6 +76,23 @@ check-clock-top:
 	@$(CHECK_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk CLOCK_DB=$(TOP_CHECK_DB) \
 	  CLOCK_BLOCK_TABLES=msa_station=$(CHECK_DIR)/clock/msa_station clock-arrivals
 
+# DATA TRANSITIONS
+# Every pin of both final layouts at the slow corner with its extracted parasitics within the repair
+# stages' REPAIR_MAX_SLEW, which sign-off does not judge (flow/checks/slew.tcl)
+.PHONY: check-slew check-slew-station check-slew-top
+
+check-slew:
+	@status=0; \
+	$(MAKE) --no-print-directory check-slew-station || status=1; \
+	$(MAKE) --no-print-directory check-slew-top || status=1; \
+	exit $$status
+
+check-slew-station:
+	@$(CHECK_LEVEL) DESIGN_CONFIG=flow/msa_station/config.mk SLEW_DB=$(STATION_CHECK_DB) slew-level
+
+check-slew-top:
+	@$(CHECK_LEVEL) DESIGN_CONFIG=flow/navsari_msa/config.mk SLEW_DB=$(TOP_CHECK_DB) slew-level
+
 # HOLD BUFFERS
 HOLD_AREA_LIMIT = 10
 HOLD_CHECK = HOLD_AREA_LIMIT=$(HOLD_AREA_LIMIT) $(CHECK_PYTHON) flow/checks/hold_buffers.py
@@ -185,6 +202,17 @@ clock-arrivals:
 	  if [ -f $$name.txt ]; then cat $$name.txt; else tail -n 5 $$name.log; echo "CLOCK FAIL ($(DESIGN), $$corner)"; fi; \
 	done; \
 	exit $$status
+
+# DATA TRANSITIONS OF ONE LEVEL
+.PHONY: slew-level
+
+slew-level:
+	@mkdir -p $(CHECK_DIR)
+	@name=$(CHECK_DIR)/slew_$(DESIGN); \
+	CHECK_DB=$(SLEW_DB) CHECK_SPEF=$(basename $(SLEW_DB)).spef SLEW_LIMIT=$(REPAIR_MAX_SLEW) CHECK_REPORT=$$name.txt \
+	  $(CHECK_OPENROAD) flow/checks/slew.tcl > $$name.log 2>&1; status=$$?; \
+	if [ -f $$name.txt ]; then cat $$name.txt; else tail -n 5 $$name.log; echo "SLEW FAIL ($(DESIGN))"; fi; \
+	[ $$status -eq 0 ] && grep -q '^SLEW PASS' $$name.txt
 
 # SPARE MAP OF ONE LEVEL
 # SPARE_DB into SPARE_OUT_spares.csv, SPARE_OUT_spare_islands.csv and SPARE_OUT_spare_reach.csv, with
