@@ -39,7 +39,7 @@ pictures:
 # each sign-off run, such as --record after a change that moves the recorded figures. The station's
 # sign-off runs beside the top's build, and the own checks beside the top's sign-off, each with its
 # log under build/; the thread counts keep each pair within the machine's cores.
-OWN_CHECKS = check-base-digest check-fourstate check-scan-station check-scan-top check-clock check-hold-buffers \
+OWN_CHECKS = check-base-digest check-fourstate check-scan-station check-scan-top check-clock check-hold-buffers check-slew \
   check-outline check-tm2-spacing check-spare-reach check-revision flat-timing
 
 signoff:

@@ -529,11 +529,15 @@ a planted enable fault caught within 604 cycles).
        which the splice refused, so the round stopped.
      - High
      - The splice copies a path's rule (commit ``42f9973``), and the ECO's
-       sizing stands in for the resizer's setup repair. Open: why global
-       routing puts up to 2 ns of hold delay on paths that the extraction
-       shows need far less (1,591 hold cells at global route against 1,193
-       in release 2.0's flow).
-     - The candidate's station ECO (run r31); ``check-hold-buffers``
+       sizing stands in for the resizer's setup repair. The hold delay came
+       from the bank-channel clocks, which the estimate drew straight
+       across the banks and the router took round their east end (run
+       r34). With the clock zones (commit ``74ad82d``) global routing put
+       1,037 hold cells (4.9% of the cell area); on the final station every
+       link input has one to three on its earliest path, against one to
+       five in r31, and the most fast-corner hold slack left on such a path
+       is 0.40 ns against 0.57 ns, within one delay cell.
+     - The second candidate's station (run r35); ``check-hold-buffers``
    * - P2
      - With idle spare flops a late fix must find a clock for the flop: the
        nearest free-running leaf is up to 482 um from an island (median
@@ -576,9 +580,12 @@ a planted enable fault caught within 604 cycles).
        nothing on the final layout, since the SDC holds no transition limit
        and sign-off judges the kit's 2.5 ns.
      - Low
-     - The candidate's final layout is read for data-net transitions over
-       1.0 ns at the slow corner in its run record.
-     - Run r31
+     - ``check-slew`` reads both final layouts at the slow corner with
+       their extraction against 1.0 ns, and against the Liberty's own
+       limits, and fails on any pin over; it fails release 2.0's top (740
+       pins over, the worst 2.020 ns) and passes the second candidate's
+       station (worst 0.964 ns).
+     - ``check-slew`` in ``make signoff`` (run r35)
    * - P7
      - Two top gate enables came within 0.08 ns of setup at global route:
        ``trk_valid`` into the track gate (+0.071 ns) and the pairwise compares

@@ -37,7 +37,7 @@ read_spef [corner_spef $spef slow]
 
 set before [sta::max_slew_violation_count]
 if {$before != 0} {
-  error "$before pins break the Liberty's own transition limits, which sign-off judges"
+  error "$before pins break the Liberty's own transition limits, which sign-off judges:\n[captured {report_check_types -max_slew -violators -digits 3}]"
 }
 set_max_transition $limit [current_design]
 set count [sta::max_slew_violation_count]
