@@ -306,7 +306,7 @@ report_timing_summary fast $stage/reports/5_cts_timing_fast.txt
 report_hold_summary $stage/reports/5_cts_hold.txt
 report_clock_tree $stage/reports/5_cts_tree.txt
 report_added_cells clkbuf $stage/reports/5_cts_clock_buffers.txt
-report_added_cells hold $stage/reports/5_cts_hold_buffers.txt
+report_hold_cells $stage/reports/5_cts_hold_buffers.txt
 report_design_area
 
 write_db $stage/5_cts.odb

@@ -46,5 +46,5 @@ report_timing_summary slow $stage/reports/6_final_timing_slow.txt
 report_timing_summary fast $stage/reports/6_final_timing_fast.txt
 report_hold_summary $stage/reports/6_final_hold.txt
 report_clock_tree $stage/reports/6_final_tree.txt
-report_added_cells hold $stage/reports/6_final_hold_buffers.txt
+report_hold_cells $stage/reports/6_final_hold_buffers.txt
 report_design_area

@@ -170,7 +170,7 @@ refresh_budgets $::env(SDC_FUNC)
 report_timing_summary slow $stage/reports/6_1_timing_slow.txt
 report_timing_summary fast $stage/reports/6_1_timing_fast.txt
 report_hold_summary $stage/reports/6_1_hold.txt
-report_added_cells hold $stage/reports/6_1_hold_buffers.txt
+report_hold_cells $stage/reports/6_1_hold_buffers.txt
 report_design_area
 
 write_db $stage/6_1_grt.odb

@@ -51,7 +51,7 @@ proc choose_patch_cells {pins} {
 proc insert_hold_patches {prefix chosen {first 0}} {
   set cells {}
   foreach {pin cell} $chosen {
-    set name ${prefix}_[expr {$first + [llength $cells]}]
+    set name [hold_cell_name $prefix [expr {$first + [llength $cells]}]]
     insert_buffer -load_pins [list $pin] -buffer_cell $cell -buffer_name $name -net_name ${name}_net \
       -location [pin_location $pin]
     set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
@@ -105,7 +105,7 @@ proc hold_cells_to_loads {pattern reach buffer_cell} {
     }
     set master [get_property $cell ref_name]
     foreach load $loads {
-      set copy hold_load_$added
+      set copy [hold_cell_name hold_load $added]
       insert_buffer -load_pins [list $load] -buffer_cell $master -buffer_name $copy -net_name ${copy}_net \
         -location [pin_location $load]
       incr added

@@ -65,3 +65,66 @@ proc report_added_cells {prefix file} {
   close $out
   puts [read [open $file]]
 }
+
+# HOLD REPAIR CELLS
+# Every stage that inserts hold cells names them from flow/common/hold_cells.txt, which
+# check-hold-buffers reads as well
+proc hold_cell_patterns {} {
+  if {![info exists ::hold_cell_patterns]} {
+    set ::hold_cell_patterns {}
+    set file [open flow/common/hold_cells.txt]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^\s*([^#\s]\S*)} $line -> pattern]} {
+        lappend ::hold_cell_patterns $pattern
+      }
+    }
+    close $file
+    if {![llength $::hold_cell_patterns]} {
+      error "flow/common/hold_cells.txt holds no pattern"
+    }
+  }
+  return $::hold_cell_patterns
+}
+
+proc is_hold_cell {name} {
+  foreach pattern [hold_cell_patterns] {
+    if {[regexp "^(?:$pattern)\$" $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# A name that no pattern matches would escape the count, so it stops the stage
+proc hold_cell_name {prefix index} {
+  set name ${prefix}_$index
+  if {![is_hold_cell $name]} {
+    error "hold cell name $name matches no pattern of flow/common/hold_cells.txt"
+  }
+  return $name
+}
+
+proc report_hold_cells {file} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  set area 0.0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set inst_area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    set cell_area [expr {$cell_area + $inst_area}]
+    if {[is_hold_cell [$inst getName]]} {
+      incr count
+      set area [expr {$area + $inst_area}]
+    }
+  }
+  set out [open $file w]
+  puts $out [format "hold repair cells %d area %.0f um2 of %.0f um2 (%.1f%%)" $count $area $cell_area \
+    [expr {100 * $area / $cell_area}]]
+  close $out
+  puts [read [open $file]]
+}

@@ -22,7 +22,7 @@ route: $(B)/6_2_route.odb
 
 $(B)/stamps/6_1_grt: $(B)/5_cts.odb $(BUDGET_FILES) FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) $(BUDGET_FILES) flow/common/global_route.tcl flow/common/load.tcl flow/common/report.tcl \
-	  flow/common/report_clock.tcl flow/common/bank_column.tcl flow/common/hold_patch.tcl \
+	  flow/common/report_clock.tcl flow/common/hold_cells.txt flow/common/bank_column.tcl flow/common/hold_patch.tcl \
 	  --settings $(call settings,$(GRT_SETTINGS))
 
 $(B)/6_1_grt.odb: $(B)/stamps/6_1_grt
@@ -58,7 +58,7 @@ ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES REPAIR_MAX_SLEW ECO_S
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DECAP_CELLS FILL_CELLS ECO_ROUTE_ITERATIONS \
   ECO_ROUTE_CHECK_ITERATIONS ECO_ROUTE_ATTEMPTS TECH_LEF CELL_LEF MACRO_LEFS
 ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/eco_extract.tcl flow/common/eco_antenna.tcl \
-  flow/common/eco_nets.tcl flow/common/hold_patch.tcl flow/common/load.tcl flow/common/report_clock.tcl flow/common/report.tcl \
+  flow/common/eco_nets.tcl flow/common/hold_patch.tcl flow/common/load.tcl flow/common/report_clock.tcl flow/common/hold_cells.txt flow/common/report.tcl \
   flow/scripts/eco_rounds.py flow/scripts/eco_steps.py flow/scripts/eco_route.py flow/scripts/route_held.py
 
 eco: $(B)/6_4_eco.odb
@@ -83,7 +83,7 @@ final: $(B)/6_final.odb $(B)/6_final.gds
 
 $(B)/stamps/6_final: $(B)/6_4_eco.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/final.tcl flow/common/load.tcl flow/common/report.tcl \
-	  flow/common/report_clock.tcl --settings $(call settings,FILL_CELLS DECAP_CELLS RCX_RULES)
+	  flow/common/report_clock.tcl flow/common/hold_cells.txt --settings $(call settings,FILL_CELLS DECAP_CELLS RCX_RULES)
 
 $(B)/6_final.odb $(B)/6_final.def: $(B)/stamps/6_final
 	$(call step,6_final,$(OPENROAD) flow/common/final.tcl)

@@ -148,7 +148,7 @@ CTS_SETTINGS = SDC_FUNC DONT_USE_CELLS SLEW_MARGIN CAP_MARGIN REPAIR_MAX_SLEW CL
 cts: $(B)/5_cts.odb
 
 $(B)/stamps/5_cts: $(B)/4_place.odb FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/cts.tcl flow/common/load.tcl flow/common/report.tcl flow/common/report_clock.tcl \
+	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/cts.tcl flow/common/load.tcl flow/common/report.tcl flow/common/report_clock.tcl flow/common/hold_cells.txt \
 	  flow/common/bank_column.tcl \
 	  --settings $(call settings,$(CTS_SETTINGS))
 

@@ -232,7 +232,7 @@ CTS_SETTINGS = SDC_FUNC DONT_USE_CELLS STATION SRAM CLOCK_PORT FABRIC_CLOCK_PORT
   CLOCK_PAD_CELL CLOCK_BALANCE_TOLERANCE CLOCK_BALANCE_ROUNDS BANK_CLOCK_LEAD TRUNK_LAYERS SETUP_MARGIN HOLD_MARGIN
 CTS_FILES = $(SDC_FUNC) $(BUDGET_FILES) $(VIEWS)/$(STATION)_slow.lib $(VIEWS)/$(STATION)_fast.lib $(VIEWS)/$(STATION)_slow_clock.txt \
   $(VIEWS)/$(STATION)_fast_clock.txt flow/common/top_cts.tcl \
-  flow/common/top_clock.tcl flow/common/load.tcl flow/common/report.tcl flow/common/report_clock.tcl
+  flow/common/top_clock.tcl flow/common/load.tcl flow/common/report.tcl flow/common/report_clock.tcl flow/common/hold_cells.txt
 
 cts: $(B)/5_cts.odb
 
@@ -258,7 +258,7 @@ congestion: $(B)/5_congestion.guide
 
 $(B)/stamps/5_3_congestion: $(B)/5_cts.odb FORCE
 	@$(STAMP) $@ --files $< $(SDC_FUNC) flow/common/top_congestion.tcl flow/common/top_clock.tcl flow/common/load.tcl \
-	  flow/common/report.tcl flow/common/report_clock.tcl --settings $(call settings,$(CONGESTION_SETTINGS))
+	  flow/common/report.tcl flow/common/report_clock.tcl flow/common/hold_cells.txt --settings $(call settings,$(CONGESTION_SETTINGS))
 
 $(B)/5_congestion.guide: $(B)/stamps/5_3_congestion
 	$(call step,5_3_congestion,env VIEWS=$(VIEWS) $(OPENROAD) flow/common/top_congestion.tcl)

@@ -416,7 +416,7 @@ report_top_clock_tree $stage/reports/5_cts_tree.txt
 report_added_cells clkbuf $stage/reports/5_cts_clock_buffers.txt
 report_added_cells trunk $stage/reports/5_cts_trunk_buffers.txt
 report_added_cells clock_pad $stage/reports/5_cts_pad_buffers.txt
-report_added_cells hold $stage/reports/5_cts_hold_buffers.txt
+report_hold_cells $stage/reports/5_cts_hold_buffers.txt
 report_design_area
 
 write_db $stage/5_cts.odb
