@@ -394,5 +394,16 @@ before the clock tree.
      - not routed
      - not counted
      - not counted
+   * - r35
+     - ``74ad82d`` (station sign-off again at ``d729ebc``, pending list emptied)
+     - station and top, ``make signoff SIGNOFF_ARGS=--record`` from a clean clone
+     - station SIGNOFF PASS (29 checks, 12.90 mW); the top stopped in its ECO when the working session ended, not judged
+     - +0.198 (station, sign-off)
+     - 0
+     - +0.028 (station, sign-off), fast
+     - 0
+     - station 0
+     - not counted
+     - 346,866 (station)
 
 Each run that decided something has a short record beside this table, named by its run number.
