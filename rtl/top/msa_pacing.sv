@@ -17,12 +17,13 @@ module msa_pacing (
   output logic [7:0]       xs_ptr,
   output logic [11:0]      xs_bx,
   output logic [3:0]       xs_used,
+  output logic             xs_first,         // first strobe since X was loaded
 
   output logic [3:0]       pacing_set,
   output logic [3:0]       pacing_live,
   output logic [3:0]       pacing_left,
   output logic [11:0]      x,
-  output logic [8:0]       strobe_count      // strobes since X was loaded, held at 256
+  output logic             x_load
 );
 
   localparam int HISTORY = msa_pkg::COINC_WINDOW - 1;
@@ -50,6 +51,8 @@ module msa_pacing (
   logic                    strobe;
   logic                    loaded;
   logic                    spaced;
+  logic                    first_pending;
+  logic                    first;
   logic [11:0]             strobe_x;
   logic                    strobe_gap;
   logic [3:0]              chosen;
@@ -63,8 +66,6 @@ module msa_pacing (
   logic                    set_enable;
   logic                    set_clk;
   logic                    x_clk;
-  logic                    count_enable;
-  logic                    count_clk;
   logic                    read_clk;
   logic                    history_enable;
   logic                    history_clk;
@@ -201,6 +202,11 @@ module msa_pacing (
   assign spaced = !xs_strobe && !strobe_gap;
   assign strobe = (set_next != 4'd0) && spaced && (load || (!loaded && ((set_next & ~ready) == 4'd0)));
   assign strobe_x = load ? load_x : x;
+  assign x_load = load;
+
+  // The first strobe after a load is marked, since the issued check counts summary
+  // writes from that strobe's write on and none from strobes before the load
+  assign first = load || first_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -235,7 +241,7 @@ module msa_pacing (
     end
   end
 
-  // Aligned crossing
+  // Aligned crossing and first strobe
   // The data enables stay behind the gates below, because test_mode opens every
   // gate and the top must then still work.
   msa_clock_gate u_x_gate (
@@ -248,30 +254,19 @@ module msa_pacing (
   always_ff @(posedge x_clk or negedge rst_n) begin
     if (!rst_n) begin
       x <= 12'd0;
-    end else if (load) begin
-      x <= strobe ? load_after_x : load_x;
-    end else if (strobe) begin
-      x <= after_x;
-    end
-  end
+      first_pending <= 1'b0;
+    end else begin
+      if (load) begin
+        x <= strobe ? load_after_x : load_x;
+      end else if (strobe) begin
+        x <= after_x;
+      end
 
-  // Strobe count, which stops once it reaches 256
-  assign count_enable = load || (strobe && !strobe_count[8]) || !rst_n;
-
-  msa_clock_gate u_count_gate (
-    .clk      (clk),
-    .enable   (count_enable),
-    .test_mode(test_mode),
-    .gated_clk(count_clk)
-  );
-
-  always_ff @(posedge count_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      strobe_count <= 9'd0;
-    end else if (load) begin
-      strobe_count <= {8'd0, strobe};
-    end else if (strobe && !strobe_count[8]) begin
-      strobe_count <= strobe_count + 9'd1;
+      if (strobe) begin
+        first_pending <= 1'b0;
+      end else if (load) begin
+        first_pending <= 1'b1;
+      end
     end
   end
 
@@ -287,9 +282,11 @@ module msa_pacing (
     if (!rst_n) begin
       xs_bx <= 12'd0;
       xs_used <= 4'd0;
+      xs_first <= 1'b0;
     end else if (strobe) begin
       xs_bx <= strobe_x;
       xs_used <= set_next & history_full;
+      xs_first <= first;
     end
   end
 

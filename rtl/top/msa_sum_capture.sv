@@ -7,11 +7,13 @@ module msa_sum_capture (
   input  logic             xs_strobe,
   input  logic [11:0]      xs_bx,
   input  logic [3:0]       xs_used,
+  input  logic             xs_first,
   input  logic [3:0]       sum_valid,
   input  logic [3:0][47:0] sum_data,
 
   output logic             capture_valid,
-  output logic [3:0][63:0] capture_word
+  output logic [3:0][63:0] capture_word,
+  output logic             capture_first
 );
 
   // Strobes are at least three cycles apart, so at most three are in flight
@@ -23,6 +25,7 @@ module msa_sum_capture (
   logic                   queue_clk;
   logic [DEPTH-1:0][11:0] queue_bx;
   logic [DEPTH-1:0][3:0]  queue_used;
+  logic [DEPTH-1:0]       queue_first;
   logic                   capture_clk;
   logic [11:0]            capture_bx;
   logic [3:0]             capture_used;
@@ -61,6 +64,7 @@ module msa_sum_capture (
       if (write_slot == 2'(k)) begin
         queue_bx[k] <= xs_bx;
         queue_used[k] <= xs_used;
+        queue_first[k] <= xs_first;
       end
     end
   end
@@ -85,6 +89,7 @@ module msa_sum_capture (
     capture_sum <= sum_data;
     capture_bx <= queue_bx[read_slot];
     capture_used <= queue_used[read_slot];
+    capture_first <= queue_first[read_slot];
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_word

@@ -10,6 +10,7 @@ module msa_top_banks (
   input  logic [7:0]       read_addr,
 
   output logic             sweep_done,
+  output logic             write_done,       // summary write in this cycle
   output logic [3:0][63:0] bank_word
 );
 
@@ -61,6 +62,8 @@ module msa_top_banks (
   end
 
   assign write_addr = capture_word[0][55:48];
+
+  assign write_done = sweep_done && ((capture_valid && !read_en) || write_held);
 
   always_comb begin
     write_en = !sweep_done || (capture_valid && !read_en) || write_held;

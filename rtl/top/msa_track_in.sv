@@ -8,8 +8,10 @@ module msa_track_in (
   input  logic [11:0] trk_bx,
   input  logic [31:0] trk_phi_mask,
 
-  input  logic [11:0] x,
-  input  logic [8:0]  strobe_count,
+  input  logic        run_start,          // X loads at this edge
+  input  logic        write_done,         // top bank summary write in this cycle
+  input  logic [11:0] write_bx,
+  input  logic        write_first,        // the write is of the first strobe after a load
   input  logic        own_mask_only,
 
   output logic        read_request,
@@ -31,7 +33,18 @@ module msa_track_in (
 
   logic                     track_clk;
   logic [31:0]              mask;
+
+  logic                     frontier_clk;
+  logic                     run_open;
+  logic [8:0]               written;          // words written in the current run, held at 256
+  logic [11:0]              write_x;          // crossing after the newest word written
+  logic                     counted;
   logic [11:0]              since;
+  logic [11:0]              ahead;
+  logic [11:0]              step;
+  logic                     at_frontier;
+  logic                     backward;
+  logic                     close;
   logic                     issued_now;
   logic [31:0]              earlier_mask;
 
@@ -87,10 +100,57 @@ module msa_track_in (
 
   assign read_addr = track_bx[7:0];
 
+  // WRITE FRONTIER
+  // A run starts at each load of X. Writes of strobes from before the load are
+  // still in flight then, so only the write of a run's first strobe opens it and
+  // starts the count again.
+  assign counted = write_done && (write_first || run_open);
+
+  // Track masks come in crossing order, so a mask at or ahead of the frontier, or
+  // behind the mask before it, closes the window of words written so far. The run
+  // stays open and its later writes count again from the frontier.
+  assign ahead = track_bx - write_x;
+  assign step = track_bx - history_bx[0];
+  assign at_frontier = !ahead[11];
+  assign backward = history_valid[0] && step[11];
+  assign close = read_request && (at_frontier || backward);
+
+  msa_clock_gate u_frontier_gate (
+    .clk      (clk),
+    .enable   (run_start || write_done || close || !rst_n),
+    .test_mode(test_mode),
+    .gated_clk(frontier_clk)
+  );
+
+  always_ff @(posedge frontier_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      run_open <= 1'b0;
+      written <= 9'd0;
+      write_x <= 12'd0;
+    end else if (run_start) begin
+      run_open <= 1'b0;
+      written <= 9'd0;
+    end else begin
+      if (counted) begin
+        run_open <= 1'b1;
+        write_x <= write_bx + 12'd1;
+      end
+
+      if (close) begin
+        written <= 9'd0;
+      end else if (counted && write_first) begin
+        written <= 9'd1;
+      end else if (counted && !written[8]) begin
+        written <= written + 9'd1;
+      end
+    end
+  end
+
   // ISSUED CHECK
-  // The strobe count is held at 256, so only the last 256 crossings issued count.
-  assign since = x - 12'd1 - track_bx;
-  assign issued_now = (since[11:9] == 3'd0) && (since[8:0] < strobe_count);
+  // A mask is answered only from the words written in the current run, which
+  // hold the crossings from write_x - written to write_x - 1.
+  assign since = write_x - 12'd1 - track_bx;
+  assign issued_now = (since[11:9] == 3'd0) && (since[8:0] < written) && !backward;
 
   // PRECEDING MASKS
   // OWN_MASK_ONLY takes the preceding crossings out of the search.
@@ -164,5 +224,38 @@ module msa_track_in (
     own_near <= stage1_own;
     earlier_near <= stage1_earlier;
   end
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // From power-up the registers are unrelated until the first reset, so the checks start there
+  int  reset_edges = 0;
+  bit  reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= 2) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_edges <= 0;
+    end
+  end
+
+  // With every clock gate open a held summary write takes the capture register's
+  // next word, so the crossings of a run follow each other only in function mode
+  always @(posedge clk) begin
+    if (rst_n && reset_seen) begin
+      assert (written <= 9'd256)
+        else $error("more than 256 words counted in the current run");
+      assert (run_open || (written == 9'd0))
+        else $error("words counted outside a run");
+      assert (!((write_done === 1'b1) && (read_request === 1'b1)))
+        else $error("top bank summary write in a track read cycle");
+      assert (test_mode || !(counted && run_open && !write_first && !run_start && (write_bx != write_x)))
+        else $error("summary write of crossing %h where the run's next crossing is %h", write_bx, write_x);
+    end
+  end
+`endif
 
 endmodule

@@ -99,6 +99,7 @@ module navsari_msa (
   logic [7:0]       xs_ptr;
   logic [11:0]      xs_bx;
   logic [3:0]       xs_used;
+  logic             xs_first;
   logic [3:0][11:0] lnk_bx;
   logic [3:0]       lnk_live;
   logic [3:0]       sum_valid;
@@ -108,11 +109,13 @@ module navsari_msa (
   logic [3:0]       pacing_live;
   logic [3:0]       pacing_left;
   logic [11:0]      x;
-  logic [8:0]       strobe_count;
+  logic             x_load;
 
   logic             capture_valid;
   logic [3:0][63:0] capture_word;
+  logic             capture_first;
   logic             sweep_done;
+  logic             write_done;
   logic [3:0][63:0] bank_word;
 
   logic             read_request;
@@ -406,11 +409,12 @@ module navsari_msa (
     .xs_ptr        (xs_ptr),
     .xs_bx         (xs_bx),
     .xs_used       (xs_used),
+    .xs_first      (xs_first),
     .pacing_set    (pacing_set),
     .pacing_live   (pacing_live),
     .pacing_left   (pacing_left),
     .x             (x),
-    .strobe_count  (strobe_count)
+    .x_load        (x_load)
   );
 
   // SUMMARIES AND TOP BANKS
@@ -421,10 +425,12 @@ module navsari_msa (
     .xs_strobe    (xs_strobe),
     .xs_bx        (xs_bx),
     .xs_used      (xs_used),
+    .xs_first     (xs_first),
     .sum_valid    (sum_valid),
     .sum_data     (sum_data),
     .capture_valid(capture_valid),
-    .capture_word (capture_word)
+    .capture_word (capture_word),
+    .capture_first(capture_first)
   );
 
   msa_top_banks u_top_banks (
@@ -436,6 +442,7 @@ module navsari_msa (
     .read_request (read_request),
     .read_addr    (read_addr),
     .sweep_done   (sweep_done),
+    .write_done   (write_done),
     .bank_word    (bank_word)
   );
 
@@ -447,8 +454,10 @@ module navsari_msa (
     .trk_valid   (trk_valid),
     .trk_bx      (trk_bx),
     .trk_phi_mask(trk_phi_mask),
-    .x           (x),
-    .strobe_count(strobe_count),
+    .run_start   (x_load),
+    .write_done  (write_done),
+    .write_bx    (capture_word[0][59:48]),
+    .write_first (capture_first),
     .own_mask_only(own_mask_only),
     .read_request(read_request),
     .read_addr   (read_addr),
