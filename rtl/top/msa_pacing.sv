@@ -31,6 +31,7 @@ module msa_pacing (
   logic [3:0][11:0]        sample_bx;
 
   logic [3:0]              ready_next;
+  logic [3:0]              reach_next;
   logic [3:0]              eligible_next;
   logic [3:0][3:0]         too_far_next;
   logic [3:0][3:0]         not_above_next;
@@ -38,6 +39,7 @@ module msa_pacing (
   logic [3:0][11:0]        after_start_next;
 
   logic [3:0]              ready;
+  logic [3:0]              reach;             // lead over X at most 127, or behind X
   logic [3:0]              eligible;
   logic [3:0][3:0]         too_far;           // at [i][j], station j leads station i by more than LIVE_LAG
   logic [3:0][3:0]         not_above;         // at [i][j], station i is not ahead of station j
@@ -92,6 +94,7 @@ module msa_pacing (
 
     assign lead = sample_bx[i] - x;
     assign ready_next[i] = !lead[11] && (lead[10:0] >= 11'(align_depth));
+    assign reach_next[i] = lead[11] || (lead[10:7] == 4'd0);
 
     // Track range is [-64, 383] around the newest track mask
     assign offset = sample_bx[i] - track_bx;
@@ -110,13 +113,15 @@ module msa_pacing (
     end
   end
 
-  // Readiness follows X as well, so it may change twice in a crossing and stays on
-  // the free clock
+  // Readiness and reach follow X as well, so they may change twice in a crossing
+  // and stay on the free clock
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       ready <= 4'd0;
+      reach <= 4'd0;
     end else begin
       ready <= ready_next;
+      reach <= reach_next;
     end
   end
 
@@ -179,8 +184,12 @@ module msa_pacing (
   // Every station of a new pacing set is ready for the X it loads, so a load may
   // strobe at once. Readiness is one cycle behind X, so a load that has to wait
   // for the spacing blocks the next cycle as well.
+  // A station joins a non-empty set only within reach of X, so that every aligned
+  // read stays among the 256 crossings that its current run holds in its banks.
   for (genvar i = 0; i < 4; i++) begin : g_set
-    assign set_next[i] = eligible[i] && ((eligible & too_far[i]) == 4'd0);
+    assign set_next[i] = eligible[i]
+                       && ((eligible & too_far[i]) == 4'd0)
+                       && (pacing_set[i] || (pacing_set == 4'd0) || reach[i]);
     assign chosen[i] = set_next[i] && ((set_next & ~not_above[i]) == 4'd0);
     assign history_full[i] = &history[i];
   end
@@ -320,5 +329,37 @@ module msa_pacing (
   end
 
   assign xs_ptr = xs_bx[7:0];
+
+  // CHECKS
+`ifndef SYNTHESIS
+  // From power-up the registers are unrelated until the first reset, so the checks start there
+  int  reset_edges = 0;
+  bit  reset_seen = 1'b0;
+
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      reset_edges <= reset_edges + 1;
+      if (reset_edges >= 2) begin
+        reset_seen <= 1'b1;
+      end
+    end else begin
+      reset_edges <= 0;
+    end
+  end
+
+  // A station of the set that is ready for the strobe lies at most 128 crossings
+  // ahead of it, the reach bound plus one crossing for the sample's age
+  always @(posedge clk) begin
+    if (rst_n && reset_seen && (strobe === 1'b1)) begin
+      for (int i = 0; i < 4; i++) begin
+        logic [11:0] strobe_lead;
+
+        strobe_lead = sample_bx[i] - strobe_x;
+        assert (!(set_next[i] && !strobe_lead[11] && (strobe_lead > 12'd128)))
+          else $error("station %0d of the pacing set %0d crossings ahead of the strobe", i, strobe_lead);
+      end
+    end
+  end
+`endif
 
 endmodule
