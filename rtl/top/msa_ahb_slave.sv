@@ -50,6 +50,11 @@ module msa_ahb_slave (
   logic        rdata_clk;
   logic [9:0]  phase_addr;
   logic        phase_write;
+  logic        transfer_ready;
+  logic        transfer_error;
+  logic        refuse_clk;
+  logic        refuse_first;
+  logic        refuse_last;
 
   // ACKNOWLEDGE SYNCHRONISER
   msa_sync u_ack_sync (
@@ -95,8 +100,8 @@ module msa_ahb_slave (
   always_ff @(posedge control_clk or negedge rst_n) begin
     if (!rst_n) begin
       state <= ST_IDLE;
-      ahb_hreadyout <= 1'b1;
-      ahb_hresp <= 1'b0;
+      transfer_ready <= 1'b1;
+      transfer_error <= 1'b0;
       request <= 1'b0;
       hold_load <= 1'b0;
     end else begin
@@ -106,17 +111,17 @@ module msa_ahb_slave (
         ST_IDLE,
         ST_ERROR_LAST: begin
           if (accept) begin
-            ahb_hreadyout <= 1'b0;
+            transfer_ready <= 1'b0;
             if (fault || !core_running) begin
               state <= ST_ERROR_FIRST;
-              ahb_hresp <= 1'b1;
+              transfer_error <= 1'b1;
             end else begin
               state <= ST_PENDING;
-              ahb_hresp <= 1'b0;
+              transfer_error <= 1'b0;
             end
           end else begin
             state <= ST_IDLE;
-            ahb_hresp <= 1'b0;
+            transfer_error <= 1'b0;
           end
         end
 
@@ -124,7 +129,7 @@ module msa_ahb_slave (
         ST_PENDING: begin
           if (!core_running) begin
             state <= ST_ERROR_FIRST;
-            ahb_hresp <= 1'b1;
+            transfer_error <= 1'b1;
           end else if (!ack_sync) begin
             state <= ST_LAUNCH;
             hold_load <= 1'b1;
@@ -134,7 +139,7 @@ module msa_ahb_slave (
         ST_LAUNCH: begin
           if (!core_running) begin
             state <= ST_ERROR_FIRST;
-            ahb_hresp <= 1'b1;
+            transfer_error <= 1'b1;
           end else begin
             state <= ST_WAIT_ACK;
             request <= 1'b1;
@@ -147,32 +152,52 @@ module msa_ahb_slave (
             request <= 1'b0;
             if (response_error) begin
               state <= ST_ERROR_FIRST;
-              ahb_hresp <= 1'b1;
+              transfer_error <= 1'b1;
             end else begin
               state <= ST_IDLE;
-              ahb_hreadyout <= 1'b1;
+              transfer_ready <= 1'b1;
             end
           end else if (!core_running) begin
             request <= 1'b0;
             state <= ST_ERROR_FIRST;
-            ahb_hresp <= 1'b1;
+            transfer_error <= 1'b1;
           end
         end
 
         ST_ERROR_FIRST: begin
           state <= ST_ERROR_LAST;
-          ahb_hreadyout <= 1'b1;
+          transfer_ready <= 1'b1;
         end
 
         default: begin
           state <= ST_IDLE;
-          ahb_hreadyout <= 1'b1;
-          ahb_hresp <= 1'b0;
+          transfer_ready <= 1'b1;
+          transfer_error <= 1'b0;
           request <= 1'b0;
         end
       endcase
     end
   end
+
+  // REFUSAL IN RESET
+  // A transfer whose address phase comes while the synchronised reset is low, up to
+  // the second edge after fab_rst_n rises, ends with the two-cycle ERROR. The two
+  // flops have no reset because they must work while that reset is low, so they
+  // power up unknown and take their value at the first edges of the reset.
+  msa_clock_gate u_refuse_gate (
+    .clk      (clk),
+    .enable   (!rst_n || refuse_first || refuse_last),
+    .test_mode(test_mode),
+    .gated_clk(refuse_clk)
+  );
+
+  always_ff @(posedge refuse_clk) begin
+    refuse_first <= accept && !rst_n;
+    refuse_last <= refuse_first;
+  end
+
+  assign ahb_hreadyout = transfer_ready && !refuse_first;
+  assign ahb_hresp = transfer_error || refuse_first || refuse_last;
 
   // READ DATA
   // Loaded by a read's acknowledge alone, and open during reset so that the reset
