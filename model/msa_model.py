@@ -13,6 +13,7 @@ BX_MODULUS = 4096
 WARM_UP_CROSSINGS = 256
 SILENT_STROBES = 256
 ISSUED_DEPTH = 256
+JOIN_REACH = 127
 SUM_LIMIT = 255
 COUNTER_LIMIT = 0xFFFF
 TRACK_RANGE_LOW = -64
@@ -420,7 +421,10 @@ class Sector:
 
         # pacing
         self.x = 0
-        self.strobes_since_load = 0
+        self.write_x = 0
+        self.written = 0
+        self.run_open = False
+        self.previous_track = None
         self.pacing = set()
         self.tenure = [0] * NUM_STATIONS
         self.newest_track = None
@@ -469,6 +473,9 @@ class Sector:
         distance = (self.stations[n].lnk_bx - self.x) % BX_MODULUS
         return self.align_depth <= distance < BX_MODULUS // 2
 
+    def within_reach(self, n):
+        return signed_difference(self.stations[n].lnk_bx, self.x) <= JOIN_REACH
+
     def update_pacing(self):
         eligible = self.eligible()
         positions = {n: self.stations[n].lnk_bx for n in eligible}
@@ -479,20 +486,34 @@ class Sector:
             if all(signed_difference(positions[m], positions[n]) <= self.live_lag for m in eligible):
                 admitted.add(n)
 
-        for n in self.pacing - admitted:
-            self.pacing_drops = count_up(self.pacing_drops)
-            self.tenure[n] = 0
+        # A station joins a set that is not empty only within reach of X. One held back while
+        # every other station leaves joins the empty set next, and X loads from it.
+        if self.pacing:
+            waiting = {n for n in admitted - self.pacing if not self.within_reach(n)}
+            admitted -= waiting
+            if waiting and not admitted:
+                self.drop_pacing(self.pacing)
+                self.pacing = set()
+                admitted = waiting
+
+        self.drop_pacing(self.pacing - admitted)
         for n in admitted - self.pacing:
             self.tenure[n] = 0
 
-        # load X
+        # load X, which starts a new run of the top banks
         if admitted and not self.pacing:
             reference = positions[min(admitted)]
             slowest = min(admitted, key=lambda n: signed_difference(positions[n], reference))
             self.x = (positions[slowest] - self.align_depth) % BX_MODULUS
-            self.strobes_since_load = 0
+            self.written = 0
+            self.run_open = False
 
         self.pacing = admitted
+
+    def drop_pacing(self, leaving):
+        for n in leaving:
+            self.pacing_drops = count_up(self.pacing_drops)
+            self.tenure[n] = 0
 
     def step_pacing(self):
         self.update_pacing()
@@ -510,13 +531,24 @@ class Sector:
             used = int(n in self.pacing and self.tenure[n] >= self.window_size)
             self.top_banks[n][crossing % BANK_WORDS] = TopWord(used, crossing, summary, clean)
 
-        self.strobes_since_load = min(self.strobes_since_load + 1, ISSUED_DEPTH)
+        # The model writes the top banks at the strobe, so the run's frontier is X
+        self.written = min(self.written + 1, ISSUED_DEPTH) if self.run_open else 1
+        self.run_open = True
+        self.write_x = (crossing + 1) % BX_MODULUS
         self.x = (crossing + 1) % BX_MODULUS
         self.strobe_log.append(crossing)
         return crossing
 
     def issued(self, bx):
-        return (self.x - 1 - bx) % BX_MODULUS < min(self.strobes_since_load, ISSUED_DEPTH)
+        backward = self.previous_track is not None and (bx - self.previous_track) % BX_MODULUS >= BX_MODULUS // 2
+        issued = not backward and (self.write_x - 1 - bx) % BX_MODULUS < self.written
+
+        # Masks come in crossing order, so one at or ahead of the frontier, or one behind the
+        # mask before it, ends every answer from the words written so far
+        if backward or (bx - self.write_x) % BX_MODULUS < BX_MODULUS // 2:
+            self.written = 0
+        self.previous_track = bx
+        return issued
 
     # track input and trigger word
 

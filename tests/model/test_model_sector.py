@@ -562,8 +562,8 @@ def test_e3_all_links_stalled_old_entries_never_fire():
     bench.run_through_track(300)
 
     # The returning track range admits the station again and X is loaded afresh, so the
-    # crossings issued before the stall no longer count as issued.
-    assert bench.sector.strobes_since_load == 1
+    # words written before the stall no longer answer a mask. The run has written 299 alone.
+    assert bench.sector.write_x == 300
     assert bench.sector.strobe_log[-1] == 299
 
     assert len(bench.log) == 300 + 4096 + 1
@@ -571,6 +571,58 @@ def test_e3_all_links_stalled_old_entries_never_fire():
     assert bench.log[290 + 4096][1] == TriggerWord(0, 0, 0xF)
     assert {word for _, word in bench.log[300:]} == {TriggerWord(0, 0, 0xF)}
     assert bench.sector.stale_uses == 0
+
+
+
+# OLD RUNS OF THE TOP BANKS
+
+def test_disabled_station_old_words_never_answer_a_lap_later():
+    bench = Bench(enable=0x1, track_start=0, track_wait=20)
+    for bx in range(0, 600):
+        bench.shower(0, bx, 31, 200, quality=7)
+    bench.run(560)
+    bench.write(register_address(REG_STATION_ENABLE), 0)
+    bench.run(4096 + 100)
+
+    lapped = bench.log[-4096 + 300:]
+    assert not [bx for bx, word in lapped if word.bits]
+    assert {word.flags & 0x1 for _, word in lapped} == {0x1}
+    assert bench.sector.stale_uses == 0
+
+
+def test_restart_of_crossing_numbers_old_words_never_answer():
+    bench = Bench(enable=0xF, starts=3700, track_wait=20)
+    for bx in range(4010, 4090):
+        bench.shower(2, bx, 12, 150, quality=3)
+    bench.run(560)
+    restart = len(bench.log)
+    assert [bx for bx, _ in bench.triggers()] == list(range(4010, 4090))
+
+    bench.link_next = [(label - 400) % 4096 for label in bench.link_next]
+    bench.track_next = (bench.track_next - 400) % 4096
+    bench.run(700)
+
+    assert not [bx for bx, word in bench.log[restart:] if word.bits]
+    assert bench.sector.stale_uses == 0
+
+
+def test_hand_over_loads_x_for_the_joining_station():
+    bench = Bench(enable=0x1, starts=(0x0C6 - 400) % 4096, align_depth=50,
+                  track_start=(0x0C6 - 400 - 300) % 4096, track_wait=0)
+    bench.link_next[1] = None
+    for bx in range(0x0D9, 0x0D9 + 900):
+        bench.chamber(1, bx, bx % 15, pack_record(20 + bx % 50, 0, 0, 0))
+    bench.run_through_track(0x0C6 - 300)
+    bench.link_next[0] = None
+    bench.run(18)
+    bench.write(register_address(REG_STATION_ENABLE), 0x3)
+    bench.link_next[1] = 0x0D9
+    bench.run(900)
+
+    used = [bx for bx, word in bench.log[-600:] if not word.flags & 0x2]
+    assert used
+    assert bench.sector.stale_uses == 0
+    assert bench.sector.pacing == {1}
 
 
 # REPROGRAMMING AND REGISTERS
