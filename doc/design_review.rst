@@ -85,9 +85,13 @@ Limits, errors and mode changes
        still valid in the top banks.
      - High
      - An entry is used only if ``trk_bx`` is among the last 256 crossings
-       issued. A link that stops closes its run after 256 strobes, so it
-       cannot return a lap later with old words.
-     - Bench ``stale``, model ``test_e3_*``
+       that the top banks' current run has written; each load of X starts a
+       run, and a mask at or ahead of the newest written crossing, or behind
+       the mask before it, empties that window. A link that stops closes its
+       run after 256 strobes, so it cannot return a lap later with old words.
+     - Bench ``stale``, ``old_run_pause``, ``old_run_reload``,
+       ``old_run_resync``; model ``test_e3_*``, ``test_disabled_station_*``,
+       ``test_restart_*``
    * - E4
      - A fabric reset just after the core caught the request made the core
        write cleared or mixed values, and a core reset after the acknowledge

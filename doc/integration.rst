@@ -239,19 +239,25 @@ asserted at any time and must stay low for at least 3 cycles of each clock
 of the reset. They need no synchronisation outside the block.
 
 * A core reset alone returns every core register and counter to its reset
-  value, unframes the stations and drops ``stnN_link_ready`` until the third
-  ``core_clk`` edge after release. Pending track masks and trigger words are
-  lost. The top then clears its banks (256 cycles), and a station is live
-  again after 256 crossings of a continuous link. AHB transfers that start
-  while the core is in reset end with ERROR.
+  value, the configuration registers of both levels included, unframes the
+  stations and drops ``stnN_link_ready`` until the third ``core_clk`` edge
+  after release. Pending track masks and trigger words are lost. The top
+  then clears its banks (256 cycles), and a station is live again after 256
+  crossings of a continuous link. AHB transfers that start while the core is
+  in reset, or in the first two ``fab_clk`` cycles after it, end with ERROR.
 * A fabric reset alone ends the AHB side's request and leaves core traffic
-  undisturbed. An access that the core has already started completes.
-* After both, the configuration is at its reset values.
+  and the configuration undisturbed. An access that the core has already
+  started completes. A transfer whose address phase is at the first or
+  second ``fab_clk`` edge after ``fab_rst_n`` rises ends with ERROR and has
+  no effect.
 
 Offsets and ALIGN_DEPTH must be written while the stations concerned are
 disabled, since such writes are refused with ERROR otherwise. Track masks
 arrive in crossing order, at most one every three core cycles, with no
-back-pressure.
+back-pressure. The track finder sends its masks whether or not the block has
+issued their crossings. If masks came only for issued crossings, a pacing
+set that stays empty for more than 383 crossings would leave every station
+out of range for good.
 
 Test
 ----
@@ -446,10 +452,9 @@ Revision
 
 Software tells parts apart by the top register ID (index 0x00, AHB-Lite
 address 0x000), read as a word through the configuration slave. This base
-reads 0x4D534130. A read that starts while the core domain is in reset ends
-with ERROR, and one in the first fabric cycles after a fabric reset reads 0
-(interface note, Responses and Resets), so ID is read once both resets have
-ended.
+reads 0x4D534130. A read that starts while the core domain is in reset, or in
+the first two fabric cycles after either reset, ends with ERROR (interface
+note, Responses and Resets), so ID is read once both resets have ended.
 
 * Bits 31:8 hold the block code 0x4D5341, which is the same in every
   release. A driver checks it before it trusts the rest.

@@ -224,8 +224,11 @@ Framing and continuity
   a new run with itself.
 * A station that sees 256 strobes (``xs_strobe``) with no complete crossing
   between them closes its run, so a link that stops drops ``lnk_live`` and
-  cannot return later with old bank words. The next complete crossing starts
-  a new run without counting an error.
+  cannot return later with old bank words. A crossing whose beat 2 is taken
+  at the edge at which the station captures the 256th strobe (the edge after
+  the top's aligned-read register) counts, and keeps the run open. The next
+  complete crossing after a close starts a new run without counting an
+  error.
 * Framing and sequence errors drop ``lnk_live`` at once.
 * Enabling a station (a 0 to 1 change of its enable bit) ends its run, and
   the next complete crossing starts a new one. ``lnk_bx`` reads 0 until the
@@ -262,6 +265,15 @@ its aligned-read register
 These five or six cycles are the alignment wait at zero depth. At full link
 rate the writes of beat 2 and the aligned reads keep the same phase, so the
 held case can repeat on every crossing.
+
+When beat 2 of a run's 256th complete crossing is sampled at edge a,
+``lnk_live`` rises at a+2 together with that crossing's ``lnk_bx`` (a+3 when
+the write was held). The top's pacing set P, a load of X and the first
+strobe after a load all take effect at a+5, so X is loaded at the edge of
+that strobe, from the ``lnk_bx`` sampled at a+3 less ALIGN_DEPTH. A fall of
+``lnk_live`` reaches P three edges after it. A STATION_ENABLE write reaches P
+two edges after it lands, and a track mask with ``trk_valid`` high in cycle t
+changes P through the range rule at edge t+3.
 
 Station processing
 ------------------
@@ -362,13 +374,18 @@ station N is in range while the signed difference ``lnk_bx - T`` lies in
 * Admission: an eligible station whose ``lnk_bx`` is no more than LIVE_LAG
   behind the most advanced eligible station (signed differences) is in P. An
   eligible station that falls further behind leaves P, and an ineligible
-  station leaves P at once. A station that returns within LIVE_LAG joins P at
-  once.
+  station leaves P at once. While P is non-empty, a station joins only while
+  its lead over X, ``(lnk_bx - X) mod 4096`` read as signed, is at most 127.
+  With offsets up to 127 its aligned reads then stay among the 256 crossings
+  that its current run has written. A station further ahead waits, and once
+  it is more than LIVE_LAG ahead of the stations in P they leave, P empties
+  and X is loaded from it. A station that returns within LIVE_LAG and within
+  that lead joins P at once.
 * Loading X: when P is empty and becomes non-empty (the first time after the
   sweep included), X is loaded with the smallest ``lnk_bx`` in the new P minus
-  ALIGN_DEPTH, and crossings issued before the load no longer count as
-  issued. X is never loaded otherwise: while P is non-empty it is kept when a
-  station leaves or joins and is never moved back.
+  ALIGN_DEPTH. Each load starts a new run of the top banks (Track input and
+  trigger word). X is never loaded otherwise: while P is non-empty it is kept
+  when a station leaves or joins and is never moved back.
 * Strobe: the strobe for X is issued when P is non-empty, every station in P
   is ready for X, that is ``(lnk_bx - X) mod 4096`` lies in
   [ALIGN_DEPTH, 2048), and at least three cycles have passed since the
@@ -379,6 +396,11 @@ station N is in range while the signed difference ``lnk_bx - T`` lies in
   strobe and at each of the W - 1 strobes before it, so a window that holds
   crossings read before the station joined is never used. The count of
   strobes in P restarts whenever a station joins P and at every load of X.
+* A station sees a change of its STATION_ENABLE bit two edges after the
+  write lands, at the edge at which P changes, and a cleared bit drops its
+  ``lnk_live`` one edge later. A crossing strobed at one of the three edges
+  before that change is still used, but the station clears its window before
+  that crossing's window update, so its summary holds no entry.
 
 Summary capture and top banks
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -397,13 +419,27 @@ A track mask with ``trk_valid`` high in cycle t is registered at edge t+1
 trigger word with ``trig_valid`` high in cycle t+7. Track masks are dropped
 while the core domain is in reset.
 
-The crossing T = ``trk_bx`` is *issued* when it lies among the last 256
-aligned crossings issued since X was last loaded, that is
-``(X - 1 - T) mod 4096`` is below the number of strobes since the load and
-below 256. Station N's entries are used only when its word's used bit is set,
-its stored crossing equals T and T is issued. Otherwise ``trig_flags[N]`` is
-set and the station gives no candidate and no trigger bit. A track mask
-whose T is not issued counts in STALE_TRACKS.
+A run of the top banks starts at each load of X, and its first strobe opens
+it. The top keeps F, the crossing after the newest one that the run has
+written into the banks, and n, the number of crossings written since the run
+was opened or its window last emptied (at most 256). A write counts from the
+edge at which it is done, edge 9 or 10 after its strobe, and the writes of
+strobes issued before the load never count. The crossing T = ``trk_bx`` is
+*issued* when ``(F - 1 - T) mod 4096`` is below n, so only a word written for
+T in the current run can answer the mask. The window empties (n returns to
+0, and the run's later writes count again from F) when a mask arrives whose
+T is at or ahead of F, that is ``(T - F) mod 4096`` is below 2048, since
+masks come in crossing order; and when T lies behind the previous mask's
+crossing, a restart of the crossing numbers, and such a mask is not issued
+either. Both judgements use F, n and the previous mask as they stand in the
+cycle after the track input register.
+
+Station N's entries are used only when its word's used bit is set, its
+stored crossing equals T and T is issued. Otherwise ``trig_flags[N]`` is set
+and the station gives no candidate and no trigger bit. A track mask whose T
+is not issued counts in STALE_TRACKS. MISSING_WORDS counts a trigger word
+when a station whose STATION_ENABLE bit is set in the cycle of
+``trig_valid`` is flagged missing.
 
 The top keeps the last W - 1 track masks with their crossing numbers. The
 mask of crossing T - j (j = 1 to W - 1) is known only if such a mask was
@@ -630,8 +666,17 @@ A transfer ends with ERROR (the usual two-cycle response) when:
 * the block is above 4 or the index names no register;
 * it writes ID or PACING_STATUS, LINK_STATUS, an OFFSET of an enabled station,
   or ALIGN_DEPTH while any station is enabled (the register keeps its value);
-* the core domain is in reset when the transfer starts, or a core reset cuts
-  it short before the fabric side has sampled the acknowledge.
+* the core domain is in reset as the fabric side sees it when the transfer
+  starts, so also when its address phase is at the first or second
+  ``fab_clk`` edge after ``core_rst_n`` rises, or a core reset cuts the
+  transfer short before the first flop of the acknowledge synchroniser has
+  caught the acknowledge;
+* its address phase is at the first or second ``fab_clk`` edge after
+  ``fab_rst_n`` rises, while the slave is still held in reset (the transfer
+  has no effect).
+
+From the third ``fab_clk`` edge after either reset rises, transfers are
+taken.
 
 Every other transfer ends OKAY, with the read data. IDLE and BUSY transfers
 get a zero-wait OKAY. ``ahb_hreadyout`` is low from the cycle after the
@@ -653,9 +698,12 @@ the acknowledge on seeing the request low. Both handshake signals pass a
 two-flop synchroniser. Address, write data and read data sit in registers
 without reset that load only while request and acknowledge are both low.
 
-The fabric side samples the acknowledge two ``fab_clk`` edges before the edge
-that ends the transfer. A core reset that starts after that edge no longer
-cuts the transfer, which ends OKAY at its usual edge with its read data.
+The first flop of the fabric side's acknowledge synchroniser catches the
+acknowledge three ``fab_clk`` edges before the edge that ends the transfer.
+The second flop passes it on two edges before, and ``ahb_hreadyout`` rises
+from the edge before. A core reset that starts after the first flop has
+caught the acknowledge no longer cuts the transfer, which ends OKAY at its
+usual edge with its read data.
 
 Resets
 ------
@@ -674,27 +722,32 @@ two of its own cycles later.
    * - Event
      - Outcome
    * - Core reset
-     - All core registers and counters return to their reset values;
+     - All core registers and counters return to their reset values, the
+       configuration registers of both levels included;
        ``stnN_link_ready`` is low while the station is in reset and rises at the
-       third ``core_clk`` edge after ``core_rst_n`` rises;
+       third ``core_clk`` edge after ``core_rst_n`` rises, and the first track
+       mask taken is the one sampled at that edge;
        the stations are unframed; the top sweeps its banks; pending track
        masks and trigger words are lost. The fabric side answers each transfer
        that starts while the core domain is in reset with ERROR, and ends a
-       transfer in flight with ERROR unless it has sampled the acknowledge.
+       transfer in flight with ERROR unless the first flop of its acknowledge
+       synchroniser has caught the acknowledge.
    * - Fabric reset
-     - The fabric side drops its request, ``ahb_hreadyout`` is high and
-       ``ahb_hresp`` is OKAY. The
+     - The fabric side drops its request, and with no transfer offered
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer
+       offered while the reset is held ends with ERROR, as in the first
+       cycles after it. The
        core side finishes an access already started (its register write
        stands) and holds its acknowledge low until the fabric reset has
-       ended and the request is low. Core traffic is not disturbed.
+       ended and the request is low. Core traffic and the configuration are
+       not disturbed.
    * - Both
-     - Each side as above; configuration returns to reset values.
+     - Each side as above.
    * - First cycles after a reset
-     - A transfer whose address phase comes before the fabric synchroniser has
-       released completes at once with OKAY, reads 0 and writes nothing. From
-       the third ``fab_clk`` edge after ``fab_rst_n`` rises transfers are
-       taken normally. A beat offered before ``link_ready`` rises is not
-       taken.
+     - A transfer whose address phase is at the first or second ``fab_clk``
+       edge after either reset rises ends with ERROR and has no effect. From
+       the third edge transfers are taken normally. A beat offered before
+       ``link_ready`` rises is not taken.
 
 In mode ``shift`` (``test_mode`` high) both resets come straight from their
 ports and every clock gate is open.

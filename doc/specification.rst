@@ -41,8 +41,8 @@ reports the two best bins as a 48-bit summary. W is the RTL parameter
 
 The top writes each summary, tagged with X and a used bit, into the station's
 top bank. When the track finder sends the phi mask of crossing T, the top
-reads all four banks at T, checks the tag and that T was issued recently, and
-correlates every entry against the masks. Entries with no nearby track whose
+reads all four banks at T, checks the tag and that the banks' current run
+wrote T, and correlates every entry against the masks. Entries with no nearby track whose
 shower is new at T fire. The builder forms eight trigger bits and the
 selector keeps the best four candidates. One trigger word leaves per track
 mask.
@@ -55,7 +55,14 @@ has a row in the design review table.
 
 * X is loaded only when the pacing set goes from empty to non-empty, and is
   never moved back. A station that leaves and returns rejoins at once and
-  holds the strobe until it is ready, so every crossing is issued once.
+  holds the strobe until it is ready, so every crossing is issued once. A
+  station joins a non-empty set only while it leads X by at most 127
+  crossings, so its aligned reads stay within what its current run wrote.
+* Each load of X starts a run of the top banks. A track mask is answered
+  only from words that the current run has written, among the last 256, and
+  a mask at or ahead of the newest written crossing, or behind the previous
+  mask, empties that window. Old words therefore never answer a mask after a
+  pause, a new load or a restart of the crossing numbers.
 * ``lnk_live`` rises only after 256 consecutive crossings of the current run.
   Every word that an aligned read can reach was then written in that run.
   Offsets (7 bits), ALIGN_DEPTH (6 bits) and LIVE_LAG (6 bits) add up to less
