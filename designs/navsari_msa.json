@@ -70,9 +70,9 @@
       "+test=latency",
       "+test=resets +id_revision=30",
       "+test=crossing_resets",
-      "+test=ahb +id_revision=30",
-      "+test=links",
-      "+test=stale",
+      "+test=ahb,fabric_release +id_revision=30",
+      "+test=links,handover",
+      "+test=stale,old_run_pause,old_run_reload,old_run_resync",
       "+test=reprogram",
       "+test=quality",
       "+test=capture",
