@@ -734,9 +734,12 @@ two of its own cycles later.
        synchroniser has caught the acknowledge.
    * - Fabric reset
      - The fabric side drops its request, and with no transfer offered
-       ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY. A transfer
-       offered while the reset is held ends with ERROR, as in the first
-       cycles after it. The
+       ``ahb_hreadyout`` is high and ``ahb_hresp`` is OKAY from the second
+       ``fab_clk`` edge of the reset. The two flops that refuse transfers
+       after the reset have no reset of their own and are cleared by those
+       edges, so at power-up the response is defined only from then. A
+       transfer offered while the reset is held ends with ERROR, as in the
+       first cycles after it. The
        core side finishes an access already started (its register write
        stands) and holds its acknowledge low until the fabric reset has
        ended and the request is low. Core traffic and the configuration are
