@@ -222,8 +222,9 @@ budget.
 Power is the sign-off command's figure at the typical corner (1.20 V,
 25 C) on the testbench's ``workload`` run, which strobes once in about seven
 core cycles. Release 2.0 draws 16.21 mW at the station and 83.34 mW at the
-top with its four stations (run r29). The first candidate of release 3.0
-draws 13.22 mW at the station (run r31); its top is not measured yet. Every
+top with its four stations (run r29). Main's layout of release 3.0 (run
+r36) draws 12.90 mW at the station and 66.07 mW at the top with its four
+stations. Every
 figure rests on the typical-only SRAM model and is an estimate, and the
 banks' part is low: by the Liberty's energy per access a bank draws about
 2.4 mW on the workload against 0.81 mW in the analysis, and about 4.5 mW at
@@ -538,6 +539,12 @@ the candidate (run r28, commit ``dcb6f40``):
   and the top's reads the station and the banks as black boxes (the
   station's own DRC passed). Metal and active fill to the density rules is
   left to the chip.
+
+Main's layout of release 3.0 (run r36), which is not released, ended
+SIGNOFF PASS at both levels: the station with setup +0.198 ns and hold
++0.028 ns, the top with setup +0.554 ns and hold +0.044 ns, DRC 0 and LVS at
+both. At the top it misses two own targets, the 1.0 ns data transition
+limit on three pins and the bank clock lead on top bank 3 (README, Open).
 
 The release bars (``signoff run --release``) passed at both levels on
 r29's build, and ``make handoff`` built the views from it. Releases 1.2

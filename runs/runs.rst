@@ -405,5 +405,16 @@ before the clock tree.
      - station 0
      - not counted
      - 346,866 (station)
+   * - r36
+     - station ``3b60cc0``, top ``5ba1aad`` (sign-off at ``b8b6820``)
+     - station and top from an empty build folder, sign-off and own checks
+     - both levels SIGNOFF PASS (station 12.90 mW, top 66.07 mW); check-slew and check-clock missed at the top
+     - +0.554 (top, sign-off); +0.198 (station)
+     - 0
+     - +0.044 (top), +0.028 (station), fast
+     - 0
+     - 0, 0
+     - 16,964 (top placed)
+     - 295,343 (top), 346,866 (station)
 
 Each run that decided something has a short record beside this table, named by its run number.

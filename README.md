@@ -13,153 +13,123 @@ the 50 MHz fabric clock.
 
 ![Routed top level: four stations along the north edge, top logic and banks in the south strip](runs/navsari_msa_routed_small.png)
 
-Release 2.0 is the second base, and is released as commit `d668da6`. It
-carries release 1.3's function in the RTL (TRIG_OPTIONS at index 0x0A),
-reads ID 0x4D534120 with a metal revision held on tie cells, places its spare
-islands where the logic is with fabric-clock spares at the top, and its
-first detailed route and ECO change only the nets and fill that they must.
-Its candidate was run r28 on commit `dcb6f40`. The release run, r29, was one
-`make signoff` of `d668da6` from a clean checkout with an empty build folder:
-both levels ended SIGNOFF PASS with exit 0, every own check passed, and its
-layout and every recorded figure equal the candidate's. The release bars,
-`make handoff` and `make revision-trial` passed on r29's build. Commit
-`d787236` then added one bench case (run r29, bench section), and the
-commits after it change documents only.
-Release 3.0, a new base that lowers power, is in work and not signed off.
-Its measures (clock gates by pipeline stage, clock trees of
-`sg13g2_buf_8`, idle spare flops, a 1.0 ns slew limit on data nets) are
-built on main, and its ID reads 0x4D534130. The first candidate, run r31 on
-commit `42f9973`, signs off neither level: the station draws 13.22 mW
-against the goal of 15.40 mW, but misses setup by 0.016 ns and the
-port-register skew bar by 0.056 ns on its bank-channel registers (Open,
-below). The table below still gives release 2.0's figures, with the power
-rows of both releases.
-The history of releases 1.0 to 1.3 is in the release notes
-(doc/releases.rst); each release is rebuilt by one `make signoff` of its
-release commit from a clean checkout.
+Release 2.0 is the second base, released as commit `d668da6` (run r29);
+its history and that of releases 1.0 to 1.3 are in the release notes
+(doc/releases.rst), and each is rebuilt by one `make signoff` of its
+release commit from a clean checkout. Main carries the power measures of
+release 3.0, a new base that reads ID 0x4D534130 and is not released, and
+the repairs of the issue rule (a mask is answered only from top-bank words
+written in the current run), the pacing hand-over (a station joins a
+non-empty pacing set only within 127 crossings of X), the AHB-Lite answer
+in the first two fabric cycles after a reset (ERROR), and the hold-cell
+count. Main's design was laid out once, from an empty build folder, as run
+r36 (runs/r36_repairs_layout.rst); the figures below come from it.
 
 ## Targets and results
 
-Figures come from run r29, the release run of commit `d668da6`: the
-sign-off command at each level and the own checks of `make signoff` on the
-same build. Its figures equal those that the candidate r28 recorded. Rows
-that name another run say so.
+Figures come from run r36: the station built at commit `3b60cc0` and the
+top at `5ba1aad` (both levels' flow inputs equal main's since), the
+sign-off command at each level and the own checks on that build, with the
+bench and documents of main. Rows that name another run say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r29 |
-| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r29 |
-| ID | 0x4D534120 | 0x4D534120 from the RTL, the layout and the four-state check | bench `ahb`, `check-fourstate`, `check-revision`, r29 |
-| Station cells as placed | about 16,000 | 19,945 (15,001 logic cells, 380 spare and tie cells) | r29 |
-| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 52.3% as placed | `check-outline`, r29 |
-| Station setup and hold, sign-off | no negative slack | +0.155 ns (slow), +0.060 ns (fast), both modes | r29 |
-| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r29 |
-| Station static IR drop | at most 1.5% | 0.37% | r29 |
-| Station power, workload | at most 15.40 mW (release 3.0) | 16.21 mW (release 2.0); 13.22 mW (release 3.0 candidate) | r29; r31 |
-| Station spare cells | 1.5 to 2% of logic cells | 280 in 20 islands, 1.81% of 15,442 logic cells, with 100 ties | `check-spare-reach`, r29 |
-| Station spare reach | at most 200 um | 175 um; 713 cells in the bank register channels not judged, the farthest 743 um | `check-spare-reach`, r29 |
-| Top setup and hold, sign-off | no negative slack | +0.045 ns (slow), +0.043 ns (fast), both modes | r29 |
-| Top DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r29 |
-| Top static IR drop | at most 1.5% | 1.13% | r29 |
-| Top power, workload | at most 79.17 mW (release 3.0) | 83.34 mW (release 2.0); release 3.0 not yet measured | r29 |
-| Top spare cells | 1.5 to 2% of logic cells | 176 in 22 islands (2 on `fab_clk`), 1.81% of 9,733 logic cells, with 88 ties | `check-spare-reach`, r29 |
-| Top spare reach, south strip | at most 300 um | 278 um on `core_clk`, 278 um on `fab_clk`; 498 core cells and one fabric clock gate in the bank channels not judged | `check-spare-reach`, r29 |
-| Revision code | kept through every stage, each bit on Metal1 to Metal3 | 4 pairs fixed and dont_touch, each bit read through one tie on Metal1 to Metal3, value 0 | `check-revision`, r29 |
-| Revision trial: metal revision 1 by the late-fix stage | frozen, routing, antennas, DRC, LVS, equiv and the bench at revision 1 | design, bench (12 runs at `+id_revision=21`), frozen (base layers, ports, pins, outline and every layer from Via3 up kept), routing, antennas, DRC (0), LVS and `equiv` against the revision-1 RTL pass; bit 0 rerouted as one net of 7.0 um on Metal2 and Metal3, no cell added, removed or moved | `make revision-trial`, r29 |
-| Flat timing, func | no negative slack | setup +0.045 ns (slow), +2.569 ns (fast); hold +0.107 ns (slow), +0.049 ns (fast) | `flat-timing`, r29 |
-| Flat timing, shift | no negative slack | setup +16.613 ns (slow), +18.396 ns (fast); hold +0.107 ns (slow), +0.049 ns (fast) | `flat-timing`, r29 |
-| Station port budgets in flat timing | met at every port of every instance | 0 of 1,180 port bits outside, both modes, slow and fast | `flat-timing`, r29 |
-| Core insertion across both levels | at most 5.1 ns | 3.967 ns (slow), 1.794 ns (fast) | `check-clock`, r29 |
-| Core skew across both levels | at most 0.8 ns | 0.474 ns (slow), 0.212 ns (fast) | `check-clock`, r29 |
-| Bank clock lead | at most 0.3 ns | station banks 0.03 to 0.18 ns, top banks 0.01 to 0.22 ns (slow) | `check-clock`, r29 |
-| Hold cells | under 10% of cell area | station 5.55%, top 2.03% | `check-hold-buffers`, r29 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | `check-tm2-spacing`, r29 |
-| Scan | every chain shifts | station 8 chains of 319 to 328 flops; top 9 chains of 102 to 1,561 | `check-scan-station`, `check-scan-top`, r29 |
-| No unknown control output after reset | every control bit known | 20 control bits | `check-fourstate`, r29 |
-| Base digest | the release run's final DEFs equal the candidate's | both final DEFs equal runs/base_2_0.digest, written from r28 (442,907 and 503,891 lines) | `check-base-digest`, r29 |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 | r29 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 with the release bench; 27 of 30 and 18 of 20 with the bench of `d787236`; probes: seed 2 28 of 30 and 18 of 20, seed 3 27 of 30 and 19 of 20 | r29 |
-| RTL coverage, lines and branches | at least 90% | 99.69% and 99.19% (station), 99.25% and 99.00% (top) | r29 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | both levels SIGNOFF PASS with the lock, the record 17 of 17 within tolerance (station 30 checks, top 31); release bars SIGNOFF PASS at both levels | r29 |
+| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r36 |
+| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r36 |
+| ID | 0x4D534130 | 0x4D534130 from the RTL, the layout and the four-state check | bench `ahb`, `check-fourstate`, `check-revision`, r36 |
+| Station cells as placed | about 16,000 | 19,768 placed (14,898 logic cells) | r36 |
+| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 52.6% as placed | `check-outline`, r36 |
+| Station setup and hold, sign-off | no negative slack | +0.198 ns (slow), +0.028 ns (fast), both modes | r36 |
+| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r36 |
+| Station static IR drop | at most 1.5% | 0.30% | r36 |
+| Station power, workload | at most 15.40 mW | 12.90 mW (release 2.0: 16.21 mW, r29) | r36 |
+| Top setup and hold, sign-off | no negative slack | +0.554 ns (slow), +0.044 ns (fast), both modes | r36 |
+| Top DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r36 |
+| Top static IR drop | at most 1.5% | 1.13% | r36 |
+| Top power, workload | at most 79.17 mW | 66.07 mW with each station's 12.90 mW, 14.46 mW of its own (release 2.0: 83.34 mW, r29) | r36 |
+| Hold cells (every cell a hold repair inserted, by the names of flow/common/hold_cells.txt) | under 10% of cell area | station 4.86% (1,039 cells: 978 `holdN`, 59 `hold_load_N`, 2 `eco_hold_R_N`), top 2.49% (450: 419 `holdN`, 31 `eco_hold_R_N`) | `check-hold-buffers`, r36 |
+| Data transitions on the final layouts, slow corner | at most 1.0 ns | station: 0 pins over, worst 0.964 ns; top: 3 pins over, worst 1.245 ns at `_15308_/A2` (missed, Open) | `check-slew`, r36 |
+| Spare cells and reach | 1.5 to 2% of logic cells; at most 200 um (station), 300 um (top) | station 280 in 20 islands (1.83% of 15,337), reach 180 um; top 184 in 23 islands (1.77% of 10,394), reach 281 um (`core_clk`) and 280 um (`fab_clk`); bank-channel cells not judged (station 698, up to 852 um) | `check-spare-reach`, r36 |
+| Flat timing, both modes | no negative slack; every station port bit within budget | pass in func and shift at slow and fast; 0 of 1,180 station port bits outside budget | `flat-timing`, r36 |
+| Core insertion and skew across both levels | at most 5.1 ns and 0.8 ns | station 2.357 ns and 0.587 ns (slow); both levels 4.309 ns and 0.696 ns (slow), 1.795 ns and 0.220 ns (fast); bank lead at most 0.3 ns met at the fast corner and at every station bank, missed by top bank 3 at the slow corner (0.341 ns, Open) | `check-clock`, r36 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | `check-tm2-spacing`, r36 |
+| Scan | every chain shifts | station 8 chains of 320 to 328 flops; top 9 chains of 102 to 1,563 | `check-scan-station`, `check-scan-top`, r36 |
+| No unknown control output after reset | every control bit known | 20 control bits known from the first falling edge after release | `check-fourstate`, r36 |
+| Revision code | kept through every stage, value 0 | 4 bits on Metal1 to Metal3, value 0 | `check-revision`, r36 |
+| Base digest | the release run's final DEFs equal the candidate's | runs/base_3_0.digest written from r36 (443,889 and 527,844 lines); no release run yet | `check-base-digest`, r36 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r36 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | r36 |
+| RTL coverage, lines and branches | at least 90% | 99.71% and 99.21% (station), 99.11% and 98.82% (top) | r36 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at both levels with the lock (station 29 checks, top 30 with the levels check on the station's run), records written to runs/signoff.csv; two own targets of the top missed (Open), which stand in signoff/pending as the project's own rows | r36 |
 
 ## Open
 
-* Release 3.0 (power recovery on a new base) is not signed off. The locked
-  limits hold a power goal at each level, at most 15.40 mW at the station
-  and 79.17 mW at the top, and the lock holds the testbench of `d787236`.
-  The candidate's two station misses stand in signoff/pending.
-* The candidate's station (run r31) misses setup by 0.016 ns on
-  `link_data[74]` into bank 3's write-data registers and the port-register
-  skew bar (0.556 ns against 0.5 ns at the slow corner), both on the
-  bank-channel registers, whose gate copies the tree builder pads to the
-  other gates' mean and whose routed clock wires come out longer than its
-  estimate; bank 3's clock also came 0.49 ns after its registers. The clock
-  tree stage now moves each channel gate copy up its padding
-  (CHANNEL_CLOCK_LEAD, commit `002c68e`): global routing then read setup
-  +0.186 ns, fast hold +0.038 ns and 1,252 hold cells against 1,591, but the
-  ECO stopped on a hold patch at bank 3's address input that found no site
-  (run r32). The channel gate lead and the bank clock lead need one
-  treatment, so main's station flow does not reach GDS at present.
-* The candidate's top (run r31) stopped in its first antenna round: a diode
-  on the clock trunk's root net (review row V8, met for the first time) and
-  the ECO's route refusing a net with a non-default rule. The splice now
-  copies rules and the refusal is gone; a rerun of the top's route stage was
-  started and is not judged (run r32). The top's power and timing of release
-  3.0 are not measured.
-* Review rows P1 to P4, P6 and P7 (doc/design_review.rst): global routing
-  puts up to 2 ns of hold delay on link inputs that need far less; a late
-  fix that uses an idle spare flop clocks it from a leaf net up to 482 um
-  away; the banks would draw about 4.5 mW each at the full crossing rate,
-  where the static IR drop is not judged; the workload strobes once in seven
-  cycles against one in 3.3 in operation; the 1.0 ns slew limit is not
-  checked on the final layout; two top gate enables had under 0.08 ns of
+* Release 3.0 is not released: r36 is a candidate layout. The release run
+  (one `make signoff` of the release commit from a clean checkout, whose
+  digest must equal runs/base_3_0.digest), the release bars, `make handoff`,
+  `make revision-trial`, `make fix-cases` and `make fix-trial` have not run
+  on a 3.0 base, and there is no 3.0 release note.
+* Two own targets are missed by the top of r36 and are not judged by the
+  sign-off command: the data transition limit of 1.0 ns (`check-slew`: 3
+  pins over, worst 1.245 ns at `_15308_/A2`, then 1.054 ns at the top data
+  register gate's SCE and 1.051 ns at `wire9621/X`), and the bank clock lead
+  of at most 0.3 ns (`check-clock`: top bank 3 clocked 0.341 ns ahead of its
+  140 registers at the slow corner; 0.110 ns at the fast one). The ECO's
+  slew repair leaves a few pins over after its last round (3 here), and the
+  top's tree stage does not hold the top banks to the lead bar. Both need a
+  flow change and a new top layout.
+* The AHB-Lite slave's two refusal flops have no reset, because they must
+  work while the synchronised fabric reset is low. At power-up the slave's
+  answer is therefore defined only from the second `fab_clk` edge of the
+  reset, and a transfer offered while the fabric reset is held ends with
+  ERROR, with HREADYOUT low for one cycle inside the reset, which an AHB-Lite
+  master that drives IDLE in reset never sees.
+* Limits of the repaired issue rule, found by reasoning: a restart of the
+  crossing numbers that moves them forward by less than the distance from
+  the track finder's masks to the newest written crossing is not seen, so a
+  mask after it can still be answered by an old word of the same number;
+  masks must come in crossing order, since a mask behind the one before is
+  taken as a restart. STALE_TRACKS now also counts masks that arrive before
+  their crossing's top-bank write.
+* A station more than 127 crossings ahead of X waits to join, and at exactly
+  one crossing every three cycles X never catches up: after the slowest
+  station of the set has left, a station within LIVE_LAG of the others but
+  over 127 ahead of X stays out (flagged missing) until the set empties.
+* With every clock gate open (`test_mode`), a top-bank write held by a track
+  read stores the next crossing's word, since the capture register reloads
+  in every cycle. This fault predates the repairs and is not mended here.
+* The reference model writes the top banks at the strobe, so masks between
+  a strobe and its top-bank write are tested in the bench alone.
+* Mutant survivors without a test. Top draw (26 of 30, 14 of 20, exactly the
+  bars): 0 (a frame-error count saturation term), 2 (a window history bit in
+  a quality choice), 22 (`fabric_view_held` inverted), 26 (a station's read
+  register enable), 92 (a start gate's reset term), 95 (a window clear
+  condition), 103 (a station strobe-pending term), 105 (the tenure record's
+  leaver term inverted, which misses a station that leaves and rejoins
+  without a strobe), 110 (a window clear flag's reset) and 111 (the stale
+  counter's gate stuck open). Station draw (28 of 30, 18 of 20): 1, 20, 99
+  and 108. None is argued or proved equivalent here.
+* Review rows P2 to P4 and P7 (doc/design_review.rst) are open: a late fix
+  that uses an idle spare flop clocks it from a leaf net up to 482 um away;
+  the banks would draw about 4.5 mW each at the full crossing rate, where
+  the static IR drop is not judged; the workload strobes once in seven
+  cycles against one in 3.3 in operation; two top gate enables had little
   setup at global route.
-* Mutant survivors of the release 3.0 RTL without a test (the bench is
-  locked in this release, so their tests wait for the next job): in the
-  top's draw, 106 (the tenure record's gate enable with its leaver term
-  inverted, which misses a station that leaves and rejoins without a strobe)
-  changes the function; 92 and 103 (a gate enable stuck open) change only
-  power. The top's draw catches 26 of 30 and 14 of 20 in control, exactly
-  the bars.
-* The top's ECO and first antenna round are still slow (release 2.0: 3,906 s
-  and 2,156 s in run r29); the cause is being traced from the logs.
+* Cells in the bank register channels are listed by the spare map and not
+  held to the reach bar (station 698, up to 852 um from an island); the
+  fabric clock gate of the AHB-Lite hold registers sits in bank 0's channel
+  (review row V2).
 * A release before 3.0 is rebuilt with the lock of its time: its own
-  signoff/*.limits.toml as the locked limits and no locked testbench. With
-  the 3.0 lock beside it, its lock check fails on the changed limits and its
-  goals check on the power goals.
-* The late-fix stage's lists are rewritten for the 2.0 databases. On r28's build, whose base equals the release's, `make fix-cases` passed (the covered spare pin refused with its covering net named, the antenna case passing on its second attempt, every revision bit reaching its tie-high cell) and the station's trial passed frozen, routing, antennas and DRC; `make fix-trial` then passed end to end at both levels (frozen, routing, antennas and DRC, with the base digest checked first). The antenna case breaks the rule by 0.4 on its first attempt, so a changed base or thread count could move it.
-* The clock-tree stage moves the fabric clock gate of the AHB-Lite hold
-  registers into bank 0's register channel, 656 um from the nearest
-  `fab_clk` island, where the reach is not judged (review row V2). Cells in
-  the bank register channels are listed by the spare map and not held to
-  the bar: at the station 713, up to 743 um from an island.
-* An antenna break on a dont_touch net stops the route stage, since no
-  diode can be added there (review row V8); the release 3.0 candidate met
-  it on the trunk's root net (run r31).
-* The top's ECO and first antenna round spent most of their time in router
-  passes against kept wires over new pins, which no pass can clear, many of
-  them on one thread over whole guides of up to 1.5 mm (3,906 s and 2,156 s
-  in run r29; r28: 3,084 s for 14 hold patches and 1,612 s, against r22's
-  199 s for 4 patches). The first route attempt of each step now stops after
-  two passes and routes the kept nets at pins again in the next (run r33).
-  On copies of r29's databases at 4 threads, the ECO's round 0 route took
-  1,098 s against 2,992 s, the antenna round's 1,543 s against 2,186 s, and
-  the whole ECO stage 1,234 s with r29's hold reports. No full build has
-  run with it yet.
-* Mutant survivors that no test catches: in the sign-off draws, top 1, 2,
-  21 and 103 and station 1, 100 and 109 change no port behaviour that the
-  interface note defines, by argument and scratch probes, not by proof; top
-  109 is equivalent by a scratch proof on a copy of its counter (run r29).
-  Among the probes, the fabric reset's copy in the core domain stuck
-  released (seed 2) and a station clock gate on the inverted clock (seed 3)
-  still survive (run r27).
-* The top's worst setup path (+0.045 ns) has one `sg13g2_nor4_2` driving
-  131 fF for 1.69 ns, which timing repair left at that size (run r29).
+  signoff/*.limits.toml as the locked limits. With the 3.0 lock beside it,
+  its lock check fails on the changed limits and its goals check on the
+  power goals.
+* The late-fix stage's lists were last judged on the 2.0 databases (r28);
+  its antenna case breaks the rule by 0.4 on its first attempt, so a changed
+  base could move it. The stage refuses a pin that a kept wire covers and a
+  net that breaks an antenna rule on every attempt.
 * The sign-off DRC checks no density rule; fill to the density rules is
   left to the chip.
-* The late-fix stage refuses a pin that a kept wire covers and a net that
-  breaks an antenna rule on every attempt, since it moves no kept wire and
-  adds no diode (integration notes, Spare cells and late fixes).
+* No locked limit was found to misstate the requirements; no 'tool:' row.
 
 ## Building
 
