@@ -186,10 +186,12 @@ module msa_pacing (
   // for the spacing blocks the next cycle as well.
   // A station joins a non-empty set only within reach of X, so that every aligned
   // read stays among the 256 crossings that its current run holds in its banks.
+  // Reach, like readiness, is one cycle behind X: in the cycle after a load it was
+  // taken against the X from before the load, so no station joins in that cycle.
   for (genvar i = 0; i < 4; i++) begin : g_set
     assign set_next[i] = eligible[i]
                        && ((eligible & too_far[i]) == 4'd0)
-                       && (pacing_set[i] || (pacing_set == 4'd0) || reach[i]);
+                       && (pacing_set[i] || (pacing_set == 4'd0) || (reach[i] && !loaded));
     assign chosen[i] = set_next[i] && ((set_next & ~not_above[i]) == 4'd0);
     assign history_full[i] = &history[i];
   end
