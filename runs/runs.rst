@@ -416,5 +416,16 @@ before the clock tree.
      - 0, 0
      - 16,964 (top placed)
      - 295,343 (top), 346,866 (station)
+   * - r37
+     - top ``955e1d4`` (station of r36; sign-off at ``cbe33df``)
+     - top, sign-off of both levels and own checks
+     - both levels SIGNOFF PASS (top 65.82 mW); check-slew missed at the top (5 pins, 1.074 ns), bank lead met
+     - +0.591 (top, sign-off)
+     - 0
+     - +0.042 (top), fast
+     - 0
+     - 0, 0
+     - 16,609 (top placed)
+     - 292,019 (top)
 
 Each run that decided something has a short record beside this table, named by its run number.

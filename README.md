@@ -20,64 +20,69 @@ release commit from a clean checkout. Main carries the power measures of
 release 3.0, a new base that reads ID 0x4D534130 and is not released, and
 the repairs of the issue rule (a mask is answered only from top-bank words
 written in the current run), the pacing hand-over (a station joins a
-non-empty pacing set only within 127 crossings of X), the AHB-Lite answer
-in the first two fabric cycles after a reset (ERROR), and the hold-cell
-count. Main's design was laid out once, from an empty build folder, as run
-r36 (runs/r36_repairs_layout.rst); the figures below come from it.
+non-empty pacing set only within 127 crossings of X, judged against the
+current X also in the cycle after a load), the AHB-Lite answer in the first
+two fabric cycles after a reset (ERROR), and the hold-cell count. Main's
+station was laid out as run r36 (runs/r36_repairs_layout.rst) and main's top
+as run r37 (runs/r37_join_after_load.rst); the figures below come from r37.
 
 ## Targets and results
 
-Figures come from run r36: the station built at commit `3b60cc0` and the
-top at `5ba1aad` (both levels' flow inputs equal main's since), the
-sign-off command at each level and the own checks on that build, with the
-bench and documents of main. Rows that name another run say so.
+Figures come from run r37: the station of run r36 (built at commit
+`3b60cc0`) and the top built at `955e1d4`, both levels' flow inputs equal to
+main's since, with the sign-off command at each level and the own checks run
+again on that build with the bench of `cbe33df`. Rows that name another run
+say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r36 |
-| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r36 |
-| ID | 0x4D534130 | 0x4D534130 from the RTL, the layout and the four-state check | bench `ahb`, `check-fourstate`, `check-revision`, r36 |
+| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r37 |
+| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r37 |
+| ID | 0x4D534130 | 0x4D534130 from the RTL, the layout and the four-state check | bench `ahb`, `check-fourstate`, `check-revision`, r37 |
 | Station cells as placed | about 16,000 | 19,768 placed (14,898 logic cells) | r36 |
-| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 52.6% as placed | `check-outline`, r36 |
-| Station setup and hold, sign-off | no negative slack | +0.198 ns (slow), +0.028 ns (fast), both modes | r36 |
-| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r36 |
-| Station static IR drop | at most 1.5% | 0.30% | r36 |
-| Station power, workload | at most 15.40 mW | 12.90 mW (release 2.0: 16.21 mW, r29) | r36 |
-| Top setup and hold, sign-off | no negative slack | +0.554 ns (slow), +0.044 ns (fast), both modes | r36 |
-| Top DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r36 |
-| Top static IR drop | at most 1.5% | 1.13% | r36 |
-| Top power, workload | at most 79.17 mW | 66.07 mW with each station's 12.90 mW, 14.46 mW of its own (release 2.0: 83.34 mW, r29) | r36 |
-| Hold cells (every cell a hold repair inserted, by the names of flow/common/hold_cells.txt) | under 10% of cell area | station 4.86% (1,039 cells: 978 `holdN`, 59 `hold_load_N`, 2 `eco_hold_R_N`), top 2.49% (450: 419 `holdN`, 31 `eco_hold_R_N`) | `check-hold-buffers`, r36 |
-| Data transitions on the final layouts, slow corner | at most 1.0 ns | station: 0 pins over, worst 0.964 ns; top: 3 pins over, worst 1.245 ns at `_15308_/A2` (missed, Open) | `check-slew`, r36 |
-| Spare cells and reach | 1.5 to 2% of logic cells; at most 200 um (station), 300 um (top) | station 280 in 20 islands (1.83% of 15,337), reach 180 um; top 184 in 23 islands (1.77% of 10,394), reach 281 um (`core_clk`) and 280 um (`fab_clk`); bank-channel cells not judged (station 698, up to 852 um) | `check-spare-reach`, r36 |
-| Flat timing, both modes | no negative slack; every station port bit within budget | pass in func and shift at slow and fast; 0 of 1,180 station port bits outside budget | `flat-timing`, r36 |
-| Core insertion and skew across both levels | at most 5.1 ns and 0.8 ns | station 2.357 ns and 0.587 ns (slow); both levels 4.309 ns and 0.696 ns (slow), 1.795 ns and 0.220 ns (fast); bank lead at most 0.3 ns met at the fast corner and at every station bank, missed by top bank 3 at the slow corner (0.341 ns, Open) | `check-clock`, r36 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | `check-tm2-spacing`, r36 |
-| Scan | every chain shifts | station 8 chains of 320 to 328 flops; top 9 chains of 102 to 1,563 | `check-scan-station`, `check-scan-top`, r36 |
-| No unknown control output after reset | every control bit known | 20 control bits known from the first falling edge after release | `check-fourstate`, r36 |
-| Revision code | kept through every stage, value 0 | 4 bits on Metal1 to Metal3, value 0 | `check-revision`, r36 |
-| Base digest | the release run's final DEFs equal the candidate's | runs/base_3_0.digest written from r36 (443,889 and 527,844 lines); no release run yet | `check-base-digest`, r36 |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r36 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | r36 |
-| RTL coverage, lines and branches | at least 90% | 99.71% and 99.21% (station), 99.11% and 98.82% (top) | r36 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at both levels with the lock (station 29 checks, top 30 with the levels check on the station's run), records written to runs/signoff.csv; two own targets of the top missed (Open), which stand in signoff/pending as the project's own rows | r36 |
+| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 52.6% as placed | `check-outline`, r37 on r36's station |
+| Station setup and hold, sign-off | no negative slack | +0.198 ns (slow), +0.028 ns (fast), both modes | r37 on r36's station (r36 gave the same) |
+| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r37 on r36's station |
+| Station static IR drop | at most 1.5% | 0.30% | r37 on r36's station |
+| Station power, workload | at most 15.40 mW | 12.90 mW (release 2.0: 16.21 mW, r29) | r37 on r36's station |
+| Top setup and hold, sign-off | no negative slack | +0.591 ns (slow), +0.042 ns (fast), both modes | r37 |
+| Top DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r37 |
+| Top static IR drop | at most 1.5% | 1.13% | r37 |
+| Top power, workload | at most 79.17 mW | 65.82 mW with each station's 12.90 mW, 14.22 mW of its own (release 2.0: 83.34 mW, r29) | r37 |
+| Hold cells (every cell a hold repair inserted, by the names of flow/common/hold_cells.txt) | under 10% of cell area | station 4.86% (1,039 cells: 978 `holdN`, 59 `hold_load_N`, 2 `eco_hold_R_N`), top 2.20% (393: 378 `holdN`, 15 `eco_hold_R_N`) | `check-hold-buffers`, r37 |
+| Data transitions on the final layouts, slow corner | at most 1.0 ns | station: 0 pins over, worst 0.964 ns; top: 5 pins over, worst 1.074 ns at `place5525/A` (missed, Open) | `check-slew`, r37 |
+| Spare cells and reach | 1.5 to 2% of logic cells; at most 200 um (station), 300 um (top) | station 280 in 20 islands (1.83% of 15,337), reach 180 um; top 184 in 23 islands (1.78% of 10,338), reach 278 um (`core_clk`) and 280 um (`fab_clk`); bank-channel cells not judged (station 698, up to 852 um) | `check-spare-reach`, r37 |
+| Flat timing, both modes | no negative slack; every station port bit within budget | pass in func and shift at slow and fast; 0 of 1,180 station port bits outside budget | `flat-timing`, r37 |
+| Core insertion and skew across both levels | at most 5.1 ns and 0.8 ns | station 2.357 ns and 0.587 ns (slow); both levels 4.398 ns and 0.621 ns (slow), 1.902 ns and 0.217 ns (fast); bank lead at most 0.3 ns met at every bank at both corners (largest 0.237 ns, top bank 0, slow) | `check-clock`, r37 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | `check-tm2-spacing`, r37 |
+| Scan | every chain shifts | station 8 chains of 320 to 328 flops; top 9 chains of 102 to 1,563 | `check-scan-station`, `check-scan-top`, r37 |
+| No unknown control output after reset | every control bit known | 20 control bits known from the first falling edge after release | `check-fourstate`, r37 |
+| Revision code | kept through every stage, value 0 | 4 bits on Metal1 to Metal3, value 0 | `check-revision`, r37 |
+| Base digest | the release run's final DEFs equal the candidate's | runs/base_3_0.digest written from r37 (443,889 and 522,524 lines); no release run yet | `check-base-digest`, r37 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r37 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | r37 |
+| RTL coverage, lines and branches | at least 90% | 99.71% and 99.21% (station), 99.33% and 99.41% (top) | r37 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at both levels with the lock (station 29 checks, top 30 with the levels check on the station's run), records written to runs/signoff.csv; one own target of the top missed (Open), which stands in signoff/pending as the project's own row | r37 |
 
 ## Open
 
-* Release 3.0 is not released: r36 is a candidate layout. The release run
+* Release 3.0 is not released: r37 is a candidate layout. The release run
   (one `make signoff` of the release commit from a clean checkout, whose
   digest must equal runs/base_3_0.digest), the release bars, `make handoff`,
   `make revision-trial`, `make fix-cases` and `make fix-trial` have not run
   on a 3.0 base, and there is no 3.0 release note.
-* Two own targets are missed by the top of r36 and are not judged by the
-  sign-off command: the data transition limit of 1.0 ns (`check-slew`: 3
-  pins over, worst 1.245 ns at `_15308_/A2`, then 1.054 ns at the top data
-  register gate's SCE and 1.051 ns at `wire9621/X`), and the bank clock lead
-  of at most 0.3 ns (`check-clock`: top bank 3 clocked 0.341 ns ahead of its
-  140 registers at the slow corner; 0.110 ns at the fast one). The ECO's
-  slew repair leaves a few pins over after its last round (3 here), and the
-  top's tree stage does not hold the top banks to the lead bar. Both need a
-  flow change and a new top layout.
+* One own target is missed by the top of r37 and is not judged by the
+  sign-off command: the data transition limit of 1.0 ns (`check-slew`: 5
+  pins over, worst 1.074 ns at `place5525/A` and `_13040_/A`, then 1.070 ns
+  at `wire9397/X`). The ECO's slew repair leaves a few pins over after its
+  last round, and the miss needs a flow change and a new top layout. The
+  bank clock lead of at most 0.3 ns, which r36's top missed on top bank 3
+  (0.341 ns), is met in r37 (largest 0.237 ns) with no change to the top's
+  tree stage, which still does not hold the top banks to that bar.
+* The bench test of a join in the cycle after a load (`load_join`) meets
+  the fault only when station 1 becomes eligible exactly one cycle after the
+  load; a change of one pipeline stage moves that cycle, and the test then
+  passes without exercising it.
 * The AHB-Lite slave's two refusal flops have no reset, because they must
   work while the synchronised fabric reset is low. At power-up the slave's
   answer is therefore defined only from the second `fab_clk` edge of the
