@@ -51,7 +51,6 @@ module msa_pacing (
   logic [3:0]              set_next;
   logic                    load;
   logic                    strobe;
-  logic                    loaded;
   logic                    spaced;
   logic                    first_pending;
   logic                    first;
@@ -61,6 +60,7 @@ module msa_pacing (
   logic [11:0]             load_x;
   logic [11:0]             load_after_x;
   logic [11:0]             after_x;
+  logic [11:0]             x_next;
   logic [3:0][HISTORY-1:0] history;
   logic [3:0]              history_full;
 
@@ -87,12 +87,14 @@ module msa_pacing (
 
   // READINESS AND COMPARES, EDGE A+4
   // Every difference of crossing numbers is taken modulo 4096 and read as signed.
+  // Readiness and reach are taken against the X that the edge leaves, so that in the
+  // cycle after a load or a strobe they hold for the X of that cycle.
   for (genvar i = 0; i < 4; i++) begin : g_station
     logic [11:0] lead;
     logic [11:0] offset;
     logic        in_range;
 
-    assign lead = sample_bx[i] - x;
+    assign lead = sample_bx[i] - x_next;
     assign ready_next[i] = !lead[11] && (lead[10:0] >= 11'(align_depth));
     assign reach_next[i] = lead[11] || (lead[10:7] == 4'd0);
 
@@ -182,16 +184,13 @@ module msa_pacing (
 
   // PACING SET AND STROBE, EDGE A+5
   // Every station of a new pacing set is ready for the X it loads, so a load may
-  // strobe at once. Readiness is one cycle behind X, so a load that has to wait
-  // for the spacing blocks the next cycle as well.
-  // A station joins a non-empty set only within reach of X, so that every aligned
-  // read stays among the 256 crossings that its current run holds in its banks.
-  // Reach, like readiness, is one cycle behind X: in the cycle after a load it was
-  // taken against the X from before the load, so no station joins in that cycle.
+  // strobe at once. A station joins a non-empty set only within reach of X, so that
+  // every aligned read stays among the 256 crossings that its current run holds in
+  // its banks.
   for (genvar i = 0; i < 4; i++) begin : g_set
     assign set_next[i] = eligible[i]
                        && ((eligible & too_far[i]) == 4'd0)
-                       && (pacing_set[i] || (pacing_set == 4'd0) || (reach[i] && !loaded));
+                       && (pacing_set[i] || (pacing_set == 4'd0) || reach[i]);
     assign chosen[i] = set_next[i] && ((set_next & ~not_above[i]) == 4'd0);
     assign history_full[i] = &history[i];
   end
@@ -211,8 +210,9 @@ module msa_pacing (
 
   assign load = (pacing_set == 4'd0) && (set_next != 4'd0);
   assign spaced = !xs_strobe && !strobe_gap;
-  assign strobe = (set_next != 4'd0) && spaced && (load || (!loaded && ((set_next & ~ready) == 4'd0)));
+  assign strobe = (set_next != 4'd0) && spaced && (load || ((set_next & ~ready) == 4'd0));
   assign strobe_x = load ? load_x : x;
+  assign x_next = load ? (strobe ? load_after_x : load_x) : (strobe ? after_x : x);
   assign x_load = load;
 
   // The first strobe after a load is marked, since the issued check counts summary
@@ -221,11 +221,9 @@ module msa_pacing (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      loaded <= 1'b0;
       xs_strobe <= 1'b0;
       strobe_gap <= 1'b0;
     end else begin
-      loaded <= load;
       xs_strobe <= strobe;
       strobe_gap <= xs_strobe;
     end
@@ -267,11 +265,7 @@ module msa_pacing (
       x <= 12'd0;
       first_pending <= 1'b0;
     end else begin
-      if (load) begin
-        x <= strobe ? load_after_x : load_x;
-      end else if (strobe) begin
-        x <= after_x;
-      end
+      x <= x_next;
 
       if (strobe) begin
         first_pending <= 1'b0;
