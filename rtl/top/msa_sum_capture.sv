@@ -8,6 +8,7 @@ module msa_sum_capture (
   input  logic [11:0]      xs_bx,
   input  logic [3:0]       xs_used,
   input  logic             xs_first,
+  input  logic             run_start,        // X loads at this edge
   input  logic [3:0]       sum_valid,
   input  logic [3:0][47:0] sum_data,
 
@@ -43,10 +44,12 @@ module msa_sum_capture (
   end
 
   // CROSSING QUEUE
-  // The queue and capture gates are also open during reset, for the slot pointers
+  // The queue and capture gates are also open during reset, for the slot pointers.
+  // A load clears the first mark of every strobe still in flight, because a write
+  // of a strobe from before the load must never open the new run.
   msa_clock_gate u_queue_gate (
     .clk      (clk),
-    .enable   (xs_strobe || !rst_n),
+    .enable   (xs_strobe || run_start || !rst_n),
     .test_mode(test_mode),
     .gated_clk(queue_clk)
   );
@@ -61,10 +64,12 @@ module msa_sum_capture (
 
   always_ff @(posedge queue_clk) begin
     for (int k = 0; k < DEPTH; k++) begin
-      if (write_slot == 2'(k)) begin
+      if (xs_strobe && (write_slot == 2'(k))) begin
         queue_bx[k] <= xs_bx;
         queue_used[k] <= xs_used;
         queue_first[k] <= xs_first;
+      end else if (run_start) begin
+        queue_first[k] <= 1'b0;
       end
     end
   end
@@ -72,7 +77,7 @@ module msa_sum_capture (
   // SUMMARY CAPTURE, EDGE 8
   msa_clock_gate u_capture_gate (
     .clk      (clk),
-    .enable   (strobe_delay[7] || !rst_n),
+    .enable   (strobe_delay[7] || run_start || !rst_n),
     .test_mode(test_mode),
     .gated_clk(capture_clk)
   );
@@ -86,10 +91,14 @@ module msa_sum_capture (
   end
 
   always_ff @(posedge capture_clk) begin
-    capture_sum <= sum_data;
-    capture_bx <= queue_bx[read_slot];
-    capture_used <= queue_used[read_slot];
-    capture_first <= queue_first[read_slot];
+    if (strobe_delay[7]) begin
+      capture_sum <= sum_data;
+      capture_bx <= queue_bx[read_slot];
+      capture_used <= queue_used[read_slot];
+      capture_first <= queue_first[read_slot] && !run_start;
+    end else if (run_start) begin
+      capture_first <= 1'b0;
+    end
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_word

@@ -426,6 +426,7 @@ module navsari_msa (
     .xs_bx        (xs_bx),
     .xs_used      (xs_used),
     .xs_first     (xs_first),
+    .run_start    (x_load),
     .sum_valid    (sum_valid),
     .sum_data     (sum_data),
     .capture_valid(capture_valid),
