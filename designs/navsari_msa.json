@@ -71,7 +71,7 @@
       "+test=resets +id_revision=30",
       "+test=crossing_resets",
       "+test=ahb,fabric_release +id_revision=30",
-      "+test=links,handover,load_join",
+      "+test=links,handover,load_join,load_reach",
       "+test=stale,old_run_pause,old_run_reload,old_run_resync",
       "+test=reprogram",
       "+test=quality",
