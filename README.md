@@ -20,19 +20,24 @@ release commit from a clean checkout. Main carries the power measures of
 release 3.0, a new base that reads ID 0x4D534130 and is not released, and
 the repairs of the issue rule (a mask is answered only from top-bank words
 written in the current run), the pacing hand-over (a station joins a
-non-empty pacing set only within 127 crossings of X, judged against the
-current X also in the cycle after a load), the AHB-Lite answer in the first
-two fabric cycles after a reset (ERROR), and the hold-cell count. Main's
-station was laid out as run r36 (runs/r36_repairs_layout.rst) and main's top
-as run r37 (runs/r37_join_after_load.rst); the figures below come from r37.
+non-empty pacing set only within 127 crossings of X, judged against the X
+that the edge leaves, so also in the cycle after a load), the clearing of
+strobes in flight at a load of X, the AHB-Lite answer in the first two
+fabric cycles after a reset (ERROR), and the hold-cell count. The last
+finished layout is run r37 (runs/r37_join_after_load.rst), landed at commit
+`9c73c9b`: its station is run r36's (runs/r36_repairs_layout.rst) and its
+top was built at `955e1d4`, from RTL before the pacing and capture changes
+of `ac5242c` and `738b70b`. Main's top RTL is not laid out; the figures
+below come from r37.
 
 ## Targets and results
 
 Figures come from run r37: the station of run r36 (built at commit
-`3b60cc0`) and the top built at `955e1d4`, both levels' flow inputs equal to
-main's since, with the sign-off command at each level and the own checks run
-again on that build with the bench of `cbe33df`. Rows that name another run
-say so.
+`3b60cc0`) and the top built at `955e1d4`, with the sign-off command at each
+level and the own checks run on that build with the bench of `cbe33df`.
+Main's station flow inputs equal r36's; main's top RTL differs from r37's
+since `ac5242c` and has not been laid out or signed off. Rows that name
+another run say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
