@@ -427,5 +427,16 @@ before the clock tree.
      - 0, 0
      - 16,609 (top placed)
      - 292,019 (top)
+   * - r38
+     - station and top ``7878652`` (RTL and bench of ``dc014c3``)
+     - both levels from an empty build folder, sign-off of both and own checks
+     - both levels SIGNOFF PASS (station 12.90 mW, top 66.20 mW); check-slew (1 pin, 1.261 ns) and flat-timing (1 port bit, early by 0.008 ns) missed at the top
+     - +0.235 (top, sign-off); +0.198 (station)
+     - 0
+     - +0.038 (top), +0.028 (station), fast
+     - 0
+     - 0, 0
+     - not counted
+     - 302,544 (top), 346,866 (station)
 
 Each run that decided something has a short record beside this table, named by its run number.

@@ -23,71 +23,77 @@ written in the current run), the pacing hand-over (a station joins a
 non-empty pacing set only within 127 crossings of X, judged against the X
 that the edge leaves, so also in the cycle after a load), the clearing of
 strobes in flight at a load of X, the AHB-Lite answer in the first two
-fabric cycles after a reset (ERROR), and the hold-cell count. The last
-finished layout is run r37 (runs/r37_join_after_load.rst), landed at commit
-`9c73c9b`: its station is run r36's (runs/r36_repairs_layout.rst) and its
-top was built at `955e1d4`, from RTL before the pacing and capture changes
-of `ac5242c` and `738b70b`. Main's top RTL is not laid out; the figures
-below come from r37.
+fabric cycles after a reset (ERROR), and the hold-cell count. Both levels of main were laid out as run r38
+(runs/r38_join_within_reach.rst), built at commit `7878652` from an empty
+build folder: the station is equal to run r36's, and the top carries the
+pacing and capture changes of `ac5242c` and `738b70b`. The figures below
+come from r38.
 
 ## Targets and results
 
-Figures come from run r37: the station of run r36 (built at commit
-`3b60cc0`) and the top built at `955e1d4`, with the sign-off command at each
-level and the own checks run on that build with the bench of `cbe33df`.
-Main's station flow inputs equal r36's; main's top RTL differs from r37's
-since `ac5242c` and has not been laid out or signed off. Rows that name
-another run say so.
+Figures come from run r38: both levels built at commit `7878652` (flow
+inputs and RTL equal to those of `dc014c3` and of main since), with the
+sign-off command at each level and the own checks run on that build with the
+bench of `dc014c3`. Rows that name another run say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r37 |
-| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r37 |
-| ID | 0x4D534130 | 0x4D534130 from the RTL, the layout and the four-state check | bench `ahb`, `check-fourstate`, `check-revision`, r37 |
-| Station cells as placed | about 16,000 | 19,768 placed (14,898 logic cells) | r36 |
-| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 52.6% as placed | `check-outline`, r37 on r36's station |
-| Station setup and hold, sign-off | no negative slack | +0.198 ns (slow), +0.028 ns (fast), both modes | r37 on r36's station (r36 gave the same) |
-| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r37 on r36's station |
-| Station static IR drop | at most 1.5% | 0.30% | r37 on r36's station |
-| Station power, workload | at most 15.40 mW | 12.90 mW (release 2.0: 16.21 mW, r29) | r37 on r36's station |
-| Top setup and hold, sign-off | no negative slack | +0.591 ns (slow), +0.042 ns (fast), both modes | r37 |
-| Top DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r37 |
-| Top static IR drop | at most 1.5% | 1.13% | r37 |
-| Top power, workload | at most 79.17 mW | 65.82 mW with each station's 12.90 mW, 14.22 mW of its own (release 2.0: 83.34 mW, r29) | r37 |
-| Hold cells (every cell a hold repair inserted, by the names of flow/common/hold_cells.txt) | under 10% of cell area | station 4.86% (1,039 cells: 978 `holdN`, 59 `hold_load_N`, 2 `eco_hold_R_N`), top 2.20% (393: 378 `holdN`, 15 `eco_hold_R_N`) | `check-hold-buffers`, r37 |
-| Data transitions on the final layouts, slow corner | at most 1.0 ns | station: 0 pins over, worst 0.964 ns; top: 5 pins over, worst 1.074 ns at `place5525/A` (missed, Open) | `check-slew`, r37 |
-| Spare cells and reach | 1.5 to 2% of logic cells; at most 200 um (station), 300 um (top) | station 280 in 20 islands (1.83% of 15,337), reach 180 um; top 184 in 23 islands (1.78% of 10,338), reach 278 um (`core_clk`) and 280 um (`fab_clk`); bank-channel cells not judged (station 698, up to 852 um) | `check-spare-reach`, r37 |
-| Flat timing, both modes | no negative slack; every station port bit within budget | pass in func and shift at slow and fast; 0 of 1,180 station port bits outside budget | `flat-timing`, r37 |
-| Core insertion and skew across both levels | at most 5.1 ns and 0.8 ns | station 2.357 ns and 0.587 ns (slow); both levels 4.398 ns and 0.621 ns (slow), 1.902 ns and 0.217 ns (fast); bank lead at most 0.3 ns met at every bank at both corners (largest 0.237 ns, top bank 0, slow) | `check-clock`, r37 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | `check-tm2-spacing`, r37 |
-| Scan | every chain shifts | station 8 chains of 320 to 328 flops; top 9 chains of 102 to 1,563 | `check-scan-station`, `check-scan-top`, r37 |
-| No unknown control output after reset | every control bit known | 20 control bits known from the first falling edge after release | `check-fourstate`, r37 |
-| Revision code | kept through every stage, value 0 | 4 bits on Metal1 to Metal3, value 0 | `check-revision`, r37 |
-| Base digest | the release run's final DEFs equal the candidate's | runs/base_3_0.digest written from r37 (443,889 and 522,524 lines); no release run yet | `check-base-digest`, r37 |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r37 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | r37 |
-| RTL coverage, lines and branches | at least 90% | 99.71% and 99.21% (station), 99.33% and 99.41% (top) | r37 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at both levels with the lock (station 29 checks, top 30 with the levels check on the station's run), records written to runs/signoff.csv; one own target of the top missed (Open), which stands in signoff/pending as the project's own row | r37 |
+| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r38 |
+| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r38 |
+| ID | 0x4D534130 | 0x4D534130 from the RTL, the layout and the four-state check | bench `ahb`, `check-fourstate`, `check-revision`, r38 |
+| Station cells as placed | about 16,000 | 19,768 placed (14,898 logic cells) | r36, whose final DEF r38 rebuilt unchanged |
+| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 52.6% as placed | `check-outline`, r38 |
+| Station setup and hold, sign-off | no negative slack | +0.198 ns (slow), +0.028 ns (fast), both modes | r38 (r36 gave the same) |
+| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r38 |
+| Station static IR drop | at most 1.5% | 0.30% | r38 |
+| Station power, workload | at most 15.40 mW | 12.90 mW (release 2.0: 16.21 mW, r29) | r38 |
+| Top setup and hold, sign-off | no negative slack | +0.235 ns (slow), +0.038 ns (fast), both modes | r38 |
+| Top DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r38 |
+| Top static IR drop | at most 1.5% | 1.13% | r38 |
+| Top power, workload | at most 79.17 mW | 66.20 mW with each station's 12.90 mW (release 2.0: 83.34 mW, r29) | r38 |
+| Hold cells (every cell a hold repair inserted, by the names of flow/common/hold_cells.txt) | under 10% of cell area | station 4.86% (1,039 cells: 978 `holdN`, 59 `hold_load_N`, 2 `eco_hold_R_N`), top 2.77% (513: 479 `holdN`, 34 `eco_hold_R_N`) | `check-hold-buffers`, r38 |
+| Data transitions on the final layouts, slow corner | at most 1.0 ns | station: 0 pins over, worst 0.964 ns; top: 1 pin over, 1.261 ns at `_11988_/A1` (missed, Open) | `check-slew`, r38 |
+| Spare cells and reach | 1.5 to 2% of logic cells; at most 200 um (station), 300 um (top) | station 280 in 20 islands (1.83% of 15,337), reach 180 um; top 184 in 23 islands (1.79% of 10,295), reach 285 um (`core_clk`) and 280 um (`fab_clk`); bank-channel cells not judged (station 698, up to 852 um) | `check-spare-reach`, r38 |
+| Flat timing, both modes | no negative slack; every station port bit within budget | setup +0.235 ns and hold +0.033 ns (func, slow), no negative slack at fast or in shift; 1 of 1,180 station port bits outside budget, `u_station0/lnk_bx[4]` early by 0.008 ns at slow in both modes (missed, Open) | `flat-timing`, r38 |
+| Core insertion and skew across both levels | at most 5.1 ns and 0.8 ns | station 2.357 ns and 0.587 ns (slow); both levels 4.220 ns and 0.636 ns (slow), 1.833 ns and 0.267 ns (fast); bank lead at most 0.3 ns met at every bank at both corners (largest 0.278 ns, top bank 0, slow) | `check-clock`, r38 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | `check-tm2-spacing`, r38 |
+| Scan | every chain shifts | station 8 chains of 320 to 328 flops; top 9 chains of 102 to 1,563 | `check-scan-station`, `check-scan-top`, r38 |
+| No unknown control output after reset | every control bit known | 20 control bits known from the first falling edge after release | `check-fourstate`, r38 |
+| Revision code | kept through every stage, value 0 | 4 bits on Metal1 to Metal3, value 0 | `check-revision`, r38 |
+| Base digest | the release run's final DEFs equal the candidate's | runs/base_3_0.digest written from r38 (443,889 and 532,415 lines); no release run yet | `check-base-digest`, r38 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r38 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | r38 |
+| RTL coverage, lines and branches | at least 90% | 99.71% and 99.21% (station), 99.33% and 99.42% (top) | r38 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at both levels with the lock (station 29 checks, top 30 with the levels check on the station's run), records written to runs/signoff.csv; two own targets of the top missed (Open), which stand in signoff/pending as the project's own rows | r38 |
 
 ## Open
 
-* Release 3.0 is not released: r37 is a candidate layout. The release run
+* Release 3.0 is not released: r38 is a candidate layout. The release run
   (one `make signoff` of the release commit from a clean checkout, whose
   digest must equal runs/base_3_0.digest), the release bars, `make handoff`,
   `make revision-trial`, `make fix-cases` and `make fix-trial` have not run
   on a 3.0 base, and there is no 3.0 release note.
-* One own target is missed by the top of r37 and is not judged by the
-  sign-off command: the data transition limit of 1.0 ns (`check-slew`: 5
-  pins over, worst 1.074 ns at `place5525/A` and `_13040_/A`, then 1.070 ns
-  at `wire9397/X`). The ECO's slew repair leaves a few pins over after its
-  last round, and the miss needs a flow change and a new top layout. The
-  bank clock lead of at most 0.3 ns, which r36's top missed on top bank 3
-  (0.341 ns), is met in r37 (largest 0.237 ns) with no change to the top's
-  tree stage, which still does not hold the top banks to that bar.
-* The bench test of a join in the cycle after a load (`load_join`) meets
-  the fault only when station 1 becomes eligible exactly one cycle after the
-  load; a change of one pipeline stage moves that cycle, and the test then
-  passes without exercising it.
+* Two own targets are missed by the top of r38 and are not judged by the
+  sign-off command; both stand in signoff/pending. The data transition
+  limit of 1.0 ns (`check-slew`: 1 pin over, 1.261 ns at `_11988_/A1`): the
+  ECO's last round finds no slew to repair on its own extraction, so the
+  miss needs a change of the ECO's slew repair and a new top layout. The
+  station port budgets in flat timing (`flat-timing`: `u_station0/lnk_bx[4]`
+  reaches the top's register 0.008 ns earlier than its budget allows at the
+  slow corner, in func and shift, while flat hold passes at +0.033 ns): the
+  top's repair reads the station outputs' budgets as late arcs only, so no
+  stage repairs an early budget. The bank clock lead of at most 0.3 ns is met
+  (largest 0.278 ns, top bank 0), but the top's tree stage does not hold the
+  top banks to that bar, so a later layout may miss it.
+* The bench tests of a join in the cycle after a load (`load_join`, a
+  station 300 crossings ahead, and the first case of `load_reach`, a station
+  59 ahead) meet the fault only when station 1 becomes eligible exactly one
+  cycle after the load; a change of one pipeline stage moves that cycle, and
+  the tests then pass without exercising it. The second case of
+  `load_reach` catches a strobe that comes one cycle late after a load held
+  back by the spacing, not one that comes early, and its status check
+  accepts a lead of 57 to 64 crossings after the crossings counted between
+  the two reads, since the two registers are sampled at different points.
 * The AHB-Lite slave's two refusal flops have no reset, because they must
   work while the synchronised fabric reset is low. At power-up the slave's
   answer is therefore defined only from the second `fab_clk` edge of the
@@ -105,20 +111,20 @@ another run say so.
   one crossing every three cycles X never catches up: after the slowest
   station of the set has left, a station within LIVE_LAG of the others but
   over 127 ahead of X stays out (flagged missing) until the set empties.
-* With every clock gate open (`test_mode`), a top-bank write held by a track
-  read stores the next crossing's word, since the capture register reloads
-  in every cycle. This fault predates the repairs and is not mended here.
+* The summary capture register loads its data only on a capture, so with
+  every clock gate open (`test_mode`) a top-bank write held by a track read
+  keeps its word. This follows by reasoning from the RTL; no bench test runs
+  a held write with `test_mode` high.
 * The reference model writes the top banks at the strobe, so masks between
   a strobe and its top-bank write are tested in the bench alone.
 * Mutant survivors without a test. Top draw (26 of 30, 14 of 20, exactly the
   bars): 0 (a frame-error count saturation term), 2 (a window history bit in
   a quality choice), 22 (`fabric_view_held` inverted), 26 (a station's read
-  register enable), 92 (a start gate's reset term), 95 (a window clear
-  condition), 103 (a station strobe-pending term), 105 (the tenure record's
-  leaver term inverted, which misses a station that leaves and rejoins
-  without a strobe), 110 (a window clear flag's reset) and 111 (the stale
-  counter's gate stuck open). Station draw (28 of 30, 18 of 20): 1, 20, 99
-  and 108. None is argued or proved equivalent here.
+  register enable), 92 (a start gate's reset term), 95 (a window history
+  condition on `lnk_live`), 102 (a station strobe-pending term), 104 (the
+  pacing history gate's leaver term inverted), 110 (a window clear flag's
+  reset) and 111 (the stale counter's gate stuck open). Station draw (28 of
+  30, 18 of 20): 1, 20, 99 and 108. None is argued or proved equivalent here.
 * Review rows P2 to P4 and P7 (doc/design_review.rst) are open: a late fix
   that uses an idle spare flop clocks it from a leaf net up to 482 um away;
   the banks would draw about 4.5 mW each at the full crossing rate, where
