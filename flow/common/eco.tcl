@@ -9,8 +9,98 @@ source flow/common/report.tcl
 source flow/common/report_clock.tcl
 source flow/common/hold_patch.tcl
 source flow/common/eco_nets.tcl
+source flow/common/budget_ends.tcl
 set stage $::env(STAGE_DIR)
 set round $::env(ECO_ROUND)
+
+# Pins over the transition limit in force, as report_check_types gives them: {pin limit slew}
+proc eco_slew_violators {} {
+  tee -variable found -quiet {report_check_types -max_slew -violators -digits 4}
+  set pins {}
+  foreach {- pin limit slew} [regexp -all -inline -line {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+-[0-9.]+\s+\(VIOLATED\)} $found] {
+    lappend pins [list $pin $limit $slew]
+  }
+  return $pins
+}
+
+# Count of the pins over the transition limit in force, and the ten worst, in the log
+proc eco_slew_census {when} {
+  set pins [lsort -real -decreasing -index 2 [eco_slew_violators]]
+  puts [format "eco round %s: %s, %d pins over the transition limit" $::round $when [llength $pins]]
+  foreach entry [lrange $pins 0 9] {
+    puts [format "eco round %s:   %s %.3f ns" $::round [lindex $entry 0] [lindex $entry 2]]
+  }
+}
+
+proc eco_slews_left {round limit} {
+  set block [ord::get_db_block]
+  set design_limit $::env(REPAIR_MAX_SLEW)
+  set_max_transition $limit [current_design]
+  set pins [eco_slew_violators]
+  set_max_transition $design_limit [current_design]
+  set done {}
+  set added 0
+  foreach entry $pins {
+    lassign $entry name limit_read slew
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+      set port [sta::find_port $name]
+      if {$port eq "NULL"} {
+        error "eco round $round: no pin or port $name in the transition report"
+      }
+      set pin [sta::get_port_pin $port]
+    }
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq "" || [sta::is_clock $pin]} {
+      puts "eco round $round: $name [format %.3f $slew] ns left, on no net or on a clock net"
+      continue
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {![llength $driver]} {
+      set driver [lmap port [get_ports -quiet -of_objects $net -filter "direction == input"] {sta::get_port_pin $port}]
+    }
+    if {[llength $driver] != 1} {
+      puts "eco round $round: $name [format %.3f $slew] ns left, its net has [llength $driver] drivers"
+      continue
+    }
+    set driver_name [get_full_name $driver]
+    if {[dict exists $done $driver_name]} continue
+    dict set done $driver_name 1
+    set inst NULL
+    if {![$driver is_top_level_port]} {
+      set inst [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    }
+    if {$inst ne "NULL" && ![$inst isDoNotTouch] && ![[$inst getMaster] isBlock]
+        && [regexp {^(.*_)([0-9]+)$} [[$inst getMaster] getName] -> kind size]} {
+      set swapped 0
+      foreach stronger {2 4 8 16} {
+        set master [[ord::get_db] findMaster $kind$stronger]
+        if {$stronger > $size && $master ne "NULL" && [lsearch -exact $::env(DONT_USE_CELLS) $kind$stronger] < 0} {
+          $inst swapMaster $master
+          puts "eco round $round: [$inst getName] $kind$size -> $kind$stronger for [format %.3f $slew] ns at $name"
+          set swapped 1
+          break
+        }
+      }
+      if {$swapped} continue
+    }
+    set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+    if {![llength $loads]} {
+      puts "eco round $round: $name [format %.3f $slew] ns left, its net has no cell loads to buffer"
+      continue
+    }
+    set buffer_name eco_slew_${round}_$added
+    set location [pin_location $driver]
+    if {![llength $location]} {
+      set location [pin_location [lindex $loads 0]]
+    }
+    insert_buffer -load_pins $loads -buffer_cell $::env(ECO_SLEWS_LEFT) -buffer_name $buffer_name \
+      -net_name ${buffer_name}_net -location $location
+    incr added
+    puts "eco round $round: $buffer_name ($::env(ECO_SLEWS_LEFT)) after $driver_name for [format %.3f $slew] ns at $name"
+  }
+  puts "eco round $round: slews left over [format %.3f $limit] ns: [llength $pins] pins, [dict size $done] drivers, $added buffers"
+}
 load_stage $::env(ECO_IN)
 set ::clock_tree_built 1
 read_constraints $::env(SDC_FUNC)
@@ -36,14 +126,35 @@ report_hold_summary $stage/reports/6_4_eco_hold_$round.txt
 # written down: the last round of r14's station left a 352.7 fF load that no round had judged.
 if {[info exists ::env(ECO_JUDGE)] && $::env(ECO_JUDGE)} {
   report_worst_slack -max
+  if {$::env(REPAIR_MAX_SLEW) ne ""} {
+    set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
+  }
+  eco_slew_census "judged"
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage/reports/6_4_eco_electrical_last.txt
   puts [read [open $stage/reports/6_4_eco_electrical_last.txt]]
+  if {[budget_ends_apply]} {
+    budget_early_pins func $::env(ECO_HOLD_TARGET) $stage/reports/6_4_eco_budget_last.txt
+  }
   eco_state judged
   exit
 }
 
 # HOLD PINS
+# At the top the early ends of the station output budgets come first (flow/common/budget_ends.tcl),
+# so that the fast corner's candidates below see the early arcs as well
+set budget_pins {}
+if {[budget_ends_apply]} {
+  set budget_pins [budget_early_pins func $::env(ECO_HOLD_TARGET) $stage/reports/6_4_eco_budget_$round.txt]
+}
 set chosen [hold_patch_candidates $::env(ECO_HOLD_TARGET)]
+set known [lmap {pin cell} $chosen {get_full_name $pin}]
+set budget_new {}
+foreach pin $budget_pins {
+  if {[get_full_name $pin] ni $known} {
+    lappend budget_new $pin
+  }
+}
+lappend chosen {*}[choose_patch_cells $budget_new]
 set known [lmap {pin cell} $chosen {get_full_name $pin}]
 set shift_pins {}
 if {$round == 0} {
@@ -55,7 +166,8 @@ if {$round == 0} {
   }
 }
 lappend chosen {*}[choose_patch_cells $shift_pins]
-puts "eco round $round hold pins: [expr {[llength $chosen] / 2}], [llength $shift_pins] of them from shift"
+puts "eco round $round hold pins: [expr {[llength $chosen] / 2}], [llength $budget_new] of them from station budgets'\
+  early ends only, [llength $shift_pins] from shift"
 
 set fill [eco_fill_cells]
 set before [eco_snapshot]
@@ -97,8 +209,23 @@ foreach port [all_inputs] {
 if {$::env(REPAIR_MAX_SLEW) ne ""} {
   set_max_transition $::env(REPAIR_MAX_SLEW) [current_design]
 }
+eco_slew_census "before electrical repair"
 if {[catch {repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN)} message]} {
   puts "eco round $round: electrical repair stopped: $message"
+}
+eco_slew_census "after electrical repair"
+# SLEWS LEFT
+# Repair judges each net on the extraction but builds its mend from its own estimate of the net's
+# wire, and where that estimate stays under the limit it leaves the net as it is: r38's last round
+# read no change to make while the sign-off extraction of the same routes gave 1.261 ns at one load.
+# Each driver of a pin still over the repair's limit with its margin therefore takes the next
+# stronger size of its kind; a driver without one (a bank, a station, a port, the strongest size or
+# a cell under dont_touch) gets a buffer of the cell ECO_SLEWS_LEFT beside it that drives the net's
+# loads. The next round's extraction judges the result. A level that leaves ECO_SLEWS_LEFT empty
+# passes over this step.
+if {[info exists ::env(ECO_SLEWS_LEFT)] && $::env(ECO_SLEWS_LEFT) ne "" && $::env(REPAIR_MAX_SLEW) ne ""} {
+  eco_slews_left $round [expr {$::env(REPAIR_MAX_SLEW) * (1.0 - $::env(ECO_SLEW_MARGIN) / 100.0)}]
+  eco_slew_census "after the slews left"
 }
 foreach {port value} $held {
   set_case_analysis $value $port

@@ -1,5 +1,6 @@
 source flow/common/load.tcl
 source flow/common/report_clock.tcl
+source flow/common/budget_ends.tcl
 set stage $::env(STAGE_DIR)
 load_stage $stage/6_3_fill.odb
 set ::clock_tree_built 1
@@ -22,6 +23,16 @@ foreach path_end [find_timing_paths -scenes fast -path_delay min -group_path_cou
   set pin [get_property $path_end endpoint]
   if {![$pin is_top_level_port]} {
     lappend pins [get_full_name $pin]
+  }
+}
+# At the top, the data pins under the target from the early ends of the station output budgets in
+# this mode join them (flow/common/budget_ends.tcl)
+if {[budget_ends_apply]} {
+  foreach pin [budget_early_pins shift $::env(ECO_HOLD_TARGET) $stage/reports/6_4_eco_shift_budget.txt] {
+    set name [get_full_name $pin]
+    if {$name ni $pins} {
+      lappend pins $name
+    }
   }
 }
 set file [open $stage/reports/6_4_eco_shift_pins.txt w]

@@ -54,17 +54,19 @@ $(B)/6_3_fill.odb: $(B)/stamps/6_3_fill
 # own. A session in shift lists its hold pins first, and the functional rounds patch them with the
 # rest. Each round routes only the nets that it changed, around every other wire as it stands
 # (flow/scripts/eco_rounds.py). With nothing to mend the database goes on unchanged.
-ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES REPAIR_MAX_SLEW ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_SETUP_PASSES HOLD_PATCH_CELLS ECO_HOLD_TARGET ECO_ROUNDS \
+ECO_SETTINGS = SDC_FUNC SDC_SHIFT DONT_USE_CELLS RCX_RULES REPAIR_MAX_SLEW ECO_SLEWS_LEFT ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_SETUP_PASSES HOLD_PATCH_CELLS ECO_HOLD_TARGET ECO_ROUNDS \
   MIN_ROUTING_LAYER MAX_ROUTING_LAYER CLOCK_LAYERS ANTENNA_CELL ANTENNA_ITERATIONS DECAP_CELLS FILL_CELLS ECO_ROUTE_ITERATIONS \
   ECO_ROUTE_CHECK_ITERATIONS ECO_ROUTE_ATTEMPTS TECH_LEF CELL_LEF MACRO_LEFS
 ECO_SCRIPTS = flow/common/eco.tcl flow/common/eco_shift.tcl flow/common/eco_extract.tcl flow/common/eco_antenna.tcl \
   flow/common/eco_nets.tcl flow/common/hold_patch.tcl flow/common/load.tcl flow/common/report_clock.tcl flow/common/hold_cells.txt flow/common/report.tcl \
-  flow/scripts/eco_rounds.py flow/scripts/eco_steps.py flow/scripts/eco_route.py flow/scripts/route_held.py
+  flow/scripts/eco_rounds.py flow/scripts/eco_steps.py flow/scripts/eco_route.py flow/scripts/route_held.py \
+  flow/common/budget_ends.tcl
 
 eco: $(B)/6_4_eco.odb
 
 $(B)/stamps/6_4_eco: $(B)/6_3_fill.odb $(BUDGET_FILES) FORCE
-	@$(STAMP) $@ --files $< $(SDC_FUNC) $(BUDGET_FILES) $(SDC_SHIFT) $(ECO_SCRIPTS) --settings $(call settings,$(ECO_SETTINGS))
+	@$(STAMP) $@ --files $< $(SDC_FUNC) $(BUDGET_FILES) $(SDC_SHIFT) $(ECO_SCRIPTS) $(ECO_BUDGET_FILES) \
+	  --settings $(call settings,$(ECO_SETTINGS))
 
 $(B)/6_4_eco.odb: $(B)/stamps/6_4_eco
 	$(call step,6_4_eco_shift,$(OPENROAD) flow/common/eco_shift.tcl)

@@ -70,7 +70,8 @@ $(VIEWS)/$(STATION)_fast.lib: $(B)/stamps/0_views
 # STATION BUDGETS
 # The stages that repair the top's timing read the station outputs' budgets as late arcs at the
 # slow corner (flow/scripts/budget_sdf.py): r14's top met its configuration read paths on the
-# stations' own arcs and missed the budget by up to 0.435 ns, which only flat timing showed.
+# stations' own arcs and missed the budget by up to 0.435 ns, which only flat timing showed. The
+# ECO's rounds hold the early ends as well (flow/common/budget_ends.tcl).
 BUDGET_FILES = $(B)/station_budgets.sdf
 export STATION_BUDGET_SDF = $(B)/station_budgets.sdf
 
@@ -266,8 +267,14 @@ $(B)/5_congestion.guide: $(B)/stamps/5_3_congestion
 	@cat $(B)/reports/5_congestion_trunk.txt $(B)/reports/5_congestion_tree.txt
 
 # ROUTING TO GDS
-# As for the station, with the station's own GDS merged in
+# As for the station, with the station's own GDS merged in. The ECO's rounds also hold the early
+# ends of the station output budgets, read from the budget file with the views' mean register
+# latencies (flow/common/budget_ends.tcl).
 GDS_FILES = build/$(STATION)/6_final.gds
+ECO_BUDGET_FILES = signoff/$(STATION).toml flow/checks/flat_budgets.py $(VIEWS)/$(STATION)_slow_clock.txt \
+  $(VIEWS)/$(STATION)_fast_clock.txt
+export VIEWS
+export PYTHON
 include flow/common/route.mk
 
 # SIGN-OFF

@@ -206,6 +206,9 @@ export ECO_SETUP_MARGIN = 0.05
 # Slew and load margins in percent of the ECO's repair on the extraction
 export ECO_SLEW_MARGIN = 5
 export ECO_CAP_MARGIN = 5
+# Buffer cell of the ECO's mend of the transitions that its repair leaves over the limit with its
+# margin (flow/common/eco.tcl, SLEWS LEFT). The station's layout was closed without this step.
+export ECO_SLEWS_LEFT = sg13g2_buf_4
 # Delay cells are left where repair set them. A bank input gets a buffer beside its pin when a delay
 # cell drives it or its driver stands farther than its reach in um.
 export HOLD_LOAD_REACH =

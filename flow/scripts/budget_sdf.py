@@ -5,8 +5,9 @@ own, often well under its budget: r14's top gave the configuration read data of 
 a path of 3.6 ns against the 3.3 ns that the budget leaves it, and only flat timing showed it. With
 this file read at the slow corner, each station output leaves at the latest time that its budget
 allows, so that the top's repair meets the budget and not the station's present figure. Only the
-late (max) delay is annotated; early delays and the fast corner keep the view's arcs. The file is
-read by the flow only: sign-off and the hand-off views time the real arcs.
+late (max) delay is annotated here, at the slow corner; the ECO's rounds annotate the early ends at
+both corners in each mode (flow/common/budget_ends.tcl). The file is read by the flow only: sign-off
+and the hand-off views time the real arcs.
 
 usage: budget_sdf.py BUDGETS MODE STATION_LIB CLOCK_FILE SDC NETLIST STATION OUTPUT
 """
