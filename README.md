@@ -27,12 +27,16 @@ fabric cycles after a reset (ERROR), and the hold-cell count. Both levels of mai
 (runs/r38_join_within_reach.rst), built at commit `7878652` from an empty
 build folder: the station is equal to run r36's, and the top carries the
 pacing and capture changes of `ac5242c` and `738b70b`. The figures below
-come from r38.
+come from r38, the last finished layout, landed at `d2facb6`. Main's ECO
+stage has changed since (`d9f7058`: the early ends of the station output
+budgets and the transitions that repair leaves), and no top layout of main's
+flow has finished yet.
 
 ## Targets and results
 
 Figures come from run r38: both levels built at commit `7878652` (flow
-inputs and RTL equal to those of `dc014c3` and of main since), with the
+inputs and RTL equal to those of `dc014c3`; main's RTL and bench since, and
+main's flow up to the top's ECO stage), with the
 sign-off command at each level and the own checks run on that build with the
 bench of `dc014c3`. Rows that name another run say so.
 
@@ -76,13 +80,15 @@ bench of `dc014c3`. Rows that name another run say so.
 * Two own targets are missed by the top of r38 and are not judged by the
   sign-off command; both stand in signoff/pending. The data transition
   limit of 1.0 ns (`check-slew`: 1 pin over, 1.261 ns at `_11988_/A1`): the
-  ECO's last round finds no slew to repair on its own extraction, so the
-  miss needs a change of the ECO's slew repair and a new top layout. The
+  ECO's last round of r38 finds no slew to repair on its own extraction. The
   station port budgets in flat timing (`flat-timing`: `u_station0/lnk_bx[4]`
   reaches the top's register 0.008 ns earlier than its budget allows at the
-  slow corner, in func and shift, while flat hold passes at +0.033 ns): the
-  top's repair reads the station outputs' budgets as late arcs only, so no
-  stage repairs an early budget. The bank clock lead of at most 0.3 ns is met
+  slow corner, in func and shift, while flat hold passes at +0.033 ns): r38's
+  repair read the station outputs' budgets as late arcs only. Main's ECO
+  now holds the early ends at both corners in both modes and mends the
+  transitions that its repair leaves (flow/common/budget_ends.tcl,
+  flow/common/eco.tcl); no top layout with that ECO has finished, so both
+  rows stay open until one does and both checks pass on it. The bank clock lead of at most 0.3 ns is met
   (largest 0.278 ns, top bank 0), but the top's tree stage does not hold the
   top banks to that bar, so a later layout may miss it.
 * The bench tests of a join in the cycle after a load (`load_join`, a
