@@ -28,7 +28,7 @@ fabric cycles after a reset (ERROR), and the hold-cell count. Both levels of mai
 build folder: the station is equal to run r36's, and the top carries the
 pacing and capture changes of `ac5242c` and `738b70b`. The figures below
 come from r38, the last finished layout, landed at `d2facb6`. Main's ECO
-stage has changed since (`d9f7058`: the early ends of the station output
+stage has changed since (`7893dc8`: the early ends of the station output
 budgets and the transitions that repair leaves), and no top layout of main's
 flow has finished yet.
 
