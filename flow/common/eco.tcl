@@ -32,6 +32,45 @@ proc eco_slew_census {when} {
   }
 }
 
+# The point of a placement row nearest to a location, off every block. A block's output pin lies on
+# its edge, and the rows stop short of the block's channel: the buffer for u_station3/cfg_rdata[30]
+# lay 36 um from the nearest row, and the legalization found no place for it (first ECO round of
+# run r39).
+proc eco_row_point {x y} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set px [expr {$x * $dbu}]
+  set py [expr {$y * $dbu}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros [$inst getBBox]
+    }
+  }
+  set best {}
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    set rx [expr {min(max($px, [$box xMin]), [$box xMax])}]
+    set ry [expr {([$box yMin] + [$box yMax]) / 2.0}]
+    set inside 0
+    foreach macro $macros {
+      if {$rx >= [$macro xMin] && $rx <= [$macro xMax] && $ry >= [$macro yMin] && $ry <= [$macro yMax]} {
+        set inside 1
+        break
+      }
+    }
+    if {$inside} continue
+    set distance [expr {hypot($rx - $px, $ry - $py)}]
+    if {$best eq "" || $distance < [lindex $best 0]} {
+      set best [list $distance $rx $ry]
+    }
+  }
+  if {$best eq ""} {
+    error "eco: no placement row off the blocks"
+  }
+  return [list [expr {[lindex $best 1] / $dbu}] [expr {[lindex $best 2] / $dbu}]]
+}
+
 proc eco_slews_left {round limit} {
   set block [ord::get_db_block]
   set design_limit $::env(REPAIR_MAX_SLEW)
@@ -94,6 +133,7 @@ proc eco_slews_left {round limit} {
     if {![llength $location]} {
       set location [pin_location [lindex $loads 0]]
     }
+    set location [eco_row_point {*}$location]
     insert_buffer -load_pins $loads -buffer_cell $::env(ECO_SLEWS_LEFT) -buffer_name $buffer_name \
       -net_name ${buffer_name}_net -location $location
     incr added
