@@ -223,7 +223,7 @@ Power is the sign-off command's figure at the typical corner (1.20 V,
 25 C) on the testbench's ``workload`` run, which strobes once in about seven
 core cycles. Release 2.0 draws 16.21 mW at the station and 83.34 mW at the
 top with its four stations (run r29). Main's layout of release 3.0 (run
-r38) draws 12.90 mW at the station and 66.20 mW at the top with its four
+r39) draws 12.90 mW at the station and 66.20 mW at the top with its four
 stations. Every
 figure rests on the typical-only SRAM model and is an estimate, and the
 banks' part is low: by the Liberty's energy per access a bank draws about
@@ -540,17 +540,16 @@ the candidate (run r28, commit ``dcb6f40``):
   station's own DRC passed). Metal and active fill to the density rules is
   left to the chip.
 
-Main's layout of release 3.0 (run r38), which is not released, ended
+Main's layout of release 3.0 (run r39), which is not released, ended
 SIGNOFF PASS at both levels: the station with setup +0.198 ns and hold
 +0.028 ns, the top with setup +0.235 ns and hold +0.038 ns, DRC 0 and LVS at
-both. At the top it misses two own targets: the 1.0 ns data transition limit
-on one pin, and the early budget of one station port bit in flat timing by
-0.008 ns (README, Open).
+both. Every own target is met on it, the 1.0 ns data transition limit
+(worst 0.948 ns at the top) and every station port bit within its budget
+in flat timing among them.
 
 The release bars (``signoff run --release``) passed at both levels on
 r29's build, and ``make handoff`` built the views from it. Releases 1.2
 (commit ``90a557f``) and 1.3 (commit ``ce4d3e2``) are rebuilt by ``make
 signoff`` of their commits (*Release notes*). The targets table of the README (*Navsari-MSA*,
 Targets and results) gives every target against its measured figure, and
-signoff/pending lists the top's misses of the data transition limit and of
-one station port budget in run r38.
+signoff/pending is empty for run r39.

@@ -438,5 +438,16 @@ before the clock tree.
      - 0, 0
      - not counted
      - 302,544 (top), 346,866 (station)
+   * - r39
+     - station ``b715478``, top's ECO and later stages ``b1bb842`` (RTL and bench of ``dc014c3``)
+     - both levels from an empty build folder, sign-off of both and own checks
+     - both levels SIGNOFF PASS (station 12.90 mW, top 66.20 mW); every own check passes, check-slew (worst 0.948 ns) and flat-timing (0 of 1,180 port bits outside budget) among them
+     - +0.235 (top, sign-off); +0.198 (station)
+     - 0
+     - +0.038 (top), +0.028 (station), fast
+     - 0
+     - 0, 0
+     - not counted
+     - 302,825 (top), 346,866 (station)
 
 Each run that decided something has a short record beside this table, named by its run number.

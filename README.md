@@ -23,74 +23,78 @@ written in the current run), the pacing hand-over (a station joins a
 non-empty pacing set only within 127 crossings of X, judged against the X
 that the edge leaves, so also in the cycle after a load), the clearing of
 strobes in flight at a load of X, the AHB-Lite answer in the first two
-fabric cycles after a reset (ERROR), and the hold-cell count. Both levels of main were laid out as run r38
-(runs/r38_join_within_reach.rst), built at commit `7878652` from an empty
-build folder: the station is equal to run r36's, and the top carries the
-pacing and capture changes of `ac5242c` and `738b70b`. The figures below
-come from r38, the last finished layout, landed at `d2facb6`. Main's ECO
-stage has changed since (`7893dc8`: the early ends of the station output
-budgets and the transitions that repair leaves), and no top layout of main's
-flow has finished yet.
+fabric cycles after a reset (ERROR), and the hold-cell count. Both levels of main were laid out as run r39
+(runs/r39_budget_ends_and_slews.rst) from an empty build folder: the
+station at commit `b715478`, equal to run r36's, and the top with main's
+ECO, which holds the early ends of the station output budgets and mends
+the data transitions that its electrical repair leaves (`7893dc8`, with
+the buffer placement of `b1bb842`, at which the top's ECO and later stages
+were built). The figures below come from r39.
 
 ## Targets and results
 
-Figures come from run r38: both levels built at commit `7878652` (flow
-inputs and RTL equal to those of `dc014c3`; main's RTL and bench since, and
-main's flow up to the top's ECO stage), with the
-sign-off command at each level and the own checks run on that build with the
-bench of `dc014c3`. Rows that name another run say so.
+Figures come from run r39: both levels built from an empty build folder,
+the station at commit `b715478` and the top's ECO and later stages at
+`b1bb842` (RTL and bench equal to those of `dc014c3` and of main), with the
+sign-off command at each level and the own checks run on that build. Rows
+that name another run say so.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r38 |
-| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r38 |
-| ID | 0x4D534130 | 0x4D534130 from the RTL, the layout and the four-state check | bench `ahb`, `check-fourstate`, `check-revision`, r38 |
-| Station cells as placed | about 16,000 | 19,768 placed (14,898 logic cells) | r36, whose final DEF r38 rebuilt unchanged |
-| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 52.6% as placed | `check-outline`, r38 |
-| Station setup and hold, sign-off | no negative slack | +0.198 ns (slow), +0.028 ns (fast), both modes | r38 (r36 gave the same) |
-| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r38 |
-| Station static IR drop | at most 1.5% | 0.30% | r38 |
-| Station power, workload | at most 15.40 mW | 12.90 mW (release 2.0: 16.21 mW, r29) | r38 |
-| Top setup and hold, sign-off | no negative slack | +0.235 ns (slow), +0.038 ns (fast), both modes | r38 |
-| Top DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r38 |
-| Top static IR drop | at most 1.5% | 1.13% | r38 |
-| Top power, workload | at most 79.17 mW | 66.20 mW with each station's 12.90 mW (release 2.0: 83.34 mW, r29) | r38 |
-| Hold cells (every cell a hold repair inserted, by the names of flow/common/hold_cells.txt) | under 10% of cell area | station 4.86% (1,039 cells: 978 `holdN`, 59 `hold_load_N`, 2 `eco_hold_R_N`), top 2.77% (513: 479 `holdN`, 34 `eco_hold_R_N`) | `check-hold-buffers`, r38 |
-| Data transitions on the final layouts, slow corner | at most 1.0 ns | station: 0 pins over, worst 0.964 ns; top: 1 pin over, 1.261 ns at `_11988_/A1` (missed, Open) | `check-slew`, r38 |
-| Spare cells and reach | 1.5 to 2% of logic cells; at most 200 um (station), 300 um (top) | station 280 in 20 islands (1.83% of 15,337), reach 180 um; top 184 in 23 islands (1.79% of 10,295), reach 285 um (`core_clk`) and 280 um (`fab_clk`); bank-channel cells not judged (station 698, up to 852 um) | `check-spare-reach`, r38 |
-| Flat timing, both modes | no negative slack; every station port bit within budget | setup +0.235 ns and hold +0.033 ns (func, slow), no negative slack at fast or in shift; 1 of 1,180 station port bits outside budget, `u_station0/lnk_bx[4]` early by 0.008 ns at slow in both modes (missed, Open) | `flat-timing`, r38 |
-| Core insertion and skew across both levels | at most 5.1 ns and 0.8 ns | station 2.357 ns and 0.587 ns (slow); both levels 4.220 ns and 0.636 ns (slow), 1.833 ns and 0.267 ns (fast); bank lead at most 0.3 ns met at every bank at both corners (largest 0.278 ns, top bank 0, slow) | `check-clock`, r38 |
-| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | `check-tm2-spacing`, r38 |
-| Scan | every chain shifts | station 8 chains of 320 to 328 flops; top 9 chains of 102 to 1,563 | `check-scan-station`, `check-scan-top`, r38 |
-| No unknown control output after reset | every control bit known | 20 control bits known from the first falling edge after release | `check-fourstate`, r38 |
-| Revision code | kept through every stage, value 0 | 4 bits on Metal1 to Metal3, value 0 | `check-revision`, r38 |
-| Base digest | the release run's final DEFs equal the candidate's | runs/base_3_0.digest written from r38 (443,889 and 532,415 lines); no release run yet | `check-base-digest`, r38 |
-| Mutants caught, station | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r38 |
-| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | r38 |
-| RTL coverage, lines and branches | at least 90% | 99.71% and 99.21% (station), 99.33% and 99.42% (top) | r38 |
-| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at both levels with the lock (station 29 checks, top 30 with the levels check on the station's run), records written to runs/signoff.csv; two own targets of the top missed (Open), which stand in signoff/pending as the project's own rows | r38 |
+| Throughput, core cycles per crossing | at most 3.0 | 3.000 | testbench `workload` in sign-off, r39 |
+| Aligned read to trigger output | at most 17 cycles | 15 | testbench `latency` in sign-off, r39 |
+| ID | 0x4D534130 | 0x4D534130 from the RTL, the layout and the four-state check | bench `ahb`, `check-fourstate`, `check-revision`, r39 |
+| Station cells as placed | about 16,000 | 19,768 placed (14,898 logic cells) | r36, whose final DEF r39 rebuilt unchanged |
+| Station outline | 1,419.20 x 946.34 um, 52% | 1,419.20 x 946.34 um, 52.6% as placed | `check-outline`, r39 |
+| Station setup and hold, sign-off | no negative slack | +0.198 ns (slow), +0.028 ns (fast), both modes | r39 (r36 and r38 gave the same) |
+| Station DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r39 |
+| Station static IR drop | at most 1.5% | 0.30% | r39 |
+| Station power, workload | at most 15.40 mW | 12.90 mW (release 2.0: 16.21 mW, r29) | r39 |
+| Top setup and hold, sign-off | no negative slack | +0.235 ns (slow), +0.038 ns (fast), both modes | r39 |
+| Top DRC, LVS, antennas, routing | clean | 0, pass, 0, 0 | r39 |
+| Top static IR drop | at most 1.5% | 1.13% | r39 |
+| Top power, workload | at most 79.17 mW | 66.20 mW with each station's 12.90 mW (release 2.0: 83.34 mW, r29) | r39 |
+| Hold cells (every cell a hold repair inserted, by the names of flow/common/hold_cells.txt) | under 10% of cell area | station 4.86% (1,039 cells: 978 `holdN`, 59 `hold_load_N`, 2 `eco_hold_R_N`), top 2.84% (532: 479 `holdN`, 53 `eco_hold_R_N`) | `check-hold-buffers`, r39 |
+| Data transitions on the final layouts, slow corner | at most 1.0 ns | station: 0 pins over, worst 0.964 ns; top: 0 pins over, worst 0.948 ns at `place5488/A` (r38: 1 pin over, 1.261 ns) | `check-slew`, r39 |
+| Spare cells and reach | 1.5 to 2% of logic cells; at most 200 um (station), 300 um (top) | station 280 in 20 islands (1.83% of 15,337), reach 180 um; top 184 in 23 islands (1.79% of 10,295), reach 285 um (`core_clk`) and 280 um (`fab_clk`); bank-channel cells not judged (station 698, up to 852 um) | `check-spare-reach`, r39 |
+| Flat timing, both modes | no negative slack; every station port bit within budget | setup +0.235 ns and hold +0.033 ns (func, slow), hold +0.008 ns at fast, no negative slack in shift; 0 of 1,180 station port bits outside budget in func and shift at slow and fast (r38: `u_station0/lnk_bx[4]` early by 0.008 ns) | `flat-timing`, r39 |
+| Core insertion and skew across both levels | at most 5.1 ns and 0.8 ns | station 2.357 ns and 0.587 ns (slow); both levels 4.220 ns and 0.636 ns (slow), 1.833 ns and 0.267 ns (fast); bank lead at most 0.3 ns met at every bank at both corners (largest 0.278 ns, top bank 0, slow) | `check-clock`, r39 |
+| TopMetal2 spacing | 5 um beside lines over 5 um wide | closest pair 27.8 um apart | `check-tm2-spacing`, r39 |
+| Scan | every chain shifts | station 8 chains of 320 to 328 flops; top 9 chains of 102 to 1,563 | `check-scan-station`, `check-scan-top`, r39 |
+| No unknown control output after reset | every control bit known | 20 control bits known from the first falling edge after release | `check-fourstate`, r39 |
+| Revision code | kept through every stage, value 0 | 4 bits on Metal1 to Metal3, value 0 | `check-revision`, r39 |
+| Base digest | the release run's final DEFs equal the candidate's | runs/base_3_0.digest written from r39 (443,889 and 532,671 lines); no release run yet | `check-base-digest`, r39 |
+| Mutants caught, station | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 | r39 |
+| Mutants caught, top | 26 of 30, 14 of 20 in control | 26 of 30, 14 of 20 | r39 |
+| RTL coverage, lines and branches | at least 90% | 99.71% and 99.21% (station), 99.33% and 99.42% (top) | r39 |
+| Sign-off (`signoff run`) | SIGNOFF PASS | SIGNOFF PASS at both levels with the lock (station 29 checks, top 30 with the levels check on the station's run), records written to runs/signoff.csv; every own target met, signoff/pending empty | r39 |
 
 ## Open
 
-* Release 3.0 is not released: r38 is a candidate layout. The release run
+* Release 3.0 is not released: r39 is a candidate layout. The release run
   (one `make signoff` of the release commit from a clean checkout, whose
   digest must equal runs/base_3_0.digest), the release bars, `make handoff`,
   `make revision-trial`, `make fix-cases` and `make fix-trial` have not run
   on a 3.0 base, and there is no 3.0 release note.
-* Two own targets are missed by the top of r38 and are not judged by the
-  sign-off command; both stand in signoff/pending. The data transition
-  limit of 1.0 ns (`check-slew`: 1 pin over, 1.261 ns at `_11988_/A1`): the
-  ECO's last round of r38 finds no slew to repair on its own extraction. The
-  station port budgets in flat timing (`flat-timing`: `u_station0/lnk_bx[4]`
-  reaches the top's register 0.008 ns earlier than its budget allows at the
-  slow corner, in func and shift, while flat hold passes at +0.033 ns): r38's
-  repair read the station outputs' budgets as late arcs only. Main's ECO
-  now holds the early ends at both corners in both modes and mends the
-  transitions that its repair leaves (flow/common/budget_ends.tcl,
-  flow/common/eco.tcl); no top layout with that ECO has finished, so both
-  rows stay open until one does and both checks pass on it. The bank clock lead of at most 0.3 ns is met
-  (largest 0.278 ns, top bank 0), but the top's tree stage does not hold the
-  top banks to that bar, so a later layout may miss it.
+* The top bank clock lead of at most 0.3 ns is met (largest 0.278 ns, top
+  bank 0, r39), but the top's tree stage does not hold the top banks to
+  that bar, so a later layout may miss it.
+* The ECO judges shift mode once, before its first round; a later round's
+  change is judged in shift mode only by flat timing on the final layout
+  (which passes on r39). Its step for transitions left mends what it finds
+  on the round's own extraction, and the next round judges it; a pin over
+  the limit after the last round that mends something is reported by the
+  ECO's judging round and `check-slew`, not mended.
+* The ECO takes a station's mean register clock arrival as its clock
+  pin's latency plus its timing view's mean register latency, where flat
+  timing measures the mean on the flat netlist; the two were not compared
+  figure by figure, and flat timing on the final layout is the judge.
+* The station of r39 was built at `b715478`, before `b1bb842` changed
+  flow/common/eco.tcl, so `make` on main redoes the station's ECO stage and
+  all after it. The changed procedure serves only the step for transitions
+  left, which the station's configuration leaves out (ECO_SLEWS_LEFT
+  empty), so its final DEF is expected to stay equal to r36's; that rebuild
+  was not run.
 * The bench tests of a join in the cycle after a load (`load_join`, a
   station 300 crossings ahead, and the first case of `load_reach`, a station
   59 ahead) meet the fault only when station 1 becomes eligible exactly one
